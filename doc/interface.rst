@@ -49,7 +49,8 @@ scan_out           out    16      scan_clk   chain outputs
 =================  =====  ======  =========  ======================================================
 
 In functional mode test_mode and scan_en are 0 and scan_clk may be stopped.
-scan_out is 0 in functional mode.
+scan_out then follows the last register of each chain and carries no
+information.
 
 2 Sample Path
 =============
@@ -158,11 +159,14 @@ decision cycle of an accepted dwell until its dump has completed.
 4.4 Bank clear and readiness
 ----------------------------
 
-A write of CLEAR with bit b set starts a clear of bank b (0 off, 1 on). The
-clear writes zero to the bank's 256 entries, sets the bank's counts and the
-pointer of its diode state to zero, and sets OVERRUN to zero. It takes 260
-cycles or less, during which STATUS shows the clear as running. When it ends,
-the bank is ready (STATUS bits 5 and 6).
+A write of CLEAR with bit b set starts a clear of bank b (0 off, 1 on), and
+both banks are cleared together when both bits are set. The pointer of the
+bank's diode state and OVERRUN are set to zero when the clear starts. The
+clear then writes zero to the bank's 256 entries and sets its counts to zero.
+It takes 256 cycles, during which STATUS shows the clear as running. When it
+ends, the bank is ready (STATUS bits 5 and 6). A bank that is cleared again
+keeps its ready bit during the clear, since the correlator cannot be enabled
+while any clear runs. Counts wrap modulo 2^40.
 
 After core reset both banks are not ready, because the sums in the SRAMs
 survive a core reset while the counts do not. The correlator can be enabled
@@ -321,6 +325,8 @@ offset write and samples in flight      Samples presented after the write's deci
 BAND_SHIFT write and results in flight  Results leaving S5 after the write's decision use the new
                                         shift. The order within one cycle is free.
 DWELL_LENGTH write and open dwell       An open dwell keeps the length it took at its first sample.
+                                        A write decided in the cycle that a dwell's first sample is
+                                        in S0 may or may not apply to it. The order is free.
 CTRL write and samples in flight        A sample is accepted on the enables in the cycle that it is
                                         presented. Accepted samples complete, so band_valid falls
                                         7 cycles after recombination is disabled.

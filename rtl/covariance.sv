@@ -1,0 +1,250 @@
+// ============================================================================
+// covariance.sv   Covariance correlator, dump engine and bank SRAMs
+// ============================================================================
+
+module covariance #(
+  parameter int LANES = 16
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_mode,
+
+  input  logic         s0_valid,
+  input  logic         s0_diode,
+  input  logic         s0_corr_on,
+  input  logic [143:0] s1_y,
+
+  input  logic [12:0]  dwell_length,
+  input  logic         clear_start,
+  input  logic [1:0]   clear_banks,
+
+  input  logic         host_request,
+  input  logic         host_count,
+  input  logic         host_bank,
+  input  logic [7:0]   host_index,
+  output logic         host_grant,
+  output logic [63:0]  host_read_data,
+
+  output logic         dump_busy,
+  output logic [1:0]   clear_busy,
+  output logic [1:0]   bank_ready,
+  output logic [4:0]   pointer_off,
+  output logic [4:0]   pointer_on,
+  output logic [15:0]  overrun
+);
+
+  localparam int GROUP_BITS         = $clog2(256 / LANES);
+  localparam int DUMP_CYCLES        = 2 * LANES + 6;
+  localparam int CYCLE_BITS         = $clog2(DUMP_CYCLES + 1);
+  localparam int SNAPSHOT_CYCLE     = 3;
+  localparam int COUNT_SELECT_CYCLE = 4;
+
+  logic                      clk_corr_a;
+  logic                      clk_corr_b;
+  logic                      clk_dump;
+  logic                      clk_counts;
+  logic                      corr_a_enable;
+  logic                      corr_b_enable;
+  logic                      dump_enable;
+  logic                      counts_enable;
+
+  logic                      s1_count;
+  logic [GROUP_BITS-1:0]     s1_group;
+  logic                      s2_count;
+  logic                      s3_count;
+  logic                      s3_first;
+  logic [CYCLE_BITS-1:0]     dump_cycle;
+  logic                      decided_diode;
+  logic [GROUP_BITS-1:0]     decided_group;
+  logic [12:0]               decided_samples;
+  logic                      snapshot_load;
+  logic [LANES-1:0][28:0]    snapshot;
+
+  logic                      clear_last;
+  logic                      count_grant;
+  logic                      read_count;
+  logic                      read_bank;
+  logic [39:0]               count_read;
+  logic [1:0]                bank_enable;
+  logic [1:0]                bank_write;
+  logic [1:0][7:0]           bank_address;
+  logic [1:0][63:0]          bank_write_data;
+  logic [1:0][63:0]          bank_read_data;
+
+  // Dwell control
+  cov_dwell_control #(
+    .LANES           (LANES)
+  ) u_dwell_control (
+    .clk             (clk),
+    .rst             (rst),
+    .s0_valid        (s0_valid),
+    .s0_diode        (s0_diode),
+    .s0_corr_on      (s0_corr_on),
+    .dwell_length    (dwell_length),
+    .clear_start     (clear_start),
+    .clear_banks     (clear_banks),
+    .s1_count        (s1_count),
+    .s1_group        (s1_group),
+    .s2_count        (s2_count),
+    .s3_count        (s3_count),
+    .s3_first        (s3_first),
+    .dump_cycle      (dump_cycle),
+    .dump_busy       (dump_busy),
+    .decided_diode   (decided_diode),
+    .decided_group   (decided_group),
+    .decided_samples (decided_samples),
+    .pointer_off     (pointer_off),
+    .pointer_on      (pointer_on),
+    .overrun         (overrun)
+  );
+
+  cov_clear_control u_clear_control (
+    .clk             (clk),
+    .rst             (rst),
+    .clear_start     (clear_start),
+    .clear_banks     (clear_banks),
+    .clear_last      (clear_last),
+    .clear_busy      (clear_busy),
+    .bank_ready      (bank_ready)
+  );
+
+  // Region clock gates
+  cov_gate_enable #(
+    .LANES              (LANES),
+    .SNAPSHOT_CYCLE     (SNAPSHOT_CYCLE),
+    .COUNT_SELECT_CYCLE (COUNT_SELECT_CYCLE)
+  ) u_gate_enable (
+    .clk                (clk),
+    .rst                (rst),
+    .s0_corr_on         (s0_corr_on),
+    .s1_count           (s1_count),
+    .s2_count           (s2_count),
+    .dump_cycle         (dump_cycle),
+    .host_request       (host_request),
+    .host_count         (host_count),
+    .clear_start        (clear_start),
+    .clear_busy         (clear_busy),
+    .corr_a_enable      (corr_a_enable),
+    .corr_b_enable      (corr_b_enable),
+    .dump_enable        (dump_enable),
+    .counts_enable      (counts_enable)
+  );
+
+  clock_gate u_gate_corr_a (
+    .clk         (clk),
+    .enable      (corr_a_enable),
+    .test_enable (test_mode),
+    .gated_clk   (clk_corr_a)
+  );
+
+  clock_gate u_gate_corr_b (
+    .clk         (clk),
+    .enable      (corr_b_enable),
+    .test_enable (test_mode),
+    .gated_clk   (clk_corr_b)
+  );
+
+  clock_gate u_gate_dump (
+    .clk         (clk),
+    .enable      (dump_enable),
+    .test_enable (test_mode),
+    .gated_clk   (clk_dump)
+  );
+
+  clock_gate u_gate_counts (
+    .clk         (clk),
+    .enable      (counts_enable),
+    .test_enable (test_mode),
+    .gated_clk   (clk_counts)
+  );
+
+  // Lanes, first half on corr_a and second half on corr_b
+  assign snapshot_load = dump_cycle == CYCLE_BITS'(SNAPSHOT_CYCLE);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    cov_lane #(
+      .LANES         (LANES),
+      .LANE          (lane)
+    ) u_lane (
+      .clk           ((lane < LANES / 2) ? clk_corr_a : clk_corr_b),
+      .s1_y          (s1_y),
+      .s1_group      (s1_group),
+      .s3_count      (s3_count),
+      .s3_first      (s3_first),
+      .snapshot_load (snapshot_load),
+      .snapshot      (snapshot[lane])
+    );
+  end
+
+  // Dump engine
+  cov_dump #(
+    .LANES              (LANES),
+    .SNAPSHOT_CYCLE     (SNAPSHOT_CYCLE),
+    .COUNT_SELECT_CYCLE (COUNT_SELECT_CYCLE)
+  ) u_dump (
+    .clk                (clk_dump),
+    .rst                (rst),
+    .dump_cycle         (dump_cycle),
+    .decided_diode      (decided_diode),
+    .decided_group      (decided_group),
+    .snapshot           (snapshot),
+    .clear_busy         (clear_busy),
+    .clear_last         (clear_last),
+    .host_request       (host_request),
+    .host_count         (host_count),
+    .host_bank          (host_bank),
+    .host_index         (host_index),
+    .dump_gate_open     (dump_enable),
+    .counts_gate_open   (counts_enable),
+    .host_grant         (host_grant),
+    .count_grant        (count_grant),
+    .read_count         (read_count),
+    .read_bank          (read_bank),
+    .bank_enable        (bank_enable),
+    .bank_write         (bank_write),
+    .bank_address       (bank_address),
+    .bank_write_data    (bank_write_data),
+    .bank_read_data     (bank_read_data)
+  );
+
+  // Bank SRAMs
+  sram_bank u_bank_off (
+    .clk        (clk_dump),
+    .enable     (bank_enable[0]),
+    .write      (bank_write[0]),
+    .address    (bank_address[0]),
+    .write_data (bank_write_data[0]),
+    .read_data  (bank_read_data[0])
+  );
+
+  sram_bank u_bank_on (
+    .clk        (clk_dump),
+    .enable     (bank_enable[1]),
+    .write      (bank_write[1]),
+    .address    (bank_address[1]),
+    .write_data (bank_write_data[1]),
+    .read_data  (bank_read_data[1])
+  );
+
+  // Counts
+  cov_counts #(
+    .LANES              (LANES),
+    .COUNT_SELECT_CYCLE (COUNT_SELECT_CYCLE)
+  ) u_counts (
+    .clk                (clk_counts),
+    .rst                (rst),
+    .dump_cycle         (dump_cycle),
+    .decided_diode      (decided_diode),
+    .decided_group      (decided_group),
+    .decided_samples    (decided_samples),
+    .clear_busy         (clear_busy),
+    .count_grant        (count_grant),
+    .host_bank          (host_bank),
+    .host_group         (host_index[GROUP_BITS-1:0]),
+    .count_read         (count_read)
+  );
+
+  // Read return
+  assign host_read_data = read_count ? {24'd0, count_read} : bank_read_data[read_bank];
+
+endmodule
