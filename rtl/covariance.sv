@@ -162,18 +162,29 @@ module covariance #(
   assign snapshot_load = dump_cycle == CYCLE_BITS'(SNAPSHOT_CYCLE);
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic        lane_clk;
+    logic [28:0] lane_snapshot;
+
+    if (lane < LANES / 2) begin : g_corr_a
+      assign lane_clk = clk_corr_a;
+    end else begin : g_corr_b
+      assign lane_clk = clk_corr_b;
+    end
+
     cov_lane #(
       .LANES         (LANES),
       .LANE          (lane)
     ) u_lane (
-      .clk           ((lane < LANES / 2) ? clk_corr_a : clk_corr_b),
+      .clk           (lane_clk),
       .s1_y          (s1_y),
       .s1_group      (s1_group),
       .s3_count      (s3_count),
       .s3_first      (s3_first),
       .snapshot_load (snapshot_load),
-      .snapshot      (snapshot[lane])
+      .snapshot      (lane_snapshot)
     );
+
+    assign snapshot[lane] = lane_snapshot;
   end
 
   // Dump engine
