@@ -161,8 +161,9 @@ decision cycle of an accepted dwell until its dump has completed.
 
 A write of CLEAR with bit b set starts a clear of bank b (0 off, 1 on), and
 both banks are cleared together when both bits are set. The pointer of the
-bank's diode state and OVERRUN are set to zero when the clear starts. The
-clear then writes zero to the bank's 256 entries and sets its counts to zero.
+bank's diode state and OVERRUN are set to zero when the clear starts, and
+the bank's counts in the next cycle. The clear then writes zero to the bank's
+256 entries.
 It takes 256 cycles, during which STATUS shows the clear as running. When it
 ends, the bank is ready (STATUS bits 5 and 6). A bank that is cleared again
 keeps its ready bit during the clear, since the correlator cannot be enabled
@@ -268,9 +269,10 @@ A write is refused with reg_error, and has no effect, in these cases:
 
 * CTRL with bit 1 set while a clear is running or either bank is not ready;
 * CLEAR while the correlator is enabled, a dump is pending or running, or a
-  clear is running; a write of CLEAR with neither bit set is accepted and
-  does nothing;
-* DWELL_LENGTH with a value of 0 or above 4096.
+  clear is running, whichever bits are set;
+* DWELL_LENGTH with bits 12:0 at 0 or above 4096 (bits 31:13 are ignored).
+
+A write of CLEAR with neither bit set that is not refused does nothing.
 
 5.5 Wide items
 --------------
@@ -289,9 +291,10 @@ A read of half 0 of any wide item returns bits 31:0 and holds the rest,
 together with the item's address. A read of half 1 returns the held bits if
 they are valid and belong to the same item, and is otherwise refused with
 reg_error. The held value does not change until the next half-0 read, so the
-pair is consistent even while dumps continue. Other requests between the two
-halves do not disturb the staging or held registers. Core reset marks both
-invalid.
+pair is consistent even while dumps continue. One held register serves all
+wide items, so a half-0 read of another item replaces it. Other requests
+between the two halves do not disturb the staging or held registers. Core
+reset marks both invalid, and reg_rst_n marks the held register invalid.
 
 6 Requests That Meet
 ====================
@@ -343,21 +346,25 @@ asserted. The minimum lengths are given below.
 ==========  ============================  ===========================================================
 Reset       Minimum length                Clears
 ==========  ============================  ===========================================================
-core_rst_n  8 core_clk cycles             every core_clk register except the core_clk half of the
-                                          register port
+core_rst_n  8 core_clk cycles             the control state of the core_clk logic, except the
+                                          core_clk half of the register port
 reg_rst_n   4 reg_clk cycles              both halves of the register port
 ==========  ============================  ===========================================================
 
 core_rst_n alone stops the sample path within 4 cycles of its falling edge:
 band_valid is 0 from then on until samples are accepted again. All settings
 return to their reset values, the shadow, staging and held registers become
-invalid, both banks become not ready, and the weight and bank SRAM contents
+invalid, data registers that carry no meaning until written are left as they
+are, both banks become not ready, and the weight and bank SRAM contents
 stay as they were. A register request decided during core reset is refused
 with reg_error. A request already granted is completed and acknowledged
 normally. After the reset ends, the next request is served normally.
 
 reg_rst_n alone returns reg_ack, reg_rdata and reg_error to 0 and abandons any
 transfer. A request that was already decided in core_clk has had its effect,
-but is not acknowledged. While reg_rst_n is asserted, and until 2 reg_clk
-cycles after it is removed, no request is accepted and reg_ack stays 0.
+but may not be acknowledged. Because the reset passes through the two-stage
+synchronizer, an acknowledge can still appear at the first two reg_clk edges
+after reg_rst_n falls. From the third edge, and until 2 reg_clk cycles after
+reg_rst_n is removed, no request is accepted and reg_ack, reg_rdata and
+reg_error stay 0.
 reg_rst_n does not affect the sample path or the correlator.

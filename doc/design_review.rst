@@ -1,0 +1,216 @@
+.. ============================================================================
+.. design_review.rst   Menai-HRE plan review findings and their coverage
+.. ============================================================================
+
+==========================
+Menai-HRE Design Review
+==========================
+
+Before design work, the plan of Menai-HRE was worked through case by case
+against the requirements, its budgets were recomputed, and every fault that
+could be shown with a failing case was recorded. Findings R1 to R11 come from
+that review, and cases S1 to S5 from a second reading of the plan. Each fault
+is fixed in the specification or carries the reason why it is not.
+
+In the table, "Specification" is the Menai-HRE Specification
+(doc/menai_hre.rst) and "Interface" is the Menai-HRE Interface
+(doc/interface.rst), each with a section number. A run named test=NAME is a
+run of the top-level testbench. A test, run or script that does not exist yet
+is marked planned.
+
+1 Findings
+==========
+
+The findings, their severity, their fix and the test or run that covers each
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 32 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - After core reset no engine is enabled, so every regional gate stays
+       closed and the synchronous reset never reaches the gated registers,
+       leaving band_valid unknown. An offset written before enabling is
+       acknowledged but not stored. Disabling recombination in mid-traffic
+       freezes band_valid high, and a dwell that ends while the dump gate is
+       closed loses its snapshot.
+     - high
+     - Every gate enable is true during core reset, for a host write to its
+       region, while samples are in flight and while a snapshot is pending.
+       The gate-enable registers reset to 1, the S0 to S6 flags are ungated,
+       and the minimum core reset covers one gated edge (Specification 9.2
+       and 10.2).
+     - test=gating, test=reset_min, the four-state reset simulation and
+       sign-off's gate-level runs from random starts, planned
+   * - R2
+     - With LANES = 16, dwells of 4,096 samples and a steady diode, the
+       group pointer advanced only when the dump finished, about 40 cycles
+       after the next dwell had started. That dwell's products for group g
+       were added to group g+1 on every sweep.
+     - high
+     - A dwell takes its group and diode state at its first sample and
+       carries them with its snapshot. Acceptance is decided in the decision
+       cycle, and the pointer advances there (Interface 4.2).
+     - test=sweep, back-to-back dwells of one diode state and of alternating
+       states over a full sweep, every entry and count against the model,
+       planned
+   * - R3
+     - The swap-enable copies were registered in S1, so the active weights
+       loaded one edge late, after S2 had multiplied the framed sample by
+       the old set. band_frame then marked a result of the old set.
+     - high
+     - The ten swap-enable copies are S0 registers taken from phase_frame
+       and phase_valid and combined with local copies of shadow valid, so
+       the active weights load at the edge that writes the framed sample
+       into S1 (Specification 5).
+     - test=swap, including frames on consecutive cycles and a frame before
+       the shadow load completes, planned
+   * - R4
+     - The stages S0 to S7 were eight registers, so the latency was 8 and
+       not 7, with one cycle left against the bound of 9.
+     - medium
+     - The transport stage was merged into the shift and round stage. S0 to
+       S6 give 7 cycles, and latency is defined port to port as the number
+       of register stages (Specification 4.2).
+     - latency_cycles printed by every bench run and held at 9 by the
+       locked goal, test=workload, planned
+   * - R5
+     - The core raised its acknowledge and core_rst_n fell 0.5 ns later. The
+       acknowledge was cleared within 2.8 ns, less than a reg_clk period, so
+       the host saw no acknowledge, or an error for a write already
+       committed to SRAM.
+     - medium
+     - Both halves of the handshake belong to the register port. Its
+       core_clk half is reset by reg_rst_n through a core_clk synchronizer,
+       never by core_rst_n, and decides each request exactly once, executed
+       or refused with reg_error (Interface 5.2 and 7).
+     - test=reset_core, test=reset_reg and test=reset_min, with each reset
+       in each cycle of a transfer, at minimum length, alone and together,
+       from a random start, and an access in the first cycle after each
+       reset, planned
+   * - R6
+     - The host clears the on bank and enables the correlator. Dumps, which
+       have priority, write entries 48 to 63 while the clear is still at
+       entry 58, so six entries are zeroed after receiving a dwell whose
+       count survives.
+     - medium
+     - A status bit shows a running clear, and enabling the correlator
+       during a clear is refused with reg_error. A clear also zeroes the
+       bank's counts and its pointer (Interface 4.4 and 5.4).
+     - test=clear_enable at dwell length 1, planned
+   * - R7
+     - East of the keep-out the south band was 72 x 28 um. The two 256x64
+       banks took 37 um of its width, leaving about 980 um2 against about
+       2,200 um2 for corr_b and the dump at 52%.
+     - high
+     - The banks, the dump engine and the counts moved to the north-east
+       corner, and the lanes fill the south band on both sides of the
+       keep-out. Every region is sized from its area in a table
+       (Specification 12.3 and 12.4).
+     - the region area table (Specification 12.4) and the density map at
+       the first placement, the floorplan check in CI, planned
+   * - R8
+     - The root multiplexer (AO22 and inverter) took 30 ps at SS, and the
+       dump region had about 2,050 sinks at LANES = 16, needing a fourth
+       leaf level. Insertion reached 345 ps, and about 370 ps at LANES = 8.
+     - medium
+     - Insertion is measured from the core_clk port after the modelled
+       driver, with 40 ps for the root. The dump region is split into dump
+       and counts, and no region exceeds about 1,300 sinks (Specification
+       10.2 and 10.4).
+     - the per-region clock report (insertion, skew and gated share at SS
+       and FF) after clock tree synthesis, planned
+   * - R9
+     - The format region (about 110 sinks) needed one leaf level and the
+       counts region three, a gap of 60 ps, so the global skew reached about
+       90 ps and S0 and S6 arrived outside the 47 ps port-register window.
+     - medium
+     - Every region has the same leaf depth, small ones padded. Region means
+       lie within 20 ps of each other, and port registers within 5% of the
+       period of the mean arrival (Specification 10.4).
+     - the per-region clock report after clock tree synthesis and sign-off's
+       clock check, planned
+   * - R10
+     - A count holds 0x00_FFFF_F800. The host reads the low word, a dump
+       adds 4,096, and the high word then reads 0x01, giving a value 2^32
+       too large.
+     - low
+     - Reading the low half of a count holds its high half, as for entries
+       (Interface 5.5).
+     - tests/unit/count_hold, a unit-level test of the hold register with a
+       count crossing bit 32, which the top-level bench cannot reach,
+       planned
+   * - R11
+     - Sign-off's utilisation_pct divides by the whole core, keep-out
+       included, so the plan's 52% reads 49.4% there.
+     - low
+     - None to the definition, because the keep-out holds nothing by
+       requirement and is not placeable area. The specification states the
+       difference, and the project's floorplan script measures over the core
+       less the keep-out (Specification 12.1).
+     - the floorplan check in CI, planned
+   * - S1
+     - A dump is running and the host reads an entry of the same bank. The
+       read waits behind the dump, and core_rst_n takes effect ten cycles
+       later. The dump engine, arbitration and read return are reset but the
+       register port is not, so reg_ack never rises, or reset data is
+       acknowledged without reg_error. A weight write waiting behind a
+       shadow load fails the same way.
+     - high
+     - A request is decided at its access edge. One still waiting when core
+       reset begins is refused with reg_error and has no effect. A granted
+       access completes, and its return path carries no core reset
+       (Interface 5.2 and 7).
+     - test=host_race, planned
+   * - S2
+     - A group's sums hold 8,192 samples. core_rst_n alone clears the 40-bit
+       count but not the SRAM, so after one more dwell of 4,096 samples the
+       entries are three times too large for their count, and nothing shows
+       it. A core reset during a clear leaves the rest of the bank
+       uncleared, yet enabling is accepted.
+     - high
+     - Core reset leaves both banks not ready, and the correlator enable is
+       refused with reg_error until a clear of each bank has completed
+       (Interface 4.4 and 5.4).
+     - test=reset_core and test=clear_enable, planned
+   * - S3
+     - The host writes the low half of a weight word and is acknowledged.
+       core_rst_n alone then clears the staging register, and the high half
+       written after the reset commits the word with a zero low half and no
+       reg_error. A 64-bit entry read across a core reset pairs its low half
+       with a cleared high half in the same way.
+     - medium
+     - Staged and held halves carry a valid bit and the item's address, both
+       cleared by core reset. A high-half access without its matching low
+       half is refused with reg_error and has no effect (Interface 5.5).
+     - test=host_race, planned
+   * - S4
+     - The dump engine is busy until cycle 20. Sample A (diode off) is in S1
+       at cycle 5, and phase_valid then stays low until sample B (diode on)
+       arrives at cycle 100. A model deciding at A discards the dwell, while
+       logic that can only decide at B accepts it and advances the pointer,
+       so later off dwells go to other groups. The snapshot, tied to the
+       next dwell's first product, had no predictable cycle after a gap.
+       Tests with continuous valid samples pass.
+     - high
+     - A diode end is decided when the ending sample is in S0, and a length
+       end when the last sample is in S1. The snapshot is taken 3 cycles
+       after the decision cycle whether or not another sample arrives
+       (Interface 4.2 and 4.3).
+     - test=gaps, planned
+   * - S5
+     - Only recombination is enabled, with valid samples Z then A, and the
+       host disables it. At that edge A enters S0, Z enters S1 and the input
+       gate's enable falls. S1 keeps Z while A's ungated flag moves on, so Z
+       is multiplied a second time and its result leaves as A's with
+       band_valid high.
+     - high
+     - The input gate stays open for the edge that writes every accepted S0
+       sample into S1 (Specification 10.2).
+     - test=gating, planned

@@ -1,0 +1,764 @@
+.. ============================================================================
+.. menai_hre.rst   Menai-HRE specification and datasheet
+.. ============================================================================
+
+==========================
+Menai-HRE Specification
+==========================
+
+1 Overview
+==========
+
+Menai-HRE is a harmonic-recombination matrix engine for the digitizer chip of
+a radio-astronomy receiver. Four copies are placed on the chip, one for each
+polarization and IF path. Each copy takes sixteen 8-bit phase samples per
+core_clk cycle from the sampled-LO front end, forms I and Q of one harmonic
+band with programmable weights, and accumulates a 16 x 16 covariance matrix of
+the phases for the host's weight solver.
+
+The block is implemented flat, as one sign-off level named ``menai_hre``, in
+ASAP7. The RTL is SystemVerilog. Synthesis runs in OpenROAD-flow-scripts, and
+every later stage is a Tcl script of the project run in OpenROAD. Ports,
+registers and the outcome of every request are specified in the Menai-HRE
+Interface (doc/interface.rst), which is authoritative where it is more precise
+than this document.
+
+The key figures are listed below. Cell counts and areas are planning
+estimates until the first synthesis replaces them.
+
+=============================  ===============================================
+Figure                         Value
+=============================  ===============================================
+Sample clock                   core_clk, 1062.5 MHz, written as 941 ps
+Samples                        16 phases of 8 bits per cycle
+Output                         one I and Q pair of 16 bits per accepted sample
+Latency                        7 cycles, constant (bound 9)
+Correlator lanes               LANES = 16 (8, 16 or 32 legal)
+Standard cells                 about 50,000 as placed (planning estimate)
+SRAM macros                    five fakeram7_128x64, two fakeram_256x64
+Outline                        180 x 112 um first estimate, 1.6 by 1
+Utilization                    52% over the core less the keep-out
+Core_clk insertion, skew       at most 350 ps, at most 80 ps
+Static IR drop                 at most 3% per rail
+=============================  ===============================================
+
+2 Function
+==========
+
+Every cycle in which phase_valid is high, the block takes a sample of sixteen
+signed phases x[p]. It removes a programmable 8-bit offset o[p] from each
+phase, giving a 9-bit value y[p]. The recombination array multiplies y by
+32 signed 10-bit weights of the active weight set and sums two groups of
+sixteen products into I and Q. The output formatter shifts both sums right by
+a programmable amount, rounds to nearest and saturates to 16 bits, and drives
+band_i and band_q with band_valid and band_frame. One result leaves the block
+for every accepted sample, so the throughput is one result per cycle.
+
+At the same time, the covariance correlator accumulates products y[r] x y[j]
+over a dwell of consecutive samples, in LANES lanes that each serve one
+matrix entry. At the end of a dwell its sums are added into a bank in SRAM,
+one bank for each state of the noise diode, together with the number of
+samples. The host reads the banks through the register port, solves for new
+weights and writes them into the weight store. A new weight set becomes active
+at a sample marked by phase_frame.
+
+The exact arithmetic (offset, rounding, saturation) is given in the Menai-HRE
+Interface, section 2.
+
+3 Units
+=======
+
+The block contains the units listed below. The cell counts are planning
+estimates for 16 correlator lanes and are replaced by the measured counts of
+the first synthesis.
+
+======================  ======================================================  ========
+Unit                    Content                                                 Cells
+======================  ======================================================  ========
+Input stage             phase capture, per-phase offset removal, control flags  1,500
+Recombination array     32 signed 9 x 10 multipliers, two 16-input adder        18,000
+                        trees, 320 active weight registers
+Weight store            five 128x64 SRAMs, shadow registers, write staging,     2,500
+                        load control
+Covariance correlator   LANES lanes of 9 x 9 multiply and 29-bit accumulate,    9,000
+                        snapshot registers
+Covariance dump         read-modify-write of two 256x64 banks, sample counts,   4,000
+                        clear
+Output formatter        shift, round, saturate, band output registers           1,000
+Register port           reg_clk handshake, crossings, address decode, read mux  2,000
+Control sequencer       enables, dwell control, clock-gate enables, status      1,500
+======================  ======================================================  ========
+
+The units add up to about 39,500 cells. The rest of the planned 50,000 is
+taken as the buffering that placement, timing repair and clock tree synthesis
+add, the 320-register swap fanout in particular.
+
+The sizing parameter is LANES. It is 8, 16 or 32, since a full sweep of the
+256 matrix entries takes 256/LANES dwells of each diode state. LANES starts at
+16. After the first synthesis it is set to the value whose placed cell count
+comes nearest 50,000, and the figures in this document are corrected to the
+measured ones.
+
+4 Data Path
+===========
+
+4.1 Pipeline
+------------
+
+Samples are signed two's complement. A sample presented on the ports in cycle
+c is in S0 during cycle c+1, in stage Sk during cycle c+1+k, and on band_i and
+band_q during cycle c+7. The stages are given in the next table.
+
+=====  ========================================================  ==================================
+Stage  Recombination                                             Correlator
+=====  ========================================================  ==================================
+S0     capture phase_sample, phase_valid, phase_frame,           S0 flags (valid, diode, correlator
+       phase_diode, the ten swap-enable copies                   enable), decision of a diode end
+S1     y[p] = x[p] - o[p], 9 bits, active weights load at the    same y, decision of a length end
+       edge that writes a framed sample here
+S2     32 products of 9-bit sample and 10-bit weight             select y[r] and y[j] for each lane
+S3     adder trees, first part                                   9 x 9 products
+S4     adder trees, carry-propagate to 23 bits                   accumulate, 29 bits
+S5     right shift, round to nearest, saturate to 16 bits        snapshot, 3 cycles after decision
+S6     band_i, band_q, band_valid, band_frame registers          (dump engine follows)
+=====  ========================================================  ==================================
+
+How S2 to S4 split the multipliers and trees is left to the RTL. The word
+widths follow from the operand ranges. y lies between -255 and 255 and a
+weight between -512 and 511, so a product needs 18 bits and the largest sum,
+16 x 255 x 512 = 2,088,960, needs 22. The trees carry 23 bits, one to spare. A
+correlator product of two values of y is at most 65,025 in magnitude, and a
+dwell of 4,096 samples sums to at most 266,342,400, which is below 2^28, so
+29-bit signed accumulators cannot overflow.
+
+4.2 Latency
+-----------
+
+Latency is the number of core_clk cycles from the cycle in which a sample is
+on phase_sample to the cycle in which its result is on band_i and band_q. It
+equals the number of register stages on the path, S0 to S6, which is 7. The
+requirement bounds it at 9 because the channelizer aligns both polarizations
+by sample count, so the latency is also constant and does not depend on any
+setting. The two spare cycles are kept for fixes that a timing report calls
+for. The bench reports the figure as latency_cycles.
+
+5 Weight Sets
+=============
+
+A weight set is 32 signed 10-bit weights, 16 for I and 16 for Q, packed into
+320 bits. Weight w occupies bits 10w+9 to 10w, and SRAM m holds bits 64m+63 to
+64m, so the five SRAMs use one set address and a whole set is read in one
+cycle. The store holds 128 sets.
+
+The host writes the index of the next set into WSET_SELECT. The weight store
+reads that set into 320 shadow registers and marks the shadow valid within 3
+cycles of the write's decision. The 320 active registers load from the shadow
+at the edge that writes the framed sample into S1. The framed sample
+(phase_frame and phase_valid both high, accepted for recombination) is
+therefore the first one multiplied by the new set, and its result carries
+band_frame. No sample sees a mix of two sets.
+
+The load enable is taken from S0. phase_frame and phase_valid are captured in
+ten S0 registers, each placed beside its group of 32 active registers and
+combined there with a local copy of shadow valid, so no net fans out to 320
+loads. These ten copies are port registers for timing. A swap needs
+recombination enabled, so a pending set waits for the first framed sample
+after recombination is enabled. The rules for a set select that meets a
+pending swap or a running load are in the Menai-HRE Interface, sections 3 and
+6.
+
+6 Covariance Correlator
+=======================
+
+This section summarizes the correlator. The register-visible rules are given
+exactly in the Menai-HRE Interface, section 4, and are not restated here.
+
+A dwell accumulates y[r] x y[j] over consecutive samples accepted for the
+correlator. Lane k of group g serves matrix entry e = g x LANES + k, with
+r = e / 16 and j = e mod 16, so there are G = 256/LANES groups (16 for
+LANES = 16). A dwell ends after its programmed length L (1 to 4,096 samples)
+or at the first sample whose diode state differs from the dwell's, and that
+sample starts the next dwell, so no sample is lost.
+
+There is one group pointer for each diode state. A dwell takes its group and
+diode state at its first sample, and both travel with its snapshot. Every
+dwell end is decided in one cycle, the decision cycle: a length end when its
+last sample is in S1, a diode end when the ending sample is in S0. The dump
+engine is busy for D = 2 x LANES + 6 = 38 cycles per accepted dwell. A dwell is
+accepted when its decision cycle is at least D cycles after that of the
+previous accepted dwell. Its pointer then advances in the decision cycle, so a
+dwell that starts in that cycle already takes the next group. Otherwise the
+dwell is discarded, OVERRUN counts it, and the pointer stays. With valid
+samples in every cycle, length-ended decisions are L cycles apart, so every
+dwell is accepted when L is at least 38.
+
+The snapshot registers take the sums 3 cycles after the decision cycle. When
+the next dwell follows directly, its first product enters the accumulators at
+that same edge. The dump engine adds each sum, sign-extended, into its 64-bit
+entry of the on or off bank, and adds the dwell's sample count to the 40-bit
+count of that bank and group. A dump needs 2 x LANES bank accesses, one read
+and one write per entry, so each dump leaves at least 6 of its 38 cycles free
+for host reads.
+
+A clear writes zeros into the 256 entries of a bank and sets its counts, the
+pointer of its diode state and OVERRUN to zero, in at most 260 cycles. After
+core reset both banks are not ready, because the sums in SRAM survive the
+reset while the counts do not. The correlator can be enabled only while both
+banks are ready and no clear runs. A full sweep of 16 dwells of 4,096 samples
+takes 65,536 samples of each diode state, 61.7 us at 1062.5 MHz. With every
+sample in one diode state, a 40-bit count of one group reaches 2^40 after
+about 4.6 hours, which bounds the time between clears.
+
+7 Memories
+==========
+
+The seven macros are the kit's fakeram views, each behind a wrapper module.
+The project writes their behavioural models, because the kit ships none for
+fakeram7_128x64 and its fakeram_256x64 model ORs writes. The views are
+typical-only, so every timing figure that involves an SRAM is an estimate. The
+macros and their users, in priority order, are listed below.
+
+====================  ================  ===============  =============================================
+Instance group        Master            Size (um)        Users, highest priority first
+====================  ================  ===============  =============================================
+weight SRAM 0 to 4    fakeram7_128x64   16.72 x 21.60    shadow load, host write, host read
+covariance bank on    fakeram_256x64    16.72 x 42.00    dump read-modify-write, clear, host read
+covariance bank off   fakeram_256x64    16.72 x 42.00    dump read-modify-write, clear, host read
+====================  ================  ===============  =============================================
+
+Each SRAM is single-ported without a write mask. A host write of a weight word
+goes through a staging register: the low half stages, and the high half
+commits the whole word. A 64-bit entry and a 40-bit count are each read as
+two halves, and the first read holds the second half so that the pair stays
+consistent while dumps continue. The design relies neither on rd_out after a
+write nor on rd_out more than one cycle after a read. A host read waits at
+most 2 cycles behind a shadow load. The outcome of every meeting of two users
+is given in the Menai-HRE Interface, section 6.
+
+8 Clocks and Modes
+==================
+
+The clocks are listed below with their SDC names, which equal their port
+names.
+
+==========  ====================================  =========  ===================  =====
+Clock       Source                                Period     Setup / hold         Mode
+                                                             uncertainty
+==========  ====================================  =========  ===================  =====
+core_clk    LO synthesizer PLL, south edge        941 ps     28 ps / 8 ps         func
+reg_clk     receiver control processor, north     8.0 ns     240 ps / 8 ps        func
+scan_clk    tester, south edge                    10.0 ns    28 ps / 8 ps         shift
+==========  ====================================  =========  ===================  =====
+
+The period of core_clk is written as 941 ps, slightly shorter than
+1/1.0625 GHz. core_clk is synchronous with both data neighbours, and reg_clk
+is asynchronous to it. Timing is closed at SS (0.63 V, 100 C), and hold is
+also met at FF.
+
+There are two modes. In func, test_mode and scan_en are 0. In shift, both are
+1, and scan_clk drives every register through a clock multiplexer at the root
+of the core_clk trunk (clk_core_root) and a second one at the root of the
+reg_clk tree (clk_reg_root). The multiplexers are built from kit cells.
+
+9 Resets
+========
+
+9.1 Reset structure
+-------------------
+
+core_rst_n and reg_rst_n are active low and asynchronous. Each is taken
+through a two-stage reset synchronizer, and every register resets
+synchronously, because no ASAP7 scan flop has an asynchronous reset. The
+synchronizers and the parts that they reset are listed below.
+
+==========  =============  ===============  ===============================================
+Signal      Input          Clock            Resets
+==========  =============  ===============  ===============================================
+rst_core    core_rst_n     clk_core_root    every core_clk register except the register port
+rst_regc    reg_rst_n      clk_core_root    core_clk half of the register port
+rst_reg     reg_rst_n      clk_reg_root     reg_clk half of the register port
+==========  =============  ===============  ===============================================
+
+Both clocks must run during either reset. What each reset alone does at the
+ports is given in the Menai-HRE Interface, section 7, which also fixes the
+minimum lengths: 8 core_clk cycles for core_rst_n and 4 reg_clk cycles for
+reg_rst_n. The rest of this section derives why those lengths are enough.
+
+A synchronizer's first stage samples an asynchronous level, so an edge that
+falls close to a change of that level may capture either value. A reset that
+is low for N cycles of its synchronizer's clock is therefore captured with
+certainty at N - 1 edges at least, and the synchronized reset is then high
+at the same number of edges.
+
+9.2 Core reset length
+---------------------
+
+The sequence after core_rst_n falls is given below for the worst phase, with
+the core_clk edges counted from the fall.
+
+==========  ==================================================================
+Edge        Event
+==========  ==================================================================
+1           the first synchronizer stage may miss the fall
+2           the first stage holds the reset level
+3           rst_core rises at the second stage
+4           ungated registers reset: the S0 to S6 flags (band_valid low from
+            this edge, within 4 cycles of the fall), the gate-enable registers
+            (set to 1), the control registers, and the staged and held halves
+            (invalid). The register port sees rst_core and refuses or aborts
+            every request that it decides from this edge on.
+5           one gated edge in every region, because every enable register is
+            now 1: every gated register resets, the S1 to S6 data included
+==========  ==================================================================
+
+Edges 4 and 5 need rst_core high at two successive edges, so a core reset of 3
+cycles is enough. The other terms add nothing. The pipeline is cleared at edge
+4 through its ungated flags, and no stage needs to be drained by clocking. The
+register port's view of the core reset needs no crossing, because its core_clk
+half reads rst_core on the same clock, and the reg_clk side learns of the reset
+only through reg_error. The specified 8 cycles give rst_core high at 7 edges,
+5 more than needed.
+
+9.3 Register reset length
+-------------------------
+
+The register port must come out of reset with both handshake levels at 0 on
+both sides of the crossing. The request and acknowledge synchronizers carry no
+reset, so they are cleared only by the levels that they carry. With
+T_r = 8.0 ns and T_c = 0.941 ns, the sequence after reg_rst_n falls is as
+follows.
+
+* rst_regc rises within 3 T_c, and the core_clk half clears its acknowledge
+  level by 4 T_c (3.8 ns). The reg_clk acknowledge synchronizer carries the 0
+  through both stages by 4 T_c + 2 T_r (19.8 ns).
+* rst_reg rises within 2 T_r, and the reg_clk half clears its request level
+  at the next edge, by 3 T_r (24 ns). The core_clk request synchronizer
+  carries the 0 through both stages within a further 2 T_c.
+* After reg_rst_n rises, the core_clk half stays in reset for at least 2 T_c
+  and the reg_clk half for at least 2 T_r.
+
+The core_clk half must not leave reset while its synchronizer still shows a
+request from before the reset, or it would execute that request again. The
+cleared request reaches it at most 3 T_r + 2 T_c after the fall, and it leaves
+reset at least L + 2 T_c after the fall, for a reset of length L. So L must
+exceed 3 T_r, and 4 reg_clk cycles (32 ns) is the smallest whole number, with
+8 ns to spare. The acknowledge side is clean after 19.8 ns, and the reg_clk
+half leaves reset at least L + 2 T_r after the fall, so a reset of one
+reg_clk cycle already covers it. The core_clk half always leaves reset first,
+within 3 T_c of the release, while the reg_clk half needs at least 2 T_r, so
+no request is accepted while the logic behind it is still in reset.
+
+10 Clock Regions and Gating
+===========================
+
+10.1 Core clock structure
+-------------------------
+
+The core_clk trunk is planned and placed by script. It starts at the root
+multiplexer beside the keep-out on the south edge, runs north along the
+keep-out's west side and reaches a central tap above it. A balanced H-tree
+then reaches one regional clock gate per region. Each gate is a kit ICG cell
+behind a wrapper, with its test enable on test_mode. The clock tree builder
+builds only the leaf trees below each gate, at the same depth in every region.
+
+10.2 Regions and gate enables
+-----------------------------
+
+The regions, their sinks for LANES = 16, and their gate enables are listed
+below. Every enable is also true while the core_clk logic is in reset, so that
+the synchronous reset reaches every gated register, and every gate-enable
+register resets to 1 for the same reason.
+
+=========  ========================================  =====  ==============================================
+Region     Registers and SRAM clocks                 Sinks  Gate enabled, beside core reset, when
+=========  ========================================  =====  ==============================================
+input      S0 and S1 data, offsets                   430    an engine is enabled, an accepted sample is on
+                                                            its way into S1, or an offset write is pending
+array_i    I products and tree, 160 active weights   900    recombination is enabled, a sample is on its
+                                                            way into S2 to S4, or a swap is due
+array_q    Q products and tree, 160 active weights   900    as array_i
+format     S5 and S6 data                            100    recombination is enabled, or a sample is on
+                                                            its way into S5 or S6
+weights    shadow registers, staging, five weight    400    a shadow load, a swap, or a host weight access
+           SRAM clocks                                      is pending
+corr_a     lanes 0 to 7, their snapshots             700    the correlator is enabled, a sample is on its
+                                                            way into S2 to S4, or a snapshot is pending
+corr_b     lanes 8 to 15, their snapshots            700    as corr_a
+dump       dump engine, both bank SRAM clocks        300    a dump, a clear, or a host entry read is
+                                                            pending
+counts     40-bit sample counts, count read          1,300  a dump, a clear, or a host count read is
+           register                                         pending
+=========  ========================================  =====  ==============================================
+
+Each enable comes from its own register, placed beside its gate and computed
+one cycle ahead, so the register is 1 in every cycle whose closing edge writes
+a sample, a weight, a snapshot or a host value into the region. In
+particular, the input gate stays open for the edge that writes every accepted
+S0 sample into S1, even when the engine enables fall at the edge before, so an
+accepted sample is never lost or duplicated. The valid and frame flags of S0
+to S6 sit on the ungated branch, so band_valid falls 7 cycles after
+recombination is disabled and the pipeline drains before its gates close.
+
+No region holds more than about 1,300 sinks. A region that grows past that
+with LANES is split into two regions with the same enable.
+
+10.3 Ungated branch
+-------------------
+
+The control sequencer, the core_clk half of the register port, the
+synchronizers, the pipeline flags, the ten swap-enable copies and the
+gate-enable registers form an ungated branch, balanced to the same insertion
+delay as the leaves. At least 90% of the core_clk registers must be behind a
+regional gate. The regions hold 5,723 registers (the sinks above less the
+seven SRAM clock pins), so the ungated branch may hold at most 635 registers.
+About 570 are planned, which puts 90.9% of the core_clk registers behind a
+gate.
+
+10.4 Insertion budget
+---------------------
+
+Insertion delay is measured from the core_clk port, after the modelled
+driver, to every register and SRAM clock pin. The targets are at most 350 ps
+and a skew of at most 80 ps, at SS and at FF. The budget at SS is divided as
+follows.
+
+======================================================  ========
+Segment                                                 Budget
+======================================================  ========
+port and root multiplexer                               40 ps
+trunk around the keep-out to the central tap            85 ps
+H-tree branch to a regional gate                        55 ps
+regional gate                                           45 ps
+leaf tree, the same number of levels in every region    95 ps
+reserve                                                 30 ps
+total                                                   350 ps
+======================================================  ========
+
+A gate's clock pin is reached after 180 ps, and the enable register beside it
+is clocked at full insertion, about 320 ps. The enable path therefore loses
+140 ps, and with the 28 ps uncertainty it still has 773 ps of the 941 ps
+period, which is ample for one register beside the gate. Small regions are
+padded to the same leaf depth as large ones, because a shallow leaf would
+arrive up to 60 ps early. Every region's mean insertion lies within 20 ps of
+the others at both corners, which leaves 60 ps of the skew target inside a
+region. The port registers (S0, the ten swap-enable copies and S6) lie within
+5% of the period, 47 ps, of the mean arrival. Trunk and H-tree use SLVT
+buffers on M5 to M7 with double width and spacing. Registers are LVT, and SLVT
+stays below 28% of all cells.
+
+10.5 Region boundaries
+----------------------
+
+The regions follow the units. Where a region must be split, or a group of
+registers could join either of two neighbouring regions, the registers are
+assigned by min-cut bisection with terminal propagation. The ports, the
+regional gates and the registers already placed outside the region act as
+fixed terminals on their side of the cut, so each register joins the side
+nearer the logic that it connects to. As "Terminal propagation" describes in
+its sections The template and Pitfalls, the terminals stay fixed, do not count
+for the balance, and a pin on the cut line pulls to neither side. The report
+"Mincut Placement with Terminal Propagation" (section Experimental Results)
+found an average wirelength reduction of 27.8% over a plain min-cut on four
+benchmark circuits, which is the reason to propagate terminals here.
+
+11 Scan
+=======
+
+Every register is a scan flop. There are 16 chains, from scan_in[k] to
+scan_out[k]. Chains 0 to 14 hold the core_clk registers, are stitched by
+region and placement, and are balanced. With about 6,300 core_clk registers
+planned, each holds about 420, and one load at 100 MHz takes 4.2 us. Chain 15
+holds the reg_clk registers, about 100.
+
+No chain ends on the first stage of a synchronizer. That stage samples an
+asynchronous level in functional mode, and a chain output taken from it would
+carry a possibly metastable value to a port. scan_out is 0 in functional mode,
+as the Menai-HRE Interface, section 1, states.
+
+The ASAP7 scan flop (SDFH) has only an inverting output, so each stage inverts
+the shifted data. A pattern shifted through a chain of n registers leaves it
+inverted when n is odd, and the project's shift simulation expects this.
+
+12 Floorplan
+============
+
+12.1 Outline
+------------
+
+The die is a rectangle of 1.6 by 1, sized so that the routed design sits at
+52% utilization. Utilization is the area of standard cells (taps included,
+fill and decap excluded) and macros over the core area less the keep-out.
+Sign-off's utilisation_pct divides by the whole core, keep-out included, so it
+reads 0.95 times the figure, 49.4% for 52%, and is not used for this target.
+
+The keep-out is a fifth of the width by a quarter of the height, 1/20 of the
+core. The core area is therefore the cell and macro area divided by
+0.52 x 0.95 = 0.494. The first estimate is derived below.
+
+===================  ========================  ==============================================
+Item                 Area (um2)                Basis
+===================  ========================  ==============================================
+registers            2,330                     6,393 scan flops of 1.35 x 0.27 um (SDFHx1)
+other cells          4,361                     43,607 cells at an assumed 0.100 um2 average
+well taps            111                       3,817 taps and end caps of 0.108 x 0.27 um,
+                                               every 25 um and at both ends of 415 rows
+macros               3,210                     5 x 16.72 x 21.60 + 2 x 16.72 x 42.00 um
+cells and macros     10,012
+at 52%               19,255                    core less keep-out
+core                 20,268                    divided by 0.95
+outline at 1.6:1     180.1 x 112.5 um
+first estimate       180 x 112 um              52.3% by the plan's definition, 49.7% by
+                                               sign-off's
+===================  ========================  ==============================================
+
+The 0.100 um2 average lies between a NAND2xp5 (0.058 um2) and a full adder
+FAx1 (0.204 um2), which dominate the multiplier arrays. The floorplan script
+snaps the core to whole rows (0.27 um) and sites (0.054 um), and the outline
+is fixed at RTL freeze from the synthesized area.
+
+12.2 Keep-out and ports
+-----------------------
+
+The keep-out is centred on the south edge, a fifth of the width wide and a
+quarter of the height deep, 36 x 28 um at x = 72 to 108 um in the first
+estimate. It holds the PLL's loop filter and no cell, buffer, power strap or
+wire on any layer. The port sides follow the data flow, as the next table
+shows.
+
+======  ===================================================  =====  ===================
+Edge    Ports                                                Pins   Delay budget
+======  ===================================================  =====  ===================
+west    phase_sample[127:0], phase_valid, phase_frame,       131    380 ps input
+        phase_diode
+east    band_i[15:0], band_q[15:0], band_valid, band_frame   34     425 ps output
+north   reg_clk, reg_rst_n, reg_req, reg_write,              84     4.0 ns each way
+        reg_addr[13:0], reg_wdata[31:0], reg_ack,
+        reg_rdata[31:0], reg_error
+south   core_clk (beside the keep-out), core_rst_n,          37     tester budget
+        scan_clk, scan_en, test_mode, scan_in[15:0],
+        scan_out[15:0]
+======  ===================================================  =====  ===================
+
+12.3 Arrangement
+----------------
+
+Data flows from west to east. The input stage sits on the west edge, the two
+array regions fill the middle band with array_i above array_q, and the
+formatter sits on the east edge. The five weight SRAMs form a row along the
+north edge in the west half, with the shadow registers below them. The
+register port and the control sequencer sit at the north centre, below their
+pins. The two covariance banks stand in the north-east corner, with the dump
+engine and the counts below them. The correlator lanes fill the south band on
+both sides of the keep-out, and their snapshots reach the dump engine over a
+pipelined path. A free channel beside the keep-out's west side is kept for the
+trunk. The first arrangement is sketched below.
+
+::
+
+   0                          90                          144         180 um
+   +---------------------------+---------------------------+-----------+ 112
+   | W0  W1  W2  W3  W4        | register port, control    | bank bank |
+   | shadow registers          |                           | dump,     |
+   +------+--------------------+---------------------------+ counts    |
+   | input| array_i                                        +-----------+
+   | stage| array_q                                        |   format  |
+   +------+-------------------+------------+---------------+-----------+ 28
+   | corr_a                   |  keep-out  | corr_b                    |
+   +--------------------------+------------+---------------------------+ 0
+                              72  core_clk 108
+
+Every signal pin of both SRAM masters lies on the macro's west edge, on M4,
+and the macros obstruct only M1 to M4. The macros are placed unrotated (pins
+west) or mirrored about the vertical axis (pins east), so that two macros face
+one pin channel and their pins face the logic that uses them. W0 (mirrored)
+and W1 face one channel, W2 (mirrored) and W3 a second, and W4 (mirrored)
+faces east towards the register port. The off bank (mirrored) and the on bank
+face a channel of their own, from which the dump engine is reached.
+Each channel is 2.16 um wide (45 M5 tracks), enough to turn every pin from M4
+to M5, since signals then leave over the macros on M5 to M7. The channels are
+too narrow for taps and are blocked for placement. The weight row is then
+5 x 16.72 + 3 x 2.16 = 90.1 um long, the west half of the first outline, and
+the bank pair is 35.6 um wide and 42 um deep.
+
+The south band is 28 um deep, the keep-out's depth. Each side of the keep-out
+offers 72 x 28 = 2,016 um2. corr_b needs about 1,450 um2 at 52%, its planned
+area with its part of the unassigned cells, so the band holds the lanes with
+room to spare, and the banks are kept out of it.
+
+12.4 Region areas
+-----------------
+
+Each region is sized from its cell area at 52%, in the next table, before
+the macros and bands are placed. Planned cells and register counts are
+planning estimates. Until the first synthesis the synthesized area column
+reads "to be measured", and the area at 52% is then recomputed from the
+measured figures.
+
+==========================  =============  ======  =================  ============
+Region                      Planned cells  Macros  Synthesized area   Area at 52%
+                                                   (um2)              (um2)
+==========================  =============  ======  =================  ============
+input                       1,500          0       to be measured     507
+array_i                     9,000          0       to be measured     2,189
+array_q                     9,000          0       to be measured     2,189
+format                      1,000          0       to be measured     243
+weights                     2,500          5       to be measured     4,154
+register port and control   3,500          0       to be measured     1,014
+dump                        2,000          2       to be measured     3,237
+counts                      2,000          0       to be measured     1,046
+corr_a                      4,500          0       to be measured     1,221
+corr_b                      4,500          0       to be measured     1,221
+not yet assigned            10,500         0       to be measured     2,019
+well taps                   (3,817)        0       placed at          214
+                                                   floorplan
+total                       50,000         7       to be measured     19,255
+==========================  =============  ======  =================  ============
+
+The area at 52% counts each register at 0.3645 um2, each other cell at
+0.100 um2 and each macro at its footprint, all divided by 0.52. The row "not
+yet assigned" is the difference between the unit table and the planned
+50,000 cells, which is spread over the regions in proportion at placement.
+The taps are inserted at floorplan and are not counted among the 50,000
+cells. Because the macros are counted at 52% like the cells, the weights and
+dump regions get about 2,960 um2 more than the macro footprints, of which the
+pin channels take about 230 um2. The standard cells outside the macros
+therefore sit at about 43% density on average.
+
+13 Power Grid
+=============
+
+13.1 Structure
+--------------
+
+The grid uses the layers listed below. Every strap is a VDD and VSS pair, and
+the pitch is that of the pairs.
+
+=====  ===========  =========  =========  ==================================================
+Layer  Direction    Width      Pitch      Role
+=====  ===========  =========  =========  ==================================================
+M1     horizontal   0.018 um   0.54 um    rails along the cell rows
+M2     horizontal   0.018 um   0.54 um    rails over the M1 rails
+M5     vertical     0.120 um   5.4 um     straps, joined to the rails by via stacks
+M6     horizontal   0.288 um   5.4 um     straps
+M7     vertical     0.288 um   10.8 um    straps that are the block's VDD and VSS pins
+=====  ===========  =========  =========  ==================================================
+
+Each SRAM's supply pins are horizontal M4 bars across the macro's width. A
+macro grid joins them to the M5 straps that cross the macro, which is free
+above M4. The grid is cut around the keep-out on every layer. Signal routing
+uses M1 to M7. The straps take 4.4% of M5, 10.7% of M6 and 5.3% of M7.
+
+13.2 Power estimate
+-------------------
+
+The strap pitch is derived from the static IR budget of 3% per rail. The
+budget is taken at SS, 3% of 0.63 V or 18.9 mV, with the current of the
+block's power at 0.63 V. This is the harder case, since sign-off's analysis at
+the 0.7 V typical corner allows 21 mV for a smaller current. The block's
+power is estimated below from the planned cell counts and the requirement's
+macro figures. Energies are taken at 0.7 V from the kit's LVT Liberty.
+
+==================  ==========================================================  ========
+Part                Basis                                                       Power
+==================  ==========================================================  ========
+clock               6,400 clock pins x 2.0 fJ per cycle x 1.0625 GHz            13.6 mW
+logic               43,600 cells x 0.25 transitions per cycle x 0.9 fJ          10.4 mW
+                    x 1.0625 GHz
+leakage             50,000 cells x 20 nW (DFFHQNx1 LVT at SS and 100 C)         1.0 mW
+standard cells                                                                  25.0 mW
+weight SRAMs        5 x 4 mW                                                    20.0 mW
+covariance banks    2 x 6 mW                                                    12.0 mW
+block                                                                           57.0 mW
+==================  ==========================================================  ========
+
+The 2.0 fJ per clock pin is a flop's clock internal energy (about 0.9 fJ per
+cycle for DFFHQNx1), its pin (0.49 fF) and about 1.7 fF of leaf wire and
+buffer input. The 0.9 fJ per logic transition is about 1 fF of load and
+0.4 fJ internal. The activity of 0.25 allows for the glitching of multiplier
+trees on random sample data. At 0.63 V the block draws 90.5 mA on each rail.
+
+The current densities that size the grid follow from this estimate. The
+standard cells draw 39.7 mA over 15,942 um2 (the core less the keep-out and
+the macros), 2.49 uA/um2 on average, and the grid is sized for twice that,
+4.98 uA/um2, in the multiplier arrays. A 128x64 macro draws 6.35 mA over
+361 um2, 17.6 uA/um2, and a 256x64 macro 9.52 mA over 702 um2, 13.6 uA/um2.
+The 128x64 macro is the densest load and sets the pitch.
+
+13.3 Strap pitch
+----------------
+
+The technology LEF gives no sheet resistance, so the kit's layer RC settings
+for OpenROAD (setRC.tcl of the ASAP7 platform) are used. They give resistance
+per length at minimum width, which converts to the sheet resistances below.
+Via resistances come from the same settings.
+
+=======  ====================  ===============  ========================
+Layer    Resistance per um     Sheet            At the grid's width
+         at minimum width      resistance
+=======  ====================  ===============  ========================
+M1       70.4 ohm (0.018 um)   1.27 ohm/sq      27.9 ohm/um (M1 and M2
+M2       46.2 ohm (0.018 um)   0.83 ohm/sq      rails in parallel)
+M4       20.3 ohm (0.024 um)   0.49 ohm/sq      5.08 ohm/um (0.096 um macro pin)
+M5       19.3 ohm (0.024 um)   0.46 ohm/sq      3.86 ohm/um (0.120 um)
+M6       11.9 ohm (0.032 um)   0.38 ohm/sq      1.32 ohm/um (0.288 um)
+M7       12.5 ohm (0.032 um)   0.40 ohm/sq      1.39 ohm/um (0.288 um)
+=======  ====================  ===============  ========================
+
+The M7 straps are the block's pins over their whole length and are taken as
+the feed. Current then flows from the rails (or a macro's M4 bars) along M5 to
+the nearest M6 strap and along M6 to the nearest M7 strap. A strap of
+resistance r per um that collects a uniform current j per um between two feed
+points a distance s apart drops j r s^2 / 8 at its middle. With a current
+density J, M5 and M6 pitch P and M7 pitch P7, the worst drop per rail is the
+sum of these terms.
+
+* rails: J x 0.54 x 27.9 x P^2 / 8, and the rail to M5 via stack (one cut
+  each of V2, V3 and V4, 46.2 ohm) carrying J x 0.54 x P
+* macro pin bars: J x 0.768 x 5.08 x P^2 / 8
+* M5: J x P x 3.86 x P^2 / 8, and the M5 to M6 via (4 cuts, 2.95 ohm)
+  carrying J x P^2
+* M6: J x P x 1.32 x P7^2 / 8, and the M6 to M7 via (4 cuts, 2.05 ohm)
+  carrying J x P x P7
+
+With P7 = 2P, the drop under a 128x64 macro reaches half the budget,
+9.45 mV, at P = 6.1 um, and the whole budget at P = 8.0 um. The grid is sized
+for half the budget, so that the current estimate can be wrong by a factor of
+two, and the pitch is set to 5.4 um (ten rail pairs) for M5 and M6 and
+10.8 um for M7. The drops at that pitch are listed below, in mV.
+
+============================  ======  ======  =====  =====  =====  =====  ======
+Load                          Rails   Rail    M5     V5     M6     V6     Total
+                              or M4   stack
+============================  ======  ======  =====  =====  =====  =====  ======
+cells, 4.98 uA/um2            0.27    0.67    0.38   0.43   0.52   0.60   2.86
+128x64 macro, 17.6 uA/um2     0.25    none    1.34   1.51   1.82   2.10   7.02
+256x64 macro, 13.6 uA/um2     0.19    none    1.03   1.17   1.41   1.62   5.42
+============================  ======  ======  =====  =====  =====  =====  ======
+
+The worst drop, 7.0 mV under a weight SRAM, is 37% of the 18.9 mV budget.
+These figures are an estimate from a planned power and a uniform-current
+model. They are confirmed by sign-off's static IR analysis at the sign-off
+workload, with 4 mW for each 128x64 and 6 mW for each 256x64 macro added to
+the simulated power.
+
+13.4 Cuts and edges
+-------------------
+
+Where a layer ends, at the keep-out or at the core edge, its last span is fed
+from one side only, and an end of length s drops j r s^2 / 2. The end
+therefore lies within half a pitch of a strap of the feeding layer, so that it
+drops no more than an interior span. An M5 strap pair lies within 2.7 um of
+the keep-out's west and east sides and of the core's west and east edges, an
+M6 strap pair within 2.7 um of the keep-out's north side and of the core's
+north and south edges, and an M7 strap pair within 5.4 um of the keep-out's
+sides and of the core's west and east edges. The M7 straps above the keep-out
+stop at its north side, and the rows inside it are removed.
+
+13.5 Integration
+----------------
+
+The 3% is the block's own part of the limit, from its M7 pins to its cells.
+The chip's grid adds its own drop to the pins, since the drops of the levels
+add. The chip's grid must reach the M7 pins along their length. Fed from the north and
+south edges alone, the M7 straps would carry the block's 90.5 mA over 112 um
+and drop about 110 mV, six times the block's budget.
