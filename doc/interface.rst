@@ -321,8 +321,10 @@ clear and host read of the same bank    The clear has priority. The read is gran
 dump and clear                          Cannot meet: a clear is refused while a dump is pending.
 correlator enable and clear             The enable is refused while a clear runs.
 two halves and dumps                    The held half keeps the pair consistent.
-host count read and dump                Counts are registers and read at once. A low-half read holds
-                                        bits 39:32, so a dump between the halves cannot tear the pair.
+host count read and dump                Counts are registers. A count read is granted within a few
+                                        cycles, and returns the count as it stands at the grant. A
+                                        low-half read holds bits 39:32, so a dump between the halves
+                                        cannot tear the pair.
 offset write and samples in flight      Samples presented after the write's decision use the new
                                         offset. The order within one cycle is free.
 BAND_SHIFT write and results in flight  Results leaving S5 after the write's decision use the new
