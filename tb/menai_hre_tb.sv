@@ -785,6 +785,7 @@ module menai_hre_tb;
       case (op)
         OP_END: begin
           finish_run();
+          return;
         end
         OP_WATCHDOG: begin
           watchdog_ps = longint'(command[95:64]) * 1_000_000;
