@@ -1,0 +1,146 @@
+# ============================================================================
+# Makefile   Menai-HRE synthesis, flow stages and checks
+# ============================================================================
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -o pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+MAKEFLAGS     += --no-builtin-rules
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+THREADS    = 4
+
+FLOW   = build/flow
+STAMPS = build/stamps
+STAMP  = $(PYTHON) flow/stamp.py
+
+RTL_FILES   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES   = constraints/clocks.tcl constraints/func.sdc constraints/shift.sdc
+TOOLS       = $(shell yosys -V) $(shell openroad -version)
+
+.PHONY: all synth floorplan power_grid scan gates global_place scan_chains repair detail_place place
+.PHONY: check ci check-bench check-flow check-floorplan check-early signoff clean FORCE
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The platform sets DONT_USE_CELLS itself, so the list is given on the command
+# line. DFFHQx4 has no scan twin, so flops map to DFFHQN for the scan swap.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS_WORK      = $(CURDIR)/build/orfs
+ORFS_RESULTS   = $(ORFS_WORK)/results/asap7/menai_hre/base
+ORFS_REPORTS   = $(ORFS_WORK)/reports/asap7/menai_hre/base
+ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
+                 NUM_CORES=$(THREADS) "DONT_USE_CELLS=$(SYNTH_DONT_USE)"
+
+synth: $(FLOW)/1_synth.v
+
+$(STAMPS)/1_synth.key: FORCE
+	@$(STAMP) $@ design.json $(RTL_FILES) flow/config.mk $(wildcard flow/synth/*) \
+	    --setting "$(SYNTH_DONT_USE) threads=$(THREADS) flow=$(FLOW_HOME)" --setting "$(TOOLS)"
+
+# Yosys's abc can hang with a long TMPDIR, so the run takes /tmp.
+$(FLOW)/1_synth.v $(FLOW)/1_synth.odb &: $(STAMPS)/1_synth.key
+	rm -f $(FLOW)/1_synth.v $(FLOW)/1_synth.odb
+	mkdir -p $(FLOW)/logs $(FLOW)/reports
+	$(ORFS) clean_synth > $(FLOW)/logs/1_synth.log 2>&1
+	TMPDIR=/tmp $(ORFS) synth >> $(FLOW)/logs/1_synth.log 2>&1 || { tail -n 40 $(FLOW)/logs/1_synth.log; exit 1; }
+	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW)/reports/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_synth.odb $(FLOW)/1_synth.odb
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Stages through placement
+# ----------------------------------------------------------------------------
+
+STAGE_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(FLOW) \
+            REPORTS_DIR=$(FLOW)/reports LOG_DIR=$(FLOW)/logs SYNTH_NETLIST=$(FLOW)/1_synth.v \
+            FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
+            NUM_THREADS=$(THREADS) ASAP7_USE_VT="LVT RVT SLVT"
+OPENROAD  = openroad -exit -no_init -threads $(THREADS)
+
+# A stage's key holds its own script and the shared helpers, so an edit of
+# one stage reruns the flow from that stage on.
+STAGE_SCRIPTS = flow/scripts/floorplan.tcl flow/scripts/power_grid.tcl flow/scripts/scan_swap.py \
+                flow/scripts/gate_place.tcl flow/scripts/global_place.tcl flow/scripts/scan_stitch.py \
+                flow/scripts/repair.tcl flow/scripts/detail_place.tcl
+HELPERS       = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/scripts/*))
+
+# stage name, input result, script, command
+define stage
+$(STAMPS)/$(1).key: FORCE | $(2)
+	@$(STAMP) $$@ $(2) $(3) $(HELPERS) $(SDC_FILES) flow/config.mk \
+	    --setting '$(STAGE_ENV) $(4)' --setting "$(TOOLS)"
+
+$(FLOW)/$(1).odb: $(STAMPS)/$(1).key
+	rm -f $$@
+	mkdir -p $(FLOW)/logs $(FLOW)/reports
+	$(STAGE_ENV) $(4) > $(FLOW)/logs/$(1).log 2>&1 || { tail -n 40 $(FLOW)/logs/$(1).log; exit 1; }
+	test -f $$@
+endef
+
+$(eval $(call stage,2_1_floorplan,$(FLOW)/1_synth.v,flow/scripts/floorplan.tcl,$(OPENROAD) flow/scripts/floorplan.tcl))
+$(eval $(call stage,2_2_power_grid,$(FLOW)/2_1_floorplan.odb,flow/scripts/power_grid.tcl,$(OPENROAD) flow/scripts/power_grid.tcl))
+$(eval $(call stage,2_3_scan,$(FLOW)/2_2_power_grid.odb,flow/scripts/scan_swap.py,$(OPENROAD) -python flow/scripts/scan_swap.py))
+$(eval $(call stage,3_1_gates,$(FLOW)/2_3_scan.odb,flow/scripts/gate_place.tcl,$(OPENROAD) flow/scripts/gate_place.tcl))
+$(eval $(call stage,3_2_global_place,$(FLOW)/3_1_gates.odb,flow/scripts/global_place.tcl,$(OPENROAD) flow/scripts/global_place.tcl))
+$(eval $(call stage,3_3_scan_chains,$(FLOW)/3_2_global_place.odb,flow/scripts/scan_stitch.py,$(OPENROAD) -python flow/scripts/scan_stitch.py))
+$(eval $(call stage,3_4_repair,$(FLOW)/3_3_scan_chains.odb,flow/scripts/repair.tcl,$(OPENROAD) flow/scripts/repair.tcl))
+$(eval $(call stage,3_5_detail_place,$(FLOW)/3_4_repair.odb,flow/scripts/detail_place.tcl,$(OPENROAD) flow/scripts/detail_place.tcl))
+
+floorplan:    $(FLOW)/2_1_floorplan.odb
+power_grid:   $(FLOW)/2_2_power_grid.odb
+scan:         $(FLOW)/2_3_scan.odb
+gates:        $(FLOW)/3_1_gates.odb
+global_place: $(FLOW)/3_2_global_place.odb
+scan_chains:  $(FLOW)/3_3_scan_chains.odb
+repair:       $(FLOW)/3_4_repair.odb
+detail_place: $(FLOW)/3_5_detail_place.odb
+place:        detail_place
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# Every piece runs, and the check fails at the end if any of them failed.
+check:
+	@failed=""; \
+	for piece in check-bench check-flow check-floorplan check-early; do \
+	    $(MAKE) --no-print-directory $$piece || failed="$$failed $$piece"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+ci: check
+
+check-bench:
+	signoff run signoff/menai_hre.toml --only lock,design,bench
+
+# The flow stops after global placement and the scan stitch, which is quick
+# and gives the early checks the scan ports' paths.
+check-flow: $(FLOW)/3_3_scan_chains.odb
+
+check-floorplan: $(FLOW)/3_3_scan_chains.odb
+	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW)/3_3_scan_chains.odb
+
+check-early: $(FLOW)/3_3_scan_chains.odb
+	signoff run signoff/menai_hre.toml --early $(FLOW)/3_3_scan_chains.odb
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Builds every stage that exists so far and runs the whole sign-off, which
+# fails until the clock tree, routing and GDS stages are in place.
+signoff: all
+	signoff run signoff/menai_hre.toml
+
+clean:
+	rm -rf $(FLOW) $(STAMPS) $(ORFS_WORK)
+
+FORCE:
