@@ -15,8 +15,11 @@ is fixed in the specification or carries the reason why it is not.
 In the table, "Specification" is the Menai-HRE Specification
 (doc/menai_hre.rst) and "Interface" is the Menai-HRE Interface
 (doc/interface.rst), each with a section number. A run named test=NAME is a
-run of the top-level testbench. A test, run or script that does not exist yet
-is marked planned.
+run of the top-level testbench, described in the Menai-HRE Verification
+(doc/verification.rst), section 3. Sign-off's gate-level runs repeat all
+twelve runs on the synthesized netlist from three random starts and from all
+ones. A part that no run or check reaches is marked not covered yet, and a
+layout report that does not exist yet is marked not built yet.
 
 1 Findings
 ==========
@@ -46,8 +49,11 @@ are listed below.
        The gate-enable registers reset to 1, the S0 to S6 flags are ungated,
        and the minimum core reset covers one gated edge (Specification 9.2
        and 10.2).
-     - test=gating, test=reset_min, the four-state reset simulation and
-       sign-off's gate-level runs from random starts, planned
+     - test=recombination (offsets written before any engine is enabled,
+       recombination disabled under sustained samples), test=dwells (a
+       dwell end 1,500 cycles after the last dump), test=core_reset (a
+       minimum-length core reset under samples), the four-state reset
+       simulation (tests/fourstate) and sign-off's gate-level runs
    * - R2
      - With LANES = 16, dwells of 4,096 samples and a steady diode, the
        group pointer advanced only when the dump finished, about 40 cycles
@@ -57,9 +63,9 @@ are listed below.
      - A dwell takes its group and diode state at its first sample and
        carries them with its snapshot. Acceptance is decided in the decision
        cycle, and the pointer advances there (Interface 4.2).
-     - test=sweep, back-to-back dwells of one diode state and of alternating
-       states over a full sweep, every entry and count against the model,
-       planned
+     - test=sweep (back-to-back dwells of one diode state over a full sweep
+       and one more, alternating states, every entry and count of both
+       banks against the model) and test=workload
    * - R3
      - The swap-enable copies were registered in S1, so the active weights
        loaded one edge late, after S2 had multiplied the framed sample by
@@ -69,8 +75,9 @@ are listed below.
        and phase_valid and combined with local copies of shadow valid, so
        the active weights load at the edge that writes the framed sample
        into S1 (Specification 5).
-     - test=swap, including frames on consecutive cycles and a frame before
-       the shadow load completes, planned
+     - test=recombination (swap at the framed sample, frames on consecutive
+       cycles, a set select under frames on every cycle, so that frames
+       arrive before the shadow load completes) and test=workload
    * - R4
      - The stages S0 to S7 were eight registers, so the latency was 8 and
        not 7, with one cycle left against the bound of 9.
@@ -78,8 +85,9 @@ are listed below.
      - The transport stage was merged into the shift and round stage. S0 to
        S6 give 7 cycles, and latency is defined port to port as the number
        of register stages (Specification 4.2).
-     - latency_cycles printed by every bench run and held at 9 by the
-       locked goal, test=workload, planned
+     - every run, whose checker expects each result 7 cycles after its
+       sample and which prints latency_cycles, bounded at 9 on the worst
+       run by the locked goal
    * - R5
      - The core raised its acknowledge and core_rst_n fell 0.5 ns later. The
        acknowledge was cleared within 2.8 ns, less than a reg_clk period, so
@@ -90,10 +98,12 @@ are listed below.
        core_clk half is reset by reg_rst_n through a core_clk synchronizer,
        never by core_rst_n, and decides each request exactly once, executed
        or refused with reg_error (Interface 5.2 and 7).
-     - test=reset_core, test=reset_reg and test=reset_min, with each reset
-       in each cycle of a transfer, at minimum length, alone and together,
-       from a random start, and an access in the first cycle after each
-       reset, planned
+     - test=core_reset_sweep, test=reg_reset_sweep,
+       test=both_reset_sweep,seed=1 and test=both_reset_sweep,seed=2 (each
+       reset at minimum length in each cycle of a transfer, alone and
+       together, with an access in the first cycle after each),
+       test=core_reset, test=reg_reset, and sign-off's gate-level runs for
+       the random start
    * - R6
      - The host clears the on bank and enables the correlator. Dumps, which
        have priority, write entries 48 to 63 while the clear is still at
@@ -103,7 +113,9 @@ are listed below.
      - A status bit shows a running clear, and enabling the correlator
        during a clear is refused with reg_error. A clear also zeroes the
        bank's counts and its pointer (Interface 4.4 and 5.4).
-     - test=clear_enable at dwell length 1, planned
+     - test=dwells (clear then enable at dwell length 1, enable refused
+       during the clear, pointer and overrun zeroed when a clear starts) and
+       test=registers (clear status, CTRL and CLEAR refusals)
    * - R7
      - East of the keep-out the south band was 72 x 28 um. The two 256x64
        banks took 37 um of its width, leaving about 980 um2 against about
@@ -113,8 +125,8 @@ are listed below.
        corner, and the lanes fill the south band on both sides of the
        keep-out. Every region is sized from its area in a table
        (Specification 12.3 and 12.4).
-     - the region area table (Specification 12.4) and the density map at
-       the first placement, the floorplan check in CI, planned
+     - the region area table (Specification 12.4) and the placed density
+       picture, first placement, in progress
    * - R8
      - The root multiplexer (AO22 and inverter) took 30 ps at SS, and the
        dump region had about 2,050 sinks at LANES = 16, needing a fourth
@@ -124,8 +136,9 @@ are listed below.
        driver, with 40 ps for the root. The dump region is split into dump
        and counts, and no region exceeds about 1,300 sinks (Specification
        10.2 and 10.4).
-     - the per-region clock report (insertion, skew and gated share at SS
-       and FF) after clock tree synthesis, planned
+     - Not covered yet. The per-region clock report (insertion, skew and
+       gated share at SS and FF) after clock tree synthesis is not built
+       yet.
    * - R9
      - The format region (about 110 sinks) needed one leaf level and the
        counts region three, a gap of 60 ps, so the global skew reached about
@@ -134,8 +147,9 @@ are listed below.
      - Every region has the same leaf depth, small ones padded. Region means
        lie within 20 ps of each other, and port registers within 5% of the
        period of the mean arrival (Specification 10.4).
-     - the per-region clock report after clock tree synthesis and sign-off's
-       clock check, planned
+     - Not covered yet. The per-region clock report after clock tree
+       synthesis is not built yet, and sign-off's clocks check needs that
+       tree.
    * - R10
      - A count holds 0x00_FFFF_F800. The host reads the low word, a dump
        adds 4,096, and the high word then reads 0x01, giving a value 2^32
@@ -143,9 +157,9 @@ are listed below.
      - low
      - Reading the low half of a count holds its high half, as for entries
        (Interface 5.5).
-     - tests/unit/count_hold, a unit-level test of the hold register with a
-       count crossing bit 32, which the top-level bench cannot reach,
-       planned
+     - the count-hold unit test (tests/unit/count_hold) with a count
+       crossing bit 32, which the top-level bench cannot reach.
+       test=registers checks the held count half only while it is 0.
    * - R11
      - Sign-off's utilisation_pct divides by the whole core, keep-out
        included, so the plan's 52% reads 49.4% there.
@@ -154,7 +168,8 @@ are listed below.
        requirement and is not placeable area. The specification states the
        difference, and the project's floorplan script measures over the core
        less the keep-out (Specification 12.1).
-     - the floorplan check in CI, planned
+     - scripts/check_floorplan.py in CI, which measures utilization over
+       the core less the keep-out
    * - S1
      - A dump is running and the host reads an entry of the same bank. The
        read waits behind the dump, and core_rst_n takes effect ten cycles
@@ -167,7 +182,10 @@ are listed below.
        reset begins is refused with reg_error and has no effect. A granted
        access completes, and its return path carries no core reset
        (Interface 5.2 and 7).
-     - test=host_race, planned
+     - test=dump_reset (an entry read waiting behind a dump, with a core
+       reset at every offset from 0 to 47) and test=core_reset_sweep
+       (weight high-half writes at every core reset offset). A weight write
+       waiting behind a shadow load under core reset is not covered yet.
    * - S2
      - A group's sums hold 8,192 samples. core_rst_n alone clears the 40-bit
        count but not the SRAM, so after one more dwell of 4,096 samples the
@@ -178,7 +196,9 @@ are listed below.
      - Core reset leaves both banks not ready, and the correlator enable is
        refused with reg_error until a clear of each bank has completed
        (Interface 4.4 and 5.4).
-     - test=reset_core and test=clear_enable, planned
+     - test=core_reset (enable refused until both banks are cleared, a
+       core reset during a clear), test=dump_reset (banks not ready and
+       the correlator refused after each reset) and test=registers
    * - S3
      - The host writes the low half of a weight word and is acknowledged.
        core_rst_n alone then clears the staging register, and the high half
@@ -189,7 +209,10 @@ are listed below.
      - Staged and held halves carry a valid bit and the item's address, both
        cleared by core reset. A high-half access without its matching low
        half is refused with reg_error and has no effect (Interface 5.5).
-     - test=host_race, planned
+     - test=core_reset (a core reset between the halves of a weight write)
+       and test=registers (high halves without their low half, held halves
+       across dumps). An entry read split by a core reset is not covered
+       yet.
    * - S4
      - The dump engine is busy until cycle 20. Sample A (diode off) is in S1
        at cycle 5, and phase_valid then stays low until sample B (diode on)
@@ -203,7 +226,10 @@ are listed below.
        end when the last sample is in S1. The snapshot is taken 3 cycles
        after the decision cycle whether or not another sample arrives
        (Interface 4.2 and 4.3).
-     - test=gaps, planned
+     - test=dwells (diode ends decided after gaps of D - 2 to D + 1 cycles
+       after the last accepted decision, length ends after gaps, a dwell
+       end 1,500 cycles after the last dump) and test=sweep (dwells of
+       D - 1 and D cycles)
    * - S5
      - Only recombination is enabled, with valid samples Z then A, and the
        host disables it. At that edge A enters S0, Z enters S1 and the input
@@ -213,4 +239,27 @@ are listed below.
      - high
      - The input gate stays open for the edge that writes every accepted S0
        sample into S1 (Specification 10.2).
-     - test=gating, planned
+     - test=recombination (only recombination enabled, then disabled and
+       enabled again under sustained samples and across gaps)
+
+Sign-off's coverage and mutant checks judge the runs as a whole and belong to
+no single finding. The twelve runs reach 97.7% of the RTL's lines and 97.8%
+of its branches, and catch 28 of 30 drawn mutants and 19 of 20 in control
+logic.
+
+2 Second-Review Cases
+=====================
+
+The status of each case from the second reading is given below. A case is
+fixed when its rule was in the specification before the RTL was written, the
+RTL follows the rule and the named run exercises it.
+
+======  ======  ==============================================
+Case    Status  Exercised by
+======  ======  ==============================================
+S1      fixed   test=dump_reset, test=core_reset_sweep
+S2      fixed   test=core_reset, test=dump_reset
+S3      fixed   test=core_reset, test=registers
+S4      fixed   test=dwells
+S5      fixed   test=recombination
+======  ======  ==============================================

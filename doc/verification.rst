@@ -140,10 +140,18 @@ test=dump_reset                   a host entry read waiting behind a dump, with 
                                   correlator refused after each reset
 ================================  ==============================================================
 
-The review findings map to the runs as follows: R1 to test=recombination
-and test=dwells, R2 to test=sweep, R3 to test=recombination, R4 to every
-run, R5 to the three sweeps and test=core_reset, R6 to test=dwells and R10
-to test=registers.
+The review findings map to the runs as follows. R1 is covered by
+test=recombination, test=dwells and test=core_reset, R2 by test=sweep and
+test=workload, R3 by test=recombination and test=workload, and R4 by every
+run. R5 is covered by the four reset sweep runs, test=core_reset and
+test=reg_reset, and R6 by test=dwells and test=registers. R10 needs a count
+crossing bit 32 and is covered by the count-hold unit test, because
+test=registers checks the held count half only while it is 0. Of the
+second-review cases, S1 is covered by test=dump_reset and
+test=core_reset_sweep, S2 by test=core_reset and test=dump_reset, S3 by
+test=core_reset and test=registers, S4 by test=dwells and S5 by
+test=recombination. The Menai-HRE Design Review, section 1, gives the other
+checks for each finding and the parts that no run covers yet.
 
 4 Limits
 ========
