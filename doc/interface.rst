@@ -109,7 +109,7 @@ The correlator accumulates, for each matrix entry e of one group, the sum of
 y[r] * y[j] over the samples of a dwell, where r = e / 16 is the reference
 phase and j = e mod 16. Group g covers the LANES entries g * LANES to g *
 LANES + LANES - 1, so a full sweep takes G = 256 / LANES dwells of each diode
-state. LANES is 16 in this release, so G is 16.
+state. LANES is 8 in this release, so G is 32.
 
 Only samples accepted for the correlator count. A dwell begins at the first
 counted sample when no dwell is open. It takes its diode state from that
@@ -135,7 +135,7 @@ cycle. Note that with
 gaps in phase_valid a diode end is decided only when the next sample arrives,
 which can be long after the dwell's last sample.
 
-The dump engine is busy for D = 2 * LANES + 6 cycles (38 for LANES = 16) per
+The dump engine is busy for D = 2 * LANES + 6 cycles (22 for LANES = 8) per
 accepted dwell. A dwell is accepted when at least D cycles separate its
 decision cycle from that of the previous accepted dwell (of either diode
 state), and is otherwise discarded. The first dwell after core reset or after

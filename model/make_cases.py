@@ -119,6 +119,10 @@ RANDOM_BASE   = 56
 # Case builder
 # ------------------------------------------------------------------------------
 
+# bank image: 256 entries, then the counts of up to 32 groups
+IMAGE_WORDS = 256 + 32
+
+
 class Case:
     def __init__(self, name, seed):
         self.name = name
@@ -415,27 +419,26 @@ class Case:
     def window(self, start):
         self.emit(OP_WINDOW, w1=1 if start else 0)
 
-    def check_banks(self, banks=(0, 1), groups=0xFFFF):
+    def check_banks(self, banks=(0, 1), rows=0xFFFF):
+        # rows: bit r selects the 16 entries of reference phase r
         self.settle_dumps()
         for bank in banks:
             image = self.m.bank_image(bank)
-            for g in range(GROUPS):
-                if (groups >> g) & 1:
-                    for k in range(LANES):
-                        if image[g * LANES + k] is None:
-                            raise hre.AmbiguousCase("bank %d entry %d unknown" % (bank, g * LANES + k))
-            for g in range(GROUPS):
-                if (groups >> g) & 1:
-                    for k in range(LANES):
-                        for half in (0, 1):
-                            self.m.read(entry_address(bank, g * LANES + k, half))
-                            self.m.pause()
+            entries = [e for e in range(256) if (rows >> (e // hre.PHASES)) & 1]
+            for e in entries:
+                if image[e] is None:
+                    raise hre.AmbiguousCase("bank %d entry %d unknown" % (bank, e))
+            for e in entries:
+                for half in (0, 1):
+                    self.m.read(entry_address(bank, e, half))
+                    self.m.pause()
             for g in range(GROUPS):
                 for half in (0, 1):
                     self.m.read(count_address(bank, g, half))
                     self.m.pause()
-            self.emit(OP_CHKBANK, 0, 0, bank, len(self.images), groups)
-            self.images.append([v & ((1 << 64) - 1) for v in image])
+            self.emit(OP_CHKBANK, 0, 0, bank, len(self.images), (GROUPS << 16) | rows)
+            padded = image + [0] * (IMAGE_WORDS - len(image))
+            self.images.append([v & ((1 << 64) - 1) for v in padded])
 
     def end(self):
         if self.background is not None:
@@ -479,7 +482,7 @@ class Case:
             for index in sorted(self.alt):
                 f.write("@%x %08x\n" % (index, self.alt[index]))
         with open(path + ".image.hex", "w") as f:
-            f.write(banner("%s: bank images, 256 entries then 16 counts each" % self.name))
+            f.write(banner("%s: bank images, 256 entries then %d counts each, padded to %d words" % (self.name, GROUPS, IMAGE_WORDS)))
             for image in self.images:
                 for value in image:
                     f.write("%016x\n" % value)
@@ -556,7 +559,7 @@ def case_workload():
     case.rd(OVERRUN)
     case.rd(POINTERS)
     case.rd(WSET_ACTIVE)
-    case.check_banks(groups=0x0421)
+    case.check_banks(rows=0x0421)
     case.end()
     return case
 
@@ -604,8 +607,11 @@ def case_registers():
         case.wr(address, 0xFFFFFFFF, error=1)
     for address in (STATUS, WSET_ACTIVE, OVERRUN, POINTERS, CONFIG):
         case.rd(address, error=0)
+    unmapped_counts = ()
+    if GROUPS < 32:
+        unmapped_counts = (0x2400 + 2 * GROUPS, 0x243F, 0x2440 + 2 * GROUPS, 0x247F)
     for address in (0x000A, 0x000F, 0x003F, 0x0050, 0x0FFF, 0x100A, 0x100B, 0x100F,
-                    0x17FA, 0x1800, 0x1FFF, 0x2420, 0x243F, 0x2460, 0x247F, 0x2480, 0x3FFF):
+                    0x17FA, 0x1800, 0x1FFF) + unmapped_counts + (0x2480, 0x3FFF):
         case.rd(address, error=1)
         case.wr(address, 0x5A5A5A5A, error=1)
 
@@ -680,7 +686,7 @@ def case_registers():
     case.play([(1, 0, 0, NEGATIVE_PAIR)] * 40)
     case.settle_dumps()
     case.rd(entry_address(0, 1, 0), error=0)
-    case.play([(1, 0, 0, case.random_index()) for _ in range(15 * 40)])
+    case.play([(1, 0, 0, case.random_index()) for _ in range((GROUPS - 1) * 40)])
     case.play([(1, 0, 0, POSITIVE_PAIR)] * 40)
     case.settle_dumps()
     case.rd(entry_address(0, 1, 1), error=0, expect=0xFFFFFFFF)
@@ -911,7 +917,7 @@ def case_dwells():
     case.settle_dumps()
     case.rd(OVERRUN, expect=0xFFFF)
     case.rd(POINTERS)
-    case.check_banks(banks=(0,), groups=0x8001)
+    case.check_banks(banks=(0,), rows=0x8001)
 
     # diode ends after gaps, decided on the next sample
     case.wr(CTRL, 0, error=0)
@@ -1113,7 +1119,7 @@ def case_reg_reset():
     case.rd(OFFSET_BASE + 4, expect=offsets[4] & 0xFF)
     case.rd(OVERRUN)
     case.rd(POINTERS)
-    case.check_banks(groups=0x003F)
+    case.check_banks(rows=0x003F)
 
     # an access in the first cycle after a quiet reset
     case.wr(CTRL, 0, error=0)

@@ -2,7 +2,7 @@
 # menai_hre_model.py   Bit-exact reference model of Menai-HRE
 # ==============================================================================
 
-LANES        = 16
+LANES        = 8
 PHASES       = 16
 GROUPS       = 256 // LANES
 DUMP_CYCLES  = 2 * LANES + 6

@@ -24,7 +24,8 @@ module cov_gate_enable #(
   output logic                  corr_a_enable,
   output logic                  corr_b_enable,
   output logic                  dump_enable,
-  output logic                  counts_enable
+  output logic                  counts_off_enable,
+  output logic                  counts_on_enable
 );
 
   logic lanes_needed;
@@ -32,6 +33,7 @@ module cov_gate_enable #(
   logic dump_pending;
   logic count_ahead;
   logic clear_needed;
+  logic counts_needed;
 
   // Each term opens its gate for the edge after the one that loads the enable
   assign lanes_needed   = s0_corr_on | s1_count | s2_count;
@@ -39,6 +41,7 @@ module cov_gate_enable #(
   assign dump_pending   = dump_cycle != CYCLE_BITS'(DUMP_CYCLES);
   assign count_ahead    = (dump_cycle == CYCLE_BITS'(COUNT_SELECT_CYCLE - 1)) | (dump_cycle == CYCLE_BITS'(COUNT_SELECT_CYCLE));
   assign clear_needed   = clear_start | (|clear_busy);
+  assign counts_needed  = (host_request & host_count) | clear_needed | count_ahead;
 
   // Lane regions
   // Both lane enables carry the same terms. Keep stops synthesis from merging them, so each stays beside its own gate.
@@ -60,14 +63,32 @@ module cov_gate_enable #(
     end
   end
 
-  // Dump and counts regions
+  // Dump region
   always_ff @(posedge clk) begin
     if (rst) begin
-      dump_enable   <= 1'b1;
-      counts_enable <= 1'b1;
+      dump_enable <= 1'b1;
     end else begin
-      dump_enable   <= host_request | clear_needed | dump_pending;
-      counts_enable <= (host_request & host_count) | clear_needed | count_ahead;
+      dump_enable <= host_request | clear_needed | dump_pending;
+    end
+  end
+
+  // Count regions, one per bank
+  // Both count enables carry the same terms and are kept apart like the lane enables.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counts_off_enable <= 1'b1;
+    end else begin
+      counts_off_enable <= counts_needed;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counts_on_enable <= 1'b1;
+    end else begin
+      counts_on_enable <= counts_needed;
     end
   end
 

@@ -42,11 +42,13 @@ module covariance #(
   logic                      clk_corr_a;
   logic                      clk_corr_b;
   logic                      clk_dump;
-  logic                      clk_counts;
+  logic                      clk_counts_off;
+  logic                      clk_counts_on;
   logic                      corr_a_enable;
   logic                      corr_b_enable;
   logic                      dump_enable;
-  logic                      counts_enable;
+  logic                      counts_off_enable;
+  logic                      counts_on_enable;
 
   logic                      s1_count;
   logic [GROUP_BITS-1:0]     s1_group;
@@ -64,7 +66,13 @@ module covariance #(
   logic                      count_grant;
   logic                      read_count;
   logic                      read_bank;
+  logic                      count_select;
+  logic                      count_update;
+  logic                      count_bank;
+  logic [GROUP_BITS-1:0]     count_group;
+  logic [1:0][39:0]          count_value;
   logic [39:0]               count_read;
+  logic [39:0]               count_sum;
   logic [1:0]                bank_enable;
   logic [1:0]                bank_write;
   logic [1:0][7:0]           bank_address;
@@ -127,7 +135,8 @@ module covariance #(
     .corr_a_enable      (corr_a_enable),
     .corr_b_enable      (corr_b_enable),
     .dump_enable        (dump_enable),
-    .counts_enable      (counts_enable)
+    .counts_off_enable  (counts_off_enable),
+    .counts_on_enable   (counts_on_enable)
   );
 
   clock_gate u_gate_corr_a (
@@ -151,11 +160,18 @@ module covariance #(
     .gated_clk   (clk_dump)
   );
 
-  clock_gate u_gate_counts (
+  clock_gate u_gate_counts_off (
     .clk         (clk),
-    .enable      (counts_enable),
+    .enable      (counts_off_enable),
     .test_enable (test_mode),
-    .gated_clk   (clk_counts)
+    .gated_clk   (clk_counts_off)
+  );
+
+  clock_gate u_gate_counts_on (
+    .clk         (clk),
+    .enable      (counts_on_enable),
+    .test_enable (test_mode),
+    .gated_clk   (clk_counts_on)
   );
 
   // Lanes, first half on corr_a and second half on corr_b
@@ -206,7 +222,7 @@ module covariance #(
     .host_bank          (host_bank),
     .host_index         (host_index),
     .dump_gate_open     (dump_enable),
-    .counts_gate_open   (counts_enable),
+    .counts_gate_open   (counts_off_enable & counts_on_enable),
     .host_grant         (host_grant),
     .count_grant        (count_grant),
     .read_count         (read_count),
@@ -237,22 +253,47 @@ module covariance #(
     .read_data  (bank_read_data[1])
   );
 
-  // Counts
+  // Count read register
+  // It sits on the dump region, because at LANES = 8 one bank's counts already fill a region. The dump borrows it for
+  // its selected count, and it has no reset so that a granted read survives core reset.
+  assign count_select = dump_cycle == CYCLE_BITS'(COUNT_SELECT_CYCLE);
+  assign count_update = dump_cycle == CYCLE_BITS'(COUNT_SELECT_CYCLE + 1);
+  assign count_bank   = count_select ? decided_diode : host_bank;
+  assign count_group  = count_select ? decided_group : host_index[GROUP_BITS-1:0];
+
+  always_ff @(posedge clk_dump) begin
+    if (count_select | count_grant) begin
+      count_read <= count_value[count_bank];
+    end
+  end
+
+  assign count_sum = count_read + {27'd0, decided_samples};
+
+  // Counts, one region per bank
   cov_counts #(
-    .LANES              (LANES),
-    .COUNT_SELECT_CYCLE (COUNT_SELECT_CYCLE)
-  ) u_counts (
-    .clk                (clk_counts),
-    .rst                (rst),
-    .dump_cycle         (dump_cycle),
-    .decided_diode      (decided_diode),
-    .decided_group      (decided_group),
-    .decided_samples    (decided_samples),
-    .clear_busy         (clear_busy),
-    .count_grant        (count_grant),
-    .host_bank          (host_bank),
-    .host_group         (host_index[GROUP_BITS-1:0]),
-    .count_read         (count_read)
+    .LANES        (LANES)
+  ) u_counts_off (
+    .clk          (clk_counts_off),
+    .rst          (rst),
+    .clear        (clear_busy[0]),
+    .update       (count_update & ~decided_diode),
+    .update_group (decided_group),
+    .count_sum    (count_sum),
+    .read_group   (count_group),
+    .read_value   (count_value[0])
+  );
+
+  cov_counts #(
+    .LANES        (LANES)
+  ) u_counts_on (
+    .clk          (clk_counts_on),
+    .rst          (rst),
+    .clear        (clear_busy[1]),
+    .update       (count_update & decided_diode),
+    .update_group (decided_group),
+    .count_sum    (count_sum),
+    .read_group   (count_group),
+    .read_value   (count_value[1])
   );
 
   // Read return

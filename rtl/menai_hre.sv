@@ -3,7 +3,7 @@
 // ============================================================================
 
 module menai_hre #(
-  parameter int LANES = 16
+  parameter int LANES = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

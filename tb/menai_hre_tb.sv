@@ -48,8 +48,8 @@ module menai_hre_tb;
   localparam int SCRIPT_DEPTH = 4096;
   localparam int STIM_DEPTH   = 16384;
   localparam int POOL_DEPTH   = 512;
-  localparam int IMAGE_DEPTH  = 4352;
-  localparam int IMAGE_WORDS  = 272;
+  localparam int IMAGE_DEPTH  = 4608;
+  localparam int IMAGE_WORDS  = 288;
   localparam int LATENCY      = 7;
   localparam int REG_PERIOD_PS  = 8000;
   localparam int SCAN_PERIOD_PS = 10000;
@@ -695,21 +695,24 @@ module menai_hre_tb;
     host_request(command);
   endtask
 
-  task automatic check_bank(input int bank, input int base, input logic [15:0] groups);
+  task automatic check_bank(input int bank, input int base, input logic [31:0] selection);
     int          entry;
+    int          groups;
     logic [63:0] value;
 
-    for (int g = 0; g < 16; g++) begin
-      if (groups[g]) begin
-        for (int k = 0; k < 16; k++) begin
-          entry = g * 16 + k;
+    // bit r of the row mask selects the 16 entries of reference phase r
+    groups = int'(selection[31:16]);
+    for (int r = 0; r < 16; r++) begin
+      if (selection[r]) begin
+        for (int j = 0; j < 16; j++) begin
+          entry = r * 16 + j;
           value = image[base + entry];
           host_read_check(14'(32'h2000 + 512 * bank + 2 * entry), value[31:0]);
           host_read_check(14'(32'h2000 + 512 * bank + 2 * entry + 1), value[63:32]);
         end
       end
     end
-    for (int g = 0; g < 16; g++) begin
+    for (int g = 0; g < groups; g++) begin
       value = image[base + 256 + g];
       host_read_check(14'(32'h2400 + 64 * bank + 2 * g), value[31:0]);
       host_read_check(14'(32'h2400 + 64 * bank + 2 * g + 1), value[63:32]);
@@ -878,7 +881,7 @@ module menai_hre_tb;
             window_to = cycle;
         end
         OP_CHKBANK: begin
-          check_bank(int'(command[95:64]), int'(command[63:32]) * IMAGE_WORDS, command[15:0]);
+          check_bank(int'(command[95:64]), int'(command[63:32]) * IMAGE_WORDS, command[31:0]);
         end
         default: begin
           fail($sformatf("unknown script operation %02h", op));
