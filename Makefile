@@ -111,7 +111,7 @@ place:        detail_place
 # Every piece runs, and the check fails at the end if any of them failed.
 check:
 	@failed=""; \
-	for piece in check-bench check-flow check-floorplan check-early; do \
+	for piece in check-bench check-own check-flow check-floorplan check-early; do \
 	    $(MAKE) --no-print-directory $$piece || failed="$$failed $$piece"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -119,7 +119,12 @@ check:
 ci: check
 
 check-bench:
-	signoff run signoff/menai_hre.toml --only lock,design,bench
+	signoff run signoff/menai_hre.toml --only lock,design,bench,mutants
+
+# Four-state reset simulation and the count-hold unit test
+check-own:
+	tests/fourstate/run.sh
+	tests/unit/count_hold/run.sh
 
 # The flow stops after global placement and the scan stitch, which is quick
 # and gives the early checks the scan ports' paths.
