@@ -302,6 +302,20 @@ report(
 )
 
 # ============================================================================
+# SLVT share
+# ============================================================================
+
+slvt_limit = 28.0
+cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+slvt = [inst for inst in cells if inst.getMaster().getName().endswith("_ASAP7_75t_SL")]
+slvt_share = 100.0 * len(slvt) / len(cells) if cells else 100.0
+report(
+    "slvt share",
+    bool(cells) and slvt_share <= slvt_limit,
+    f"{slvt_share:.1f}% of {len(cells)} cells, at most {slvt_limit:.0f}%",
+)
+
+# ============================================================================
 # Routing layers
 # ============================================================================
 

@@ -8,6 +8,7 @@ read_constraints
 
 detailed_placement
 optimize_mirroring
+global_connect
 check_placement -verbose
 
 report_core_utilization

@@ -29,6 +29,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
+# New buffers join the supplies by the grid's connection rules
+global_connect
+
 report_core_utilization
 report_stage_timing 3_4_repair
 save_stage 3_4_repair
