@@ -126,7 +126,7 @@ are listed below.
        keep-out. Every region is sized from its area in a table
        (Specification 12.3 and 12.4).
      - the region area table (Specification 12.4) and the placed density
-       picture, first placement, in progress
+       picture, detailed placement of run R03
    * - R8
      - The root multiplexer (AO22 and inverter) took 30 ps at SS, and the
        dump region had about 2,050 sinks at LANES = 16, needing a fourth
@@ -134,15 +134,17 @@ are listed below.
      - medium
      - Insertion is measured from the core_clk port after the modelled
        driver, with 40 ps for the root. The dump region is split into dump
-       and counts, and no region exceeds about 1,300 sinks (Specification
-       10.2 and 10.4).
+       and counts, and the counts again per bank into counts_off and
+       counts_on, 1,280 sinks each at LANES = 8. No region exceeds about
+       1,300 sinks (Specification 10.2 and 10.4).
      - Not covered yet. The per-region clock report (insertion, skew and
        gated share at SS and FF) after clock tree synthesis is not built
        yet.
    * - R9
-     - The format region (about 110 sinks) needed one leaf level and the
-       counts region three, a gap of 60 ps, so the global skew reached about
-       90 ps and S0 and S6 arrived outside the 47 ps port-register window.
+     - The format region (about 110 sinks) needed one leaf level and a
+       counts region of about 1,300 sinks three, a gap of 60 ps, so the
+       global skew reached about 90 ps and S0 and S6 arrived outside the
+       47 ps port-register window.
      - medium
      - Every region has the same leaf depth, small ones padded. Region means
        lie within 20 ps of each other, and port registers within 5% of the

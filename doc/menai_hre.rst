@@ -23,24 +23,33 @@ registers and the outcome of every request are specified in the Menai-HRE
 Interface (doc/interface.rst), which is authoritative where it is more precise
 than this document.
 
-The key figures are listed below. Cell counts and areas are planning
-estimates until the first synthesis replaces them.
+The key figures are listed below. Each measured figure names the run that
+gave it, R01 for the first synthesis and R03 for the placement at LANES = 8.
+The plan's estimates are kept beside the figures that replaced them.
 
-=============================  ===============================================
-Figure                         Value
-=============================  ===============================================
+=============================  ==========================================  ===============
+Figure                         Value                                       Plan's estimate
+=============================  ==========================================  ===============
 Sample clock                   core_clk, 1062.5 MHz, written as 941 ps
 Samples                        16 phases of 8 bits per cycle
-Output                         one I and Q pair of 16 bits per accepted sample
+Output                         one I and Q pair of 16 bits per accepted
+                               sample
 Latency                        7 cycles, constant (bound 9)
-Correlator lanes               LANES = 16 (8, 16 or 32 legal)
-Standard cells                 about 50,000 as placed (planning estimate)
+Correlator lanes               LANES = 8 (8, 16 or 32 legal), set from     16
+                               the placed count (run R03)
+Standard cells                 about 66,000 as placed at LANES = 8         about 50,000
+                               (65,695, run R03), to be updated after
+                               clock tree synthesis and routing
 SRAM macros                    five fakeram7_128x64, two fakeram_256x64
-Outline                        180 x 112 um first estimate, 1.6 by 1
-Utilization                    52% over the core less the keep-out
+Outline                        203.904 x 127.440 um as placed (run R03),   180 x 112 um
+                               1.6 by 1
+Utilization                    52% over the core less the keep-out,
+                               47.19% after placement (run R03)
+SLVT share                     at most 28% of cells, 17.8% after
+                               placement (run R03)
 Core_clk insertion, skew       at most 350 ps, at most 80 ps
 Static IR drop                 at most 3% per rail
-=============================  ===============================================
+=============================  ==========================================  ===============
 
 2 Function
 ==========
@@ -68,36 +77,73 @@ Interface, section 2.
 3 Units
 =======
 
-The block contains the units listed below. The cell counts are planning
-estimates for 16 correlator lanes and are replaced by the measured counts of
-the first synthesis.
+The block contains the units listed below. Run R01 synthesized the RTL at
+LANES = 16 and counted the recombination arrays, the correlator lanes and the
+sample counts apart. The other units were not counted one by one, and they
+are measured only together, in the row for the rest of the block. The plan's
+estimates, also for LANES = 16, are kept in their own column.
 
-======================  ======================================================  ========
-Unit                    Content                                                 Cells
-======================  ======================================================  ========
-Input stage             phase capture, per-phase offset removal, control flags  1,500
-Recombination array     32 signed 9 x 10 multipliers, two 16-input adder        18,000
-                        trees, 320 active weight registers
-Weight store            five 128x64 SRAMs, shadow registers, write staging,     2,500
-                        load control
-Covariance correlator   LANES lanes of 9 x 9 multiply and 29-bit accumulate,    9,000
-                        snapshot registers
-Covariance dump         read-modify-write of two 256x64 banks, sample counts,   4,000
-                        clear
-Output formatter        shift, round, saturate, band output registers           1,000
-Register port           reg_clk handshake, crossings, address decode, read mux  2,000
-Control sequencer       enables, dwell control, clock-gate enables, status      1,500
-======================  ======================================================  ========
+======================  ==============================================  ==========  ============
+Unit                    Content                                         Plan's      Run R01,
+                                                                        estimate    LANES = 16
+======================  ==============================================  ==========  ============
+Input stage             phase capture, per-phase offset removal,        1,500       in the rest
+                        control flags
+Recombination array     32 Booth products of 9 x 10 bits in             18,000      24,181
+                        carry-save form, two 32-row compressor trees
+                        with 23-bit adders, 320 active weights
+Weight store            five 128x64 SRAMs, shadow registers, write      2,500       in the rest
+                        staging, load control
+Covariance correlator   LANES lanes of 9 x 9 multiply and 29-bit        9,000       23,344
+                        accumulate, snapshot registers
+Covariance dump         read-modify-write of two 256x64 banks, clear,   4,000       in the rest
+                        count read register
+Sample counts           one 40-bit count per bank and group             in the      9,142
+                                                                        dump
+Output formatter        shift, round, saturate, band output registers   1,000       in the rest
+Register port           reg_clk handshake, crossings, address decode,   2,000       in the rest
+                        read mux
+Control sequencer       enables, dwell control, clock-gate enables,     1,500       in the rest
+                        status
+Rest of the block       the units marked "in the rest", and every                   9,565
+                        other cell outside the three counted
+Total                                                                   39,500      66,232
+======================  ==============================================  ==========  ============
 
-The units add up to about 39,500 cells. The rest of the planned 50,000 is
-taken as the buffering that placement, timing repair and clock tree synthesis
-add, the 320-register swap fanout in particular.
+The array figure of run R01 is that of the first RTL, which formed each
+product whole in S2. The carry-save products of section 4.1 came later and
+have not yet been counted by unit.
 
 The sizing parameter is LANES. It is 8, 16 or 32, since a full sweep of the
-256 matrix entries takes 256/LANES dwells of each diode state. LANES starts at
-16. After the first synthesis it is set to the value whose placed cell count
-comes nearest 50,000, and the figures in this document are corrected to the
-measured ones.
+256 matrix entries takes 256/LANES dwells of each diode state. LANES was to
+be set to the value whose placed cell count comes nearest the planned 50,000.
+Run R01 synthesized all three values in OpenROAD-flow-scripts, with LVT, RVT
+and SLVT cells at SS. Its counts are listed below, with the area of the seven
+macros included.
+
+=======  ======  ==========================  ======  ======  ==========
+LANES    Cells   Without buffers and ties    Flops   SLVT    Area (um2)
+=======  ======  ==========================  ======  ======  ==========
+8        63,649  57,070                      5,902   25.1%   10,654
+16       66,232  60,878                      5,371   26.3%   10,920
+32       79,008  73,679                      6,232   28.1%   12,589
+=======  ======  ==========================  ======  ======  ==========
+
+Going from 16 lanes to 8 removes about 11,700 lane cells but doubles the
+counts, which then hold 32 groups of 40 bits in each bank, so LANES = 8 is
+only about 2,600 cells smaller. No lane count approaches the planned 50,000,
+because the plan's estimates for the arrays (18,000) and for the counts
+(part of the dump's 4,000) were low. LANES = 32 was ruled out at synthesis
+(run R01), as the largest and the only one above the 28% SLVT limit. Run R03
+then placed the design at LANES = 8, with 65,695 cells. That is fewer than
+the 66,232 that LANES = 16 has before placement, and placement only adds
+cells, so LANES is 8. LANES = 16 was not placed.
+
+At LANES = 8 there are G = 32 groups, a dump takes D = 22 cycles, and a full
+sweep takes 32 dwells of each diode state. The block's size is therefore
+about 66,000 cells as placed, and not the planned 50,000. Run R03 placed the
+RTL from before the carry-save products, and the figure is updated after
+clock tree synthesis and routing.
 
 4 Data Path
 ===========
@@ -116,14 +162,24 @@ S0     capture phase_sample, phase_valid, phase_frame,           S0 flags (valid
        phase_diode, the ten swap-enable copies                   enable), decision of a diode end
 S1     y[p] = x[p] - o[p], 9 bits, active weights load at the    same y, decision of a length end
        edge that writes a framed sample here
-S2     32 products of 9-bit sample and 10-bit weight             select y[r] and y[j] for each lane
-S3     adder trees, first part                                   9 x 9 products
-S4     adder trees, carry-propagate to 23 bits                   accumulate, 29 bits
+S2     32 products of 9-bit sample and 10-bit weight, each       select y[r] and y[j] for each lane
+       formed as radix-4 Booth partial products and compressed
+       to a carry-save pair of rows
+S3     each tree takes the 32 rows of its 16 products and        9 x 9 products
+       compresses them to two, in 4:2 compressors
+S4     sign-offset correction and carry-propagate add to 23      accumulate, 29 bits
+       bits
 S5     right shift, round to nearest, saturate to 16 bits        snapshot, 3 cycles after decision
 S6     band_i, band_q, band_valid, band_frame registers          (dump engine follows)
 =====  ========================================================  ==================================
 
-How S2 to S4 split the multipliers and trees is left to the RTL. The word
+The first RTL formed each product whole in S2, and its worst setup path at
+synthesis, with ideal clocks at SS, was -170.8 ps at
+u_array_q/s2_product[265] (run R01). The products therefore leave S2 in
+carry-save form, and the only carry-propagate add is the one in S4. Each
+partial product is kept with its sign bit inverted, so that every row is
+non-negative, and the constant that this adds is removed in S4 by the same
+add. The figures of run R03 are those of the first RTL. The word
 widths follow from the operand ranges. y lies between -255 and 255 and a
 weight between -512 and 511, so a product needs 18 bits and the largest sum,
 16 x 255 x 512 = 2,088,960, needs 22. The trees carry 23 bits, one to spare. A
@@ -175,8 +231,8 @@ exactly in the Menai-HRE Interface, section 4, and are not restated here.
 
 A dwell accumulates y[r] x y[j] over consecutive samples accepted for the
 correlator. Lane k of group g serves matrix entry e = g x LANES + k, with
-r = e / 16 and j = e mod 16, so there are G = 256/LANES groups (16 for
-LANES = 16). A dwell ends after its programmed length L (1 to 4,096 samples)
+r = e / 16 and j = e mod 16, so there are G = 256/LANES groups (32 for
+LANES = 8). A dwell ends after its programmed length L (1 to 4,096 samples)
 or at the first sample whose diode state differs from the dwell's, and that
 sample starts the next dwell, so no sample is lost.
 
@@ -184,30 +240,30 @@ There is one group pointer for each diode state. A dwell takes its group and
 diode state at its first sample, and both travel with its snapshot. Every
 dwell end is decided in one cycle, the decision cycle: a length end when its
 last sample is in S1, a diode end when the ending sample is in S0. The dump
-engine is busy for D = 2 x LANES + 6 = 38 cycles per accepted dwell. A dwell is
+engine is busy for D = 2 x LANES + 6 = 22 cycles per accepted dwell. A dwell is
 accepted when its decision cycle is at least D cycles after that of the
 previous accepted dwell. Its pointer then advances in the decision cycle, so a
 dwell that starts in that cycle already takes the next group. Otherwise the
 dwell is discarded, OVERRUN counts it, and the pointer stays. With valid
 samples in every cycle, length-ended decisions are L cycles apart, so every
-dwell is accepted when L is at least 38.
+dwell is accepted when L is at least 22.
 
 The snapshot registers take the sums 3 cycles after the decision cycle. When
 the next dwell follows directly, its first product enters the accumulators at
 that same edge. The dump engine adds each sum, sign-extended, into its 64-bit
 entry of the on or off bank, and adds the dwell's sample count to the 40-bit
 count of that bank and group. A dump needs 2 x LANES bank accesses, one read
-and one write per entry, so each dump leaves at least 6 of its 38 cycles free
+and one write per entry, so each dump leaves at least 6 of its 22 cycles free
 for host reads.
 
 A clear writes zeros into the 256 entries of a bank and sets its counts, the
 pointer of its diode state and OVERRUN to zero, in at most 260 cycles. After
 core reset both banks are not ready, because the sums in SRAM survive the
 reset while the counts do not. The correlator can be enabled only while both
-banks are ready and no clear runs. A full sweep of 16 dwells of 4,096 samples
-takes 65,536 samples of each diode state, 61.7 us at 1062.5 MHz. With every
+banks are ready and no clear runs. A full sweep of 32 dwells of 4,096 samples
+takes 131,072 samples of each diode state, 123.4 us at 1062.5 MHz. With every
 sample in one diode state, a 40-bit count of one group reaches 2^40 after
-about 4.6 hours, which bounds the time between clears.
+about 9.2 hours, which bounds the time between clears.
 
 7 Memories
 ==========
@@ -364,31 +420,37 @@ builds only the leaf trees below each gate, at the same depth in every region.
 10.2 Regions and gate enables
 -----------------------------
 
-The regions, their sinks for LANES = 16, and their gate enables are listed
-below. Every enable is also true while the core_clk logic is in reset, so that
-the synchronous reset reaches every gated register, and every gate-enable
+The regions, their sinks at LANES = 8, and their gate enables are listed
+below. The sinks are counted on the elaborated RTL and not on a layout run.
+Every enable is also true while the core_clk logic is in reset, so that the
+synchronous reset reaches every gated register, and every gate-enable
 register resets to 1 for the same reason.
 
-=========  ========================================  =====  ==============================================
-Region     Registers and SRAM clocks                 Sinks  Gate enabled, beside core reset, when
-=========  ========================================  =====  ==============================================
-input      S0 and S1 data, offsets                   430    an engine is enabled, an accepted sample is on
-                                                            its way into S1, or an offset write is pending
-array_i    I products and tree, 160 active weights   900    recombination is enabled, a sample is on its
-                                                            way into S2 to S4, or a swap is due
-array_q    Q products and tree, 160 active weights   900    as array_i
-format     S5 and S6 data                            100    recombination is enabled, or a sample is on
-                                                            its way into S5 or S6
-weights    shadow registers, staging, five weight    400    a shadow load, a swap, or a host weight access
-           SRAM clocks                                      is pending
-corr_a     lanes 0 to 7, their snapshots             700    the correlator is enabled, a sample is on its
-                                                            way into S2 to S4, or a snapshot is pending
-corr_b     lanes 8 to 15, their snapshots            700    as corr_a
-dump       dump engine, both bank SRAM clocks        300    a dump, a clear, or a host entry read is
-                                                            pending
-counts     40-bit sample counts, count read          1,300  a dump, a clear, or a host count read is
-           register                                         pending
-=========  ========================================  =====  ==============================================
+==========  ========================================  =====  ==============================================
+Region      Registers and SRAM clocks                 Sinks  Gate enabled, beside core reset, when
+==========  ========================================  =====  ==============================================
+input       S0 and S1 data, offsets                   400    an engine is enabled, an accepted sample is on
+                                                             its way into S1, or an offset write is pending
+array_i     I products and tree, 160 active weights   820    recombination is enabled, a sample is on its
+                                                             way into S2 to S4, or a swap is due
+array_q     Q products and tree, 160 active weights   820    as array_i
+format      S5 and S6 data                            64     recombination is enabled, or a sample is on
+                                                             its way into S5 or S6
+weights     363 registers (shadow, staging), five     368    a shadow load, a swap, or a host weight access
+            weight SRAM clocks                               is pending
+corr_a      lanes 0 to 3, their snapshots             349    the correlator is enabled, a sample is on its
+                                                             way into S2 to S4, or a snapshot is pending
+corr_b      lanes 4 to 7, their snapshots             349    as corr_a
+dump        207 registers (dump engine, count read    209    a dump, a clear, or a host entry or count read
+            register), both bank SRAM clocks                 is pending
+counts_off  40-bit sample counts of the off bank      1,280  a dump's count update, a clear, or a host
+                                                             count read is pending
+counts_on   40-bit sample counts of the on bank       1,280  as counts_off
+==========  ========================================  =====  ==============================================
+
+Synthesis keeps fewer registers than the elaborated RTL. For array_i, a
+synthesis of the RTL with carry-save products keeps 772 flops against the
+820 sinks above, and that synthesis has no run record yet.
 
 Each enable comes from its own register, placed beside its gate and computed
 one cycle ahead, so the register is 1 in every cycle whose closing edge writes
@@ -400,7 +462,11 @@ to S6 sit on the ungated branch, so band_valid falls 7 cycles after
 recombination is disabled and the pipeline drains before its gates close.
 
 No region holds more than about 1,300 sinks. A region that grows past that
-with LANES is split into two regions with the same enable.
+with LANES is split into two regions with the same enable. At LANES = 8 the
+counts of both banks hold 2,560 registers, twice that limit, so they form two
+regions, one per bank. counts_off and counts_on sit behind the gates
+u_gate_counts_off and u_gate_counts_on, with 1,280 sinks each at LANES = 8
+(640 at LANES = 16). The count read register moved to the dump region.
 
 10.3 Ungated branch
 -------------------
@@ -409,10 +475,11 @@ The control sequencer, the core_clk half of the register port, the
 synchronizers, the pipeline flags, the ten swap-enable copies and the
 gate-enable registers form an ungated branch, balanced to the same insertion
 delay as the leaves. At least 90% of the core_clk registers must be behind a
-regional gate. The regions hold 5,723 registers (the sinks above less the
-seven SRAM clock pins), so the ungated branch may hold at most 635 registers.
-About 570 are planned, which puts 90.9% of the core_clk registers behind a
-gate.
+regional gate. At LANES = 8 the elaborated RTL has 5,932 registers in the
+regions (the sinks above less the seven SRAM clock pins), 325 on the ungated
+core_clk branch and 89 on reg_clk. Of all 6,346 registers, 93.5% are behind
+a regional gate, counting the reg_clk registers as ungated, and of the 6,257
+core_clk registers 94.8% are.
 
 10.4 Insertion budget
 ---------------------
@@ -466,9 +533,11 @@ benchmark circuits, which is the reason to propagate terminals here.
 
 Every register is a scan flop. There are 16 chains, from scan_in[k] to
 scan_out[k]. Chains 0 to 14 hold the core_clk registers, are stitched by
-region and placement, and are balanced. With about 6,300 core_clk registers
-planned, each holds about 420, and one load at 100 MHz takes 4.2 us. Chain 15
-holds the reg_clk registers, about 100.
+region and placement, and are balanced. The elaborated RTL at LANES = 8 has
+6,257 core_clk registers, so each chain holds about 420 at most, and one load
+at 100 MHz takes about 4.2 us. Chain 15 holds the 89 reg_clk registers.
+Synthesis keeps fewer flops (5,902 in all at LANES = 8 in run R01), which
+shortens the chains.
 
 No chain ends on the first stage of a synchronizer. That stage samples an
 asynchronous level in functional mode, and a chain output taken from it would
@@ -491,37 +560,48 @@ fill and decap excluded) and macros over the core area less the keep-out.
 Sign-off's utilisation_pct divides by the whole core, keep-out included, so it
 reads 0.95 times the figure, 49.4% for 52%, and is not used for this target.
 
-The keep-out is a fifth of the width by a quarter of the height, 1/20 of the
-core. The core area is therefore the cell and macro area divided by
-0.52 x 0.95 = 0.494. The first estimate is derived below.
+The floorplan stage sizes the outline from the synthesized netlist. It takes
+the standard-cell area, adds what the scan flops add over the plain flops
+that they replace, and allows a further 16% for the taps, timing repair,
+clock trees and hold buffers that are added before routing. That area and
+the macros, at 52%, give the core less the keep-out. The stage then takes the
+smallest 1.6 by 1 die that provides it, with the core inset by 1.08 um (four
+rows) and snapped to whole rows (0.27 um) and sites (0.054 um). For the
+netlist of run R03 this gave a die of 203.904 x 127.440 um. The outline as
+placed in that run is listed below.
 
-===================  ========================  ==============================================
-Item                 Area (um2)                Basis
-===================  ========================  ==============================================
-registers            2,330                     6,393 scan flops of 1.35 x 0.27 um (SDFHx1)
-other cells          4,361                     43,607 cells at an assumed 0.100 um2 average
-well taps            111                       3,817 taps and end caps of 0.108 x 0.27 um,
-                                               every 25 um and at both ends of 415 rows
-macros               3,210                     5 x 16.72 x 21.60 + 2 x 16.72 x 42.00 um
-cells and macros     10,012
-at 52%               19,255                    core less keep-out
-core                 20,268                    divided by 0.95
-outline at 1.6:1     180.1 x 112.5 um
-first estimate       180 x 112 um              52.3% by the plan's definition, 49.7% by
-                                               sign-off's
-===================  ========================  ==============================================
+===========================  ======================  ============================================
+Item                         Value                   Basis
+===========================  ======================  ============================================
+die                          203.904 x 127.440 um    the core and a 1.08 um inset on each side
+core                         201.744 x 125.280 um    3,736 sites by 464 rows, 25,274.5 um2
+keep-out                     1,255.2 um2             a fifth of the die width by a quarter of
+                                                     its height, less the inset
+core less keep-out           24,019.3 um2
+standard cells               8,123.7 um2             placed cells, taps included
+macros                       3,210.2 um2             5 x 16.72 x 21.60 + 2 x 16.72 x 42.00 um
+utilization after placement  47.19%
+standard cells at 52%        9,279.8 um2             1,156.1 um2 (14.2%) above the placed area
+===========================  ======================  ============================================
 
-The 0.100 um2 average lies between a NAND2xp5 (0.058 um2) and a full adder
-FAx1 (0.204 um2), which dominate the multiplier arrays. The floorplan script
-snaps the core to whole rows (0.27 um) and sites (0.054 um), and the outline
-is fixed at RTL freeze from the synthesized area.
+The utilization counts the keep-out at its nominal size. The placed keep-out
+is snapped outwards to the site and row grid (section 12.2) and covers a
+further 10.6 um2 of the core. Placement starts at 47.2%, with the taps, the
+scan flops and the buffers of repair_design already placed. The design
+reaches 52% when the standard cells grow by 14.2%, which is the room kept for
+the clock trees, hold buffers and the repair after clock tree synthesis.
+
+The plan's first estimate, 180 x 112 um, was derived for about 50,000 cells
+and is too small for the measured design. The outline is derived again from
+each synthesis, so the RTL with carry-save products, which has not been
+placed yet, gets its own. It is fixed at RTL freeze.
 
 12.2 Keep-out and ports
 -----------------------
 
 The keep-out is centred on the south edge, a fifth of the width wide and a
-quarter of the height deep, 36 x 28 um at x = 72 to 108 um in the first
-estimate. It holds the PLL's loop filter and no cell, buffer, power strap or
+quarter of the height deep. In run R03 it lies at x = 81.54 to 122.36 um and
+y = 0 to 32.09 um, snapped outwards to the site and row grid. It holds the PLL's loop filter and no cell, buffer, power strap or
 wire on any layer. The port sides follow the data flow, as the next table
 shows.
 
@@ -551,7 +631,8 @@ pins. The two covariance banks stand in the north-east corner, with the dump
 engine and the counts below them. The correlator lanes fill the south band on
 both sides of the keep-out, and their snapshots reach the dump engine over a
 pipelined path. A free channel beside the keep-out's west side is kept for the
-trunk. The first arrangement is sketched below.
+trunk. The first arrangement is sketched below on the plan's first outline
+of 180 x 112 um. The placed outline of run R03 is given in section 12.1.
 
 ::
 
@@ -580,49 +661,78 @@ too narrow for taps and are blocked for placement. The weight row is then
 5 x 16.72 + 3 x 2.16 = 90.1 um long, the west half of the first outline, and
 the bank pair is 35.6 um wide and 42 um deep.
 
-The south band is 28 um deep, the keep-out's depth. Each side of the keep-out
-offers 72 x 28 = 2,016 um2. corr_b needs about 1,450 um2 at 52%, its planned
-area with its part of the unassigned cells, so the band holds the lanes with
-room to spare, and the banks are kept out of it.
+The south band is as deep as the keep-out. In run R03 each side of the
+keep-out offers 80.46 x 31.01 = 2,495 um2 inside the core, the west side less
+the trunk channel. By the plan's estimate corr_b needed about 1,450 um2 at
+52%, but the lanes of run R01 have 2.6 times the plan's cells. Whether each
+half of the lanes fits its side is judged from the region areas of section
+12.4 once they are measured. The banks are kept out of the band.
 
 12.4 Region areas
 -----------------
 
 Each region is sized from its cell area at 52%, in the next table, before
-the macros and bands are placed. Planned cells and register counts are
-planning estimates. Until the first synthesis the synthesized area column
-reads "to be measured", and the area at 52% is then recomputed from the
-measured figures.
+the macros and bands are placed. The plan's estimates of cells and area are
+kept in their own columns. The registers at LANES = 8 are counted on the
+elaborated RTL, as in section 10.2, with the ungated core_clk branch and the
+reg_clk registers under the register port and control. No run has yet
+reported cell area by region, so that column still reads "to be measured",
+and only its total is measured (run R01, LANES = 8, macros included). The
+area at 52% is recomputed by region once the areas are measured.
 
-==========================  =============  ======  =================  ============
-Region                      Planned cells  Macros  Synthesized area   Area at 52%
-                                                   (um2)              (um2)
-==========================  =============  ======  =================  ============
-input                       1,500          0       to be measured     507
-array_i                     9,000          0       to be measured     2,189
-array_q                     9,000          0       to be measured     2,189
-format                      1,000          0       to be measured     243
-weights                     2,500          5       to be measured     4,154
-register port and control   3,500          0       to be measured     1,014
-dump                        2,000          2       to be measured     3,237
-counts                      2,000          0       to be measured     1,046
-corr_a                      4,500          0       to be measured     1,221
-corr_b                      4,500          0       to be measured     1,221
-not yet assigned            10,500         0       to be measured     2,019
-well taps                   (3,817)        0       placed at          214
-                                                   floorplan
-total                       50,000         7       to be measured     19,255
-==========================  =============  ======  =================  ============
+==========================  ===========  =========  ======  =================  ===========
+Region                      Plan's       Registers  Macros  Synthesized area   Plan's area
+                            estimate,    LANES = 8          (um2)              at 52%
+                            cells                                              (um2)
+==========================  ===========  =========  ======  =================  ===========
+input                       1,500        400        0       to be measured     507
+array_i                     9,000        820        0       to be measured     2,189
+array_q                     9,000        820        0       to be measured     2,189
+format                      1,000        64         0       to be measured     243
+weights                     2,500        363        5       to be measured     4,154
+register port and control   3,500        414        0       to be measured     1,014
+dump                        2,000        207        2       to be measured     3,237
+counts_off and counts_on    2,000        2,560      0       to be measured     1,046
+corr_a                      4,500        349        0       to be measured     1,221
+corr_b                      4,500        349        0       to be measured     1,221
+not yet assigned            10,500                  0                          2,019
+well taps                   (3,817)                 0       placed at          214
+                                                            floorplan
+total                       50,000       6,346      7       10,654             19,255
+==========================  ===========  =========  ======  =================  ===========
 
-The area at 52% counts each register at 0.3645 um2, each other cell at
-0.100 um2 and each macro at its footprint, all divided by 0.52. The row "not
-yet assigned" is the difference between the unit table and the planned
-50,000 cells, which is spread over the regions in proportion at placement.
-The taps are inserted at floorplan and are not counted among the 50,000
-cells. Because the macros are counted at 52% like the cells, the weights and
-dump regions get about 2,960 um2 more than the macro footprints, of which the
-pin channels take about 230 um2. The standard cells outside the macros
-therefore sit at about 43% density on average.
+The plan's area at 52% counts each register at 0.3645 um2, each other cell
+at 0.100 um2 and each macro at its footprint, all divided by 0.52. Its row
+"not yet assigned" is the difference between the plan's unit estimates and
+its 50,000 cells. The plan counted the counts as one region of 1,300
+registers, while both banks hold 2,560 at LANES = 8. The measured design
+is larger than the plan in total, as sections 3 and 12.1 show, and the
+outline of section 12.1 is sized from the measured total rather than from
+this table.
+
+12.5 Placement
+--------------
+
+Run R03 took the design at LANES = 8 through detailed placement, with the RTL
+from before the carry-save products of section 4.1. Its figures are listed
+below. Slack is setup at SS in func mode, with 5% OCV, the setup uncertainty
+and ideal clocks.
+
+=====================================  ================================
+Figure                                 Run R03
+=====================================  ================================
+Cells placed                           65,695
+Cells without buffers and ties         59,688
+Vt share (LVT, RVT, SLVT)              25.1%, 57.1%, 17.8%
+Utilization, core less keep-out        47.19%
+Setup WNS                              -5.0 ps
+Setup TNS                              -27.8 ps
+Routing tiles overflowed, estimated    about 5%
+=====================================  ================================
+
+The overflow is the global placer's own estimate and not a global route. It
+is judged at global routing, after clock tree synthesis. No run has yet gone
+beyond detailed placement.
 
 13 Power Grid
 =============
