@@ -126,15 +126,16 @@ check-own:
 	tests/fourstate/run.sh
 	tests/unit/count_hold/run.sh
 
-# The flow stops after global placement and the scan stitch, which is quick
-# and gives the early checks the scan ports' paths.
-check-flow: $(FLOW)/3_3_scan_chains.odb
+# The flow runs through detailed placement, so that the floorplan check sees
+# legal cells with their supplies connected and the early check sees the
+# stitched scan ports.
+check-flow: $(FLOW)/3_5_detail_place.odb
 
-check-floorplan: $(FLOW)/3_3_scan_chains.odb
-	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW)/3_3_scan_chains.odb
+check-floorplan: $(FLOW)/3_5_detail_place.odb
+	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW)/3_5_detail_place.odb
 
-check-early: $(FLOW)/3_3_scan_chains.odb
-	signoff run signoff/menai_hre.toml --early $(FLOW)/3_3_scan_chains.odb
+check-early: $(FLOW)/3_5_detail_place.odb
+	signoff run signoff/menai_hre.toml --early $(FLOW)/3_5_detail_place.odb
 
 # ----------------------------------------------------------------------------
 # Sign-off

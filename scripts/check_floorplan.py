@@ -470,7 +470,9 @@ else:
             flops = [load for load in loads if isinstance(load, odb.dbInst)]
             outputs = [load for load in loads if isinstance(load, odb.dbBTerm)]
             if outputs and not flops:
-                ending = outputs[0].getName()
+                # A functional output can share the last flop with scan_out
+                names = [output.getName() for output in outputs]
+                ending = f"scan_out[{index}]" if f"scan_out[{index}]" in names else names[0]
                 break
             if len(flops) != 1 or flops[0].getName() in seen:
                 chain_faults.append(f"chain {index} forks or loops after {len(chain)} flops")

@@ -169,6 +169,17 @@ for index, chain in enumerate(chains):
                 odb.dbInst.destroy(iterm.getInst())
             odb.dbNet.destroy(tie_net)
 
+# A tie cell whose net now reaches nothing else is removed too, wherever
+# synthesis put it.
+for inst in list(block.getInsts()):
+    if not inst.getMaster().getName().startswith("TIE"):
+        continue
+    outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
+    if all(len(iterm.getNet().getITerms()) == 1 and not iterm.getNet().getBTerms() for iterm in outputs):
+        for iterm in outputs:
+            odb.dbNet.destroy(iterm.getNet())
+        odb.dbInst.destroy(inst)
+
 lengths = [len(chain) for chain in chains]
 print(f"scan_chains {len(chains)} core_lengths {min(lengths[:core_chains])} to {max(lengths[:core_chains])} reg_clk_length {lengths[-1]}")
 print(f"scan_regions {' '.join(f'{region}:{list(region_of.values()).count(region)}' for region in region_order)}")

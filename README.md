@@ -76,8 +76,8 @@ arise.
 
 `make ci` is the test command. It runs `signoff run --only
 lock,design,bench,mutants`, the project's own reset and count-hold checks,
-the flow through global placement and the scan stitch, the floorplan check
-on that database and `signoff run --early` on it, and fails if any piece
+the flow through detailed placement, the floorplan check on that database
+and `signoff run --early` on it, and fails if any piece
 fails. `.ci/run` installs what it needs and calls it.
 
 `make` rebuilds every stage from the committed files into build/; stages
