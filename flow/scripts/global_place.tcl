@@ -38,40 +38,6 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.75, $cell_area / $free_area + 0.15)}]
 puts [format "cell_density %.3f target_density %.3f" [expr {$cell_area / $free_area}] $density]
 
-# ============================================================================
-# Correlator guides
-# ============================================================================
-
-# Left free, the placer spreads the lanes of both correlator halves over the
-# whole south band and beyond, so each half's leaf tree would span the die.
-# The registers behind each correlator gate are therefore held to their side
-# of the keep-out, in the band below its top edge. Their logic is free.
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set trunk_width [expr {round(4.32 * [$block getDbUnitsPerMicron])}]
-set keepout_left [expr {round(0.4 * [$die xMax])}]
-set keepout_right [expr {round(0.6 * [$die xMax])}]
-set band_top [expr {round(0.25 * [$die yMax])}]
-
-proc guide_region {name box} {
-  set region [odb::dbRegion_create $::block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region $name]
-  set gate [$::block findInst [get_full_name [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_gate_$name*]]]
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      $group addInst [$iterm getInst]
-    }
-  }
-}
-guide_region corr_a [list [$core xMin] [$core yMin] [expr {$keepout_left - $trunk_width}] $band_top]
-guide_region corr_b [list $keepout_right [$core yMin] [$core xMax] $band_top]
-
-# ============================================================================
-# Placement
-# ============================================================================
-
 global_placement \
   -timing_driven \
   -routability_driven \
@@ -84,10 +50,10 @@ global_placement \
 # ============================================================================
 
 # The gates were fixed at their regions' centres in the floorplan, which pulls
-# each region towards its place. Each gate and the enable register that drives
-# it now move to the mean location of the gate's sinks, where the leaf tree
-# will start, and detailed placement makes them legal. The report keeps the
-# distance that each gate moved.
+# each region towards its place, but only weakly. Each gate and the enable
+# register that drives it now move to the mean location of the gate's sinks,
+# where the leaf tree will start, and detailed placement makes them legal.
+# The report keeps the distance that each gate moved.
 set dbu [$block getDbUnitsPerMicron]
 set report [open $reports_dir/3_2_gates.rpt w]
 puts $report [format "%-40s %6s %9s %9s %9s" gate sinks x_um y_um moved_um]
