@@ -111,7 +111,7 @@ place:        detail_place
 # Every piece runs, and the check fails at the end if any of them failed.
 check:
 	@failed=""; \
-	for piece in check-bench check-own check-flow check-floorplan check-early; do \
+	for piece in check-bench check-own check-flow check-floorplan check-scan check-early; do \
 	    $(MAKE) --no-print-directory $$piece || failed="$$failed $$piece"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -133,6 +133,9 @@ check-flow: $(FLOW)/3_5_detail_place.odb
 
 check-floorplan: $(FLOW)/3_5_detail_place.odb
 	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW)/3_5_detail_place.odb
+
+check-scan: $(FLOW)/3_5_detail_place.odb
+	tests/scan_shift/run.sh $(FLOW)/3_5_detail_place.odb
 
 check-early: $(FLOW)/3_5_detail_place.odb
 	signoff run signoff/menai_hre.toml --early $(FLOW)/3_5_detail_place.odb

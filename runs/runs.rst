@@ -10,13 +10,16 @@ Each run that decided something is listed below with its record. Slack is
 setup at SS in func mode with 5% OCV and the uncertainty, in ps. Hold and
 DRC are left blank where the stage does not measure them.
 
-=====  =============================  ===========  ======  =======  =====  ==========  =====  ===========  =======
-Run    Stage reached                  Commit       WNS     TNS      Hold   Overflow    DRC    Area (um2)   Cells
-=====  =============================  ===========  ======  =======  =====  ==========  =====  ===========  =======
-R01    synthesis, LANES 16 (8, 32)    0f6c305      -170.8                                     10,920       66,232
-R02    global placement, LANES 16     0f6c305      -71.4   -3,706                             8,333 cells  
-R03    detailed placement, LANES 8    6ebd09a+     -5.0    -27.8           4.99% est.         8,124 cells  65,695
-=====  =============================  ===========  ======  =======  =====  ==========  =====  ===========  =======
+===  ===========================  ========  ======  ======  ====  ==========  ===  ===========  ======
+Run  Stage reached                Commit    WNS     TNS     Hold  Overflow    DRC  Area (um2)   Cells
+===  ===========================  ========  ======  ======  ====  ==========  ===  ===========  ======
+R01  synthesis, LANES 16 (8, 32)  0f6c305   -170.8                                 10,920       66,232
+R02  global placement, LANES 16   0f6c305   -71.4   -3,706                         8,333 cells
+R03  detailed placement, LANES 8  6ebd09a+  -5.0    -27.8         4.99% est.       8,124 cells  65,695
+R04  detailed placement, LANES 8  7b8f03f   -0.4    -0.4          0, GR est.       7,572 cells  58,796
+===  ===========================  ========  ======  ======  ====  ==========  ===  ===========  ======
 
 R01 slack is with ideal clocks and no wires. R03 was run from commit
 6ebd09a with the LANES default set to 8, before the carry-save products.
+R03's overflow is the global placer's estimate, and R04's a global route of
+the legal placement that is not kept. Every placed figure has ideal clocks.

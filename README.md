@@ -15,27 +15,28 @@ diode-off bank in SRAM for the host's weight solver. The block is one flat
 sign-off level, `menai_hre`, in ASAP7, with five fakeram7_128x64 weight
 memories and two fakeram_256x64 banks.
 
-![Placed layout](runs/r03_detail_place.png)
+![Placed layout](runs/r04_detail_place.png)
 
-The picture is the detailed placement of run R03: weight SRAMs along the
+The picture is the detailed placement of run R04: weight SRAMs along the
 north edge in the west half, the two banks in the north-east corner and the
 clock keep-out on the south edge.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result, with the run that gave it. Figures come from commit b14f49a and
-later unless the run says otherwise. Layout figures come from placement
-with ideal clocks, since no clock tree is built yet.
+result, with the run that gave it. Layout figures come from run R04, the
+detailed placement of commit 7b8f03f, with ideal clocks, since no clock tree
+is built yet. Bench, coverage and mutant figures come from commit b14f49a,
+whose RTL is unchanged since.
 
 | Target                                   | Limit                  | Measured                          | Run                          |
 |------------------------------------------|------------------------|-----------------------------------|------------------------------|
-| Setup at SS, func, 5% OCV, placed        | 0 ps (stage goal -47)  | -5.0 ps WNS, -27.8 ps TNS         | R03, detailed placement      |
+| Setup at SS, func, 5% OCV, placed        | 0 ps (stage goal -47)  | -0.4 ps WNS, -0.4 ps TNS          | R04, detailed placement      |
 | Sample-to-band latency                   | at most 9 cycles       | 7 cycles                          | bench, every run             |
 | Throughput                               | 1000 per 1000 cycles   | 1000                              | bench, test=workload         |
-| Cells as placed                          | about 50,000 (planned) | 65,695                            | R03                          |
-| SLVT share of cells                      | at most 28%            | 17.8%                             | R03                          |
-| Utilization, core less keep-out          | 52% routed             | 47.2% placed                      | R03                          |
+| Cells as placed                          | about 50,000 (planned) | 58,796                            | R04                          |
+| SLVT share of cells                      | at most 28%            | 25.0%                             | R04, floorplan check         |
+| Utilization, core less keep-out          | 52% routed             | 45.9% placed                      | R04, floorplan check         |
 | Registers behind a regional gate         | at least 90%           | 93.5% (RTL elaboration)           | counts per clock net, LANES 8 |
 | core_clk insertion delay                 | at most 350 ps         | not measured, no tree yet         |                              |
 | core_clk skew                            | at most 80 ps          | not measured, no tree yet         |                              |
@@ -55,9 +56,12 @@ Closed:
   gatesim passes on the synthesized netlist from three random starts and
   from all ones.
 - LANES is set to 8 from the measured cell counts (runs R01 and R03).
-- The flow through detailed placement, with scan flops swapped and sixteen
-  chains stitched, and the floorplan check in CI.
-- The four-state reset simulation and the count-hold unit test.
+- The flow through detailed placement at 941 ps, with scan flops swapped
+  and sixteen chains stitched: setup -0.4 ps at SS with ideal clocks (run
+  R04), within the stage goal of -47 ps.
+- The floorplan check, the scan shift simulation of every chain on the
+  placed database, the four-state reset simulation and the count-hold unit
+  test, each shown failing on a bad input (tests/cases).
 
 Open (each stands in signoff/pending):
 
@@ -65,9 +69,12 @@ Open (each stands in signoff/pending):
   sign-off. No routed database exists yet, so every layout, timing and deck
   check of a full run is open, as are the per-region clock report and the
   scan shift simulation.
-- The placed cell count (65,695) is well above the planned 50,000. The
-  planning estimates for the recombination arrays and the counts were low,
-  and no lane count comes near the plan (run R01).
+- The placed cell count (58,796) is above the planned 50,000. The planning
+  estimates for the recombination arrays and the counts were low, and no
+  lane count comes near the plan (runs R01, R03 and R04).
+- The lanes of each correlator half spread over the whole south band, so
+  their leaf trees would span the keep-out (run R04). They are to be held to
+  their side before clock tree synthesis.
 
 The design is one flat level, so flat timing across a hierarchy does not
 arise.
@@ -76,8 +83,8 @@ arise.
 
 `make ci` is the test command. It runs `signoff run --only
 lock,design,bench,mutants`, the project's own reset and count-hold checks,
-the flow through detailed placement, the floorplan check on that database
-and `signoff run --early` on it, and fails if any piece
+the flow through detailed placement, the floorplan check and the scan shift
+simulation on that database and `signoff run --early` on it, and fails if any piece
 fails. `.ci/run` installs what it needs and calls it.
 
 `make` rebuilds every stage from the committed files into build/; stages
