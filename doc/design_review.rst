@@ -254,14 +254,18 @@ logic.
 
 The status of each case from the second reading is given below. A case is
 fixed when its rule was in the specification before the RTL was written, the
-RTL follows the rule and the named run exercises it.
+RTL follows the rule and the named run exercises it. S5 is already handled
+by the plan's own structure: each gate-enable register samples the
+recombination enable before the edge at which the enable falls, so the input
+gate passes one more edge, the one that writes the last accepted sample into
+S1.
 
-======  ======  ==============================================
-Case    Status  Exercised by
-======  ======  ==============================================
-S1      fixed   test=dump_reset, test=core_reset_sweep
-S2      fixed   test=core_reset, test=dump_reset
-S3      fixed   test=core_reset, test=registers
-S4      fixed   test=dwells
-S5      fixed   test=recombination
-======  ======  ==============================================
+======  ================  ==============================================
+Case    Status            Exercised by
+======  ================  ==============================================
+S1      fixed             test=dump_reset, test=core_reset_sweep
+S2      fixed             test=core_reset, test=dump_reset
+S3      fixed             test=core_reset, test=registers
+S4      fixed             test=dwells
+S5      already handled   test=recombination
+======  ================  ==============================================
