@@ -354,7 +354,8 @@ reg_rst_n   4 reg_clk cycles              both halves of the register port
 ==========  ============================  ===========================================================
 
 core_rst_n alone stops the sample path within 4 cycles of its falling edge:
-band_valid is 0 from then on until samples are accepted again. All settings
+samples presented from then until the reset has ended are not accepted, and
+band_valid is 0 until samples are accepted again. All settings
 return to their reset values, the shadow, staging and held registers become
 invalid, data registers that carry no meaning until written are left as they
 are, both banks become not ready, and the weight and bank SRAM contents
