@@ -85,7 +85,8 @@ arise.
 lock,design,bench,mutants`, the project's own reset and count-hold checks,
 the flow through detailed placement, the floorplan check and the scan shift
 simulation on that database and `signoff run --early` on it, and fails if any piece
-fails. `.ci/run` installs what it needs and calls it.
+fails. It takes about 30 minutes at four threads on a clean checkout.
+`.ci/run` installs what it needs and calls it.
 
 `make` rebuilds every stage from the committed files into build/; stages
 rerun when the content of their inputs changes. `make signoff` builds all
