@@ -27,7 +27,8 @@ The table gives each target of the specification against the measured
 result, with the run that gave it. Layout figures come from run R04, the
 detailed placement of commit 7b8f03f, with ideal clocks, since no clock tree
 is built yet. Bench, coverage and mutant figures come from commit b14f49a,
-whose RTL is unchanged since.
+whose RTL is unchanged since. The SRAMs have typical-only views, derated by
+10%, so slack on paths through them is an estimate.
 
 | Target                                   | Limit                  | Measured                          | Run                          |
 |------------------------------------------|------------------------|-----------------------------------|------------------------------|
