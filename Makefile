@@ -21,6 +21,7 @@ SDC_FILES   = constraints/clocks.tcl constraints/func.sdc constraints/shift.sdc
 TOOLS       = $(shell yosys -V) $(shell openroad -version)
 
 .PHONY: all synth floorplan power_grid scan gates global_place scan_chains repair detail_place place
+.PHONY: cts balance cts_repair
 .PHONY: check ci check-bench check-flow check-floorplan check-early signoff clean FORCE
 
 all: place
@@ -56,7 +57,7 @@ $(FLOW)/1_synth.v $(FLOW)/1_synth.odb &: $(STAMPS)/1_synth.key
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW)/1_synth.v
 
 # ----------------------------------------------------------------------------
-# Stages through placement
+# Flow stages
 # ----------------------------------------------------------------------------
 
 STAGE_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(FLOW) \
@@ -67,10 +68,7 @@ OPENROAD  = openroad -exit -no_init -threads $(THREADS)
 
 # A stage's key holds its own script and the shared helpers, so an edit of
 # one stage reruns the flow from that stage on.
-STAGE_SCRIPTS = flow/scripts/floorplan.tcl flow/scripts/power_grid.tcl flow/scripts/scan_swap.py \
-                flow/scripts/gate_place.tcl flow/scripts/global_place.tcl flow/scripts/scan_stitch.py \
-                flow/scripts/repair.tcl flow/scripts/detail_place.tcl
-HELPERS       = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/scripts/*))
+HELPERS = flow/scripts/load_design.tcl
 
 # stage name, input result, script, command
 define stage
@@ -93,6 +91,9 @@ $(eval $(call stage,3_2_global_place,$(FLOW)/3_1_gates.odb,flow/scripts/global_p
 $(eval $(call stage,3_3_scan_chains,$(FLOW)/3_2_global_place.odb,flow/scripts/scan_stitch.py,$(OPENROAD) -python flow/scripts/scan_stitch.py))
 $(eval $(call stage,3_4_repair,$(FLOW)/3_3_scan_chains.odb,flow/scripts/repair.tcl,$(OPENROAD) flow/scripts/repair.tcl))
 $(eval $(call stage,3_5_detail_place,$(FLOW)/3_4_repair.odb,flow/scripts/detail_place.tcl,$(OPENROAD) flow/scripts/detail_place.tcl))
+$(eval $(call stage,4_1_cts,$(FLOW)/3_5_detail_place.odb,flow/scripts/clock_tree.tcl,$(OPENROAD) flow/scripts/clock_tree.tcl))
+$(eval $(call stage,4_2_balance,$(FLOW)/4_1_cts.odb,flow/scripts/clock_balance.tcl,$(OPENROAD) flow/scripts/clock_balance.tcl))
+$(eval $(call stage,4_3_cts_repair,$(FLOW)/4_2_balance.odb,flow/scripts/cts_repair.tcl,$(OPENROAD) flow/scripts/cts_repair.tcl))
 
 floorplan:    $(FLOW)/2_1_floorplan.odb
 power_grid:   $(FLOW)/2_2_power_grid.odb
@@ -103,6 +104,9 @@ scan_chains:  $(FLOW)/3_3_scan_chains.odb
 repair:       $(FLOW)/3_4_repair.odb
 detail_place: $(FLOW)/3_5_detail_place.odb
 place:        detail_place
+cts:          $(FLOW)/4_1_cts.odb
+balance:      $(FLOW)/4_2_balance.odb
+cts_repair:   $(FLOW)/4_3_cts_repair.odb
 
 # ----------------------------------------------------------------------------
 # Checks

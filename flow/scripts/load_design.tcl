@@ -12,21 +12,32 @@ set num_threads   [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) 
 file mkdir $results_dir $reports_dir
 set_thread_count $num_threads
 
-# Slow-corner Liberty
+# Liberty
 
+# Stages before the clock tree time the slow corner alone. A stage that sets
+# corners to {ss ff} before sourcing this file gets both, for hold repair.
 # Every threshold flavour is read, since synthesis and repair may pick any of them.
+if {![info exists corners]} {
+  set corners {ss}
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 set lib_dir $platform_dir/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*] {
-      if {![string match *250407* $lib]} {
-        read_liberty $lib
+foreach corner $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_[string toupper $corner]_nldm_*] {
+        if {![string match *250407* $lib]} {
+          read_liberty {*}$scene $lib
+        }
       }
     }
   }
+  read_liberty {*}$scene $lib_dir/fakeram7_128x64.lib
+  read_liberty {*}$scene $lib_dir/fakeram_256x64.lib
 }
-read_liberty $lib_dir/fakeram7_128x64.lib
-read_liberty $lib_dir/fakeram_256x64.lib
 
 
 # Libraries for a stage that starts from the netlist

@@ -1,0 +1,135 @@
+# ============================================================================
+# clock_balance.tcl   Leaf roots padded to one mean insertion delay
+# ============================================================================
+
+set corners {ss}
+source [file dirname [info script]]/load_design.tcl
+read_db $results_dir/4_1_cts.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+
+# ============================================================================
+# Regional balance
+# ============================================================================
+
+# The count regions need deeper leaf trees than the small regions, so every
+# leaf root whose sinks arrive early on average gets buffers ahead of it,
+# one a round, until its mean lies within half a buffer of the latest.
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer M5
+
+proc clock_buffer {cell loads point name} {
+  set inst [insert_buffer -buffer_cell $cell -load_pins $loads -location $point \
+    -buffer_name $name -net_name $name]
+  return [get_full_name $inst]
+}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match SDF* [$master getName]]} {
+          lappend sinks $iterm
+        } elseif {[string match BUF* [$master getName]]} {
+          set output [[[$iterm getInst] findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+proc mean_arrival {sinks} {
+  set sum 0.0
+  foreach iterm $sinks {
+    set sum [expr {$sum + [get_property [sta_pin $iterm] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $sinks]}]
+}
+
+# Leaf roots: each gate by its CLK pin, each ungated buffer by its A pin
+set leaf_roots {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend leaf_roots [list $inst CLK [tree_sinks [[$inst findITerm GCLK] getNet]]]
+  } elseif {[string match clk_ungated_* [$inst getName]]} {
+    lappend leaf_roots [list $inst A [tree_sinks [[$inst findITerm Y] getNet]]]
+  }
+}
+
+# A pad adds about 30 ps at SS, so a root is padded only while it lies more
+# than half a pad below the latest mean of the first round. The target stays
+# fixed, or each overshoot would raise it for every other root.
+set pad_cell BUFx4_ASAP7_75t_SL
+set pad_step 30.0
+set pads {}
+for {set round 1} {$round <= 12} {incr round} {
+  estimate_parasitics -placement
+  set means {}
+  foreach root $leaf_roots {
+    lappend means [mean_arrival [lindex $root 2]]
+  }
+  if {$round == 1} {
+    set target [tcl::mathfunc::max {*}$means]
+  }
+  set padded 0
+  foreach root $leaf_roots mean $means {
+    lassign $root inst term
+    if {$target - $mean > $pad_step / 2.0} {
+      set location [lmap value [$inst getLocation] { um $value }]
+      lappend pads [clock_buffer $pad_cell [list [sta_pin [$inst findITerm $term]]] $location clk_pad_[$inst getId]_]
+      incr padded
+    }
+  }
+  puts [format "balance_round %d target_ps %.1f spread_ps %.1f pads_added %d" $round $target \
+    [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}] $padded]
+  if {$padded == 0} {
+    break
+  }
+}
+
+set report [open $reports_dir/4_1_balance.rpt w]
+puts $report [format "%-45s %6s %9s %9s %5s" root sinks root_ps mean_ps pads]
+foreach root $leaf_roots mean $means {
+  lassign $root inst term sinks
+  set arrival [get_property [sta_pin [$inst findITerm $term]] arrival_max_rise]
+  set count [llength [lsearch -all -regexp $pads "(^|/)clk_pad_[$inst getId]_\[0-9\]+$"]]
+  puts $report [format "%-45s %6d %9.1f %9.1f %5d" [$inst getName] [llength $sinks] $arrival $mean $count]
+}
+close $report
+puts [exec cat $reports_dir/4_1_balance.rpt]
+
+global_connect
+detailed_placement
+foreach pad $pads {
+  [$block findInst $pad] setPlacementStatus FIRM
+}
+check_placement
+
+# ============================================================================
+# Figures
+# ============================================================================
+
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $reports_dir/4_2_clock_skew.rpt
+puts [exec cat $reports_dir/4_2_clock_skew.rpt]
+report_core_utilization
+report_stage_timing 4_2_balance
+save_stage 4_2_balance
