@@ -21,10 +21,10 @@ SDC_FILES   = constraints/clocks.tcl constraints/func.sdc constraints/shift.sdc
 TOOLS       = $(shell yosys -V) $(shell openroad -version)
 
 .PHONY: all synth floorplan power_grid scan gates global_place scan_chains repair detail_place place
-.PHONY: cts balance cts_repair
+.PHONY: cts balance cts_repair global_route detail_route final gds
 .PHONY: check ci check-bench check-flow check-floorplan check-early signoff clean FORCE
 
-all: place
+all: gds
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -66,6 +66,11 @@ STAGE_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(FLOW) \
             NUM_THREADS=$(THREADS) ASAP7_USE_VT="LVT RVT SLVT"
 OPENROAD  = openroad -exit -no_init -threads $(THREADS)
 
+# Detailed routing is half of the run and scales with threads, so it takes
+# more than the other stages.
+ROUTE_THREADS  = 8
+ROUTE_OPENROAD = NUM_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS)
+
 # A stage's key holds its own script and the shared helpers, so an edit of
 # one stage reruns the flow from that stage on.
 HELPERS = flow/scripts/load_design.tcl
@@ -94,6 +99,17 @@ $(eval $(call stage,3_5_detail_place,$(FLOW)/3_4_repair.odb,flow/scripts/detail_
 $(eval $(call stage,4_1_cts,$(FLOW)/3_5_detail_place.odb,flow/scripts/clock_tree.tcl,$(OPENROAD) flow/scripts/clock_tree.tcl))
 $(eval $(call stage,4_2_balance,$(FLOW)/4_1_cts.odb,flow/scripts/clock_balance.tcl,$(OPENROAD) flow/scripts/clock_balance.tcl))
 $(eval $(call stage,4_3_cts_repair,$(FLOW)/4_2_balance.odb,flow/scripts/cts_repair.tcl,$(OPENROAD) flow/scripts/cts_repair.tcl))
+$(eval $(call stage,5_1_global_route,$(FLOW)/4_3_cts_repair.odb,flow/scripts/global_route.tcl,$(OPENROAD) flow/scripts/global_route.tcl))
+$(eval $(call stage,5_2_detail_route,$(FLOW)/5_1_global_route.odb,flow/scripts/detail_route.tcl,$(ROUTE_OPENROAD) flow/scripts/detail_route.tcl))
+$(eval $(call stage,6_final,$(FLOW)/5_2_detail_route.odb,flow/scripts/fill.tcl,$(OPENROAD) flow/scripts/fill.tcl))
+
+# The DEF and netlist come with the final database.
+$(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/6_final.odb
+	test -f $@
+
+$(FLOW)/6_final.gds: $(FLOW)/6_final.def flow/scripts/stream_gds.sh
+	rm -f $@
+	flow/scripts/stream_gds.sh $(FLOW)/6_final.def $@ > $(FLOW)/logs/6_gds.log 2>&1 || { tail -n 40 $(FLOW)/logs/6_gds.log; exit 1; }
 
 floorplan:    $(FLOW)/2_1_floorplan.odb
 power_grid:   $(FLOW)/2_2_power_grid.odb
@@ -107,6 +123,10 @@ place:        detail_place
 cts:          $(FLOW)/4_1_cts.odb
 balance:      $(FLOW)/4_2_balance.odb
 cts_repair:   $(FLOW)/4_3_cts_repair.odb
+global_route: $(FLOW)/5_1_global_route.odb
+detail_route: $(FLOW)/5_2_detail_route.odb
+final:        $(FLOW)/6_final.odb
+gds:          $(FLOW)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -123,7 +143,7 @@ check:
 ci: check
 
 check-bench:
-	signoff run signoff/menai_hre.toml --only lock,design,bench,mutants
+	signoff run signoff/menai_hre.toml --only lock,design,bench,coverage,mutants
 
 # Four-state reset simulation and the count-hold unit test
 check-own:
@@ -148,10 +168,20 @@ check-early: $(FLOW)/3_5_detail_place.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Builds every stage that exists so far and runs the whole sign-off, which
-# fails until the clock tree, routing and GDS stages are in place.
+# Rebuilds every stage to GDS, runs the whole sign-off and then the project's
+# own scripts on the final views. The clock report reads the slow-corner
+# parasitics that sign-off extracted. Every piece runs, and the target fails
+# at the end if any of them failed.
+SIGNOFF_OUT = build/signoff/menai_hre
+
 signoff: all
-	signoff run signoff/menai_hre.toml
+	@failed=""; \
+	signoff run signoff/menai_hre.toml || failed="$$failed signoff"; \
+	tests/scan_shift/run.sh $(FLOW)/6_final.odb || failed="$$failed scan_shift"; \
+	tests/fourstate/run.sh || failed="$$failed fourstate"; \
+	scripts/clock_report.sh $(FLOW)/6_final.odb $(SIGNOFF_OUT)/parasitics/ss.spef || failed="$$failed clock_report"; \
+	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW)/6_final.odb || failed="$$failed floorplan"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(FLOW) $(STAMPS) $(ORFS_WORK)

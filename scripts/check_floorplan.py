@@ -305,8 +305,10 @@ report(
 # SLVT share
 # ============================================================================
 
+# Filler carries no logic and comes in every flavour, so it is not counted.
 slvt_limit = 28.0
-cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+cells = [inst for inst in block.getInsts()
+         if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER"]
 slvt = [inst for inst in cells if inst.getMaster().getName().endswith("_ASAP7_75t_SL")]
 slvt_share = 100.0 * len(slvt) / len(cells) if cells else 100.0
 report(
