@@ -21,10 +21,10 @@ SDC_FILES   = constraints/clocks.tcl constraints/func.sdc constraints/shift.sdc
 TOOLS       = $(shell yosys -V) $(shell openroad -version)
 
 .PHONY: all synth floorplan power_grid scan gates global_place scan_chains repair detail_place place
-.PHONY: cts balance cts_repair global_route detail_route final gds
+.PHONY: cts balance cts_repair global_route detail_route final gds views
 .PHONY: check ci check-bench check-flow check-floorplan check-early signoff clean FORCE
 
-all: gds
+all: gds views
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -111,6 +111,24 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.def flow/scripts/stream_gds.sh
 	rm -f $@
 	flow/scripts/stream_gds.sh $(FLOW)/6_final.def $@ > $(FLOW)/logs/6_gds.log 2>&1 || { tail -n 40 $(FLOW)/logs/6_gds.log; exit 1; }
 
+# Hand-off views
+
+# Each corner's timing model is written in a session of its own. The slow
+# session also writes the abstract, the parasitics and the func constraints.
+VIEW_INPUTS = $(FLOW)/6_final.odb flow/scripts/views.tcl $(HELPERS) $(SDC_FILES)
+VIEWS       = $(FLOW)/menai_hre.lef $(FLOW)/menai_hre.spef $(FLOW)/menai_hre_ss.lib \
+              $(FLOW)/menai_hre_ff.lib $(FLOW)/menai_hre_func.sdc $(FLOW)/menai_hre_shift.sdc
+
+$(STAMPS)/6_views.key: FORCE | $(FLOW)/6_final.odb
+	@$(STAMP) $@ $(VIEW_INPUTS) --setting '$(STAGE_ENV) $(OPENROAD)' --setting "$(TOOLS)"
+
+$(VIEWS) &: $(STAMPS)/6_views.key
+	rm -f $(VIEWS)
+	$(STAGE_ENV) VIEW_CORNER=ss $(OPENROAD) flow/scripts/views.tcl > $(FLOW)/logs/6_views_ss.log 2>&1 || { tail -n 40 $(FLOW)/logs/6_views_ss.log; exit 1; }
+	$(STAGE_ENV) VIEW_CORNER=ff $(OPENROAD) flow/scripts/views.tcl > $(FLOW)/logs/6_views_ff.log 2>&1 || { tail -n 40 $(FLOW)/logs/6_views_ff.log; exit 1; }
+	$(STAGE_ENV) FUNC_SDC=constraints/shift.sdc VIEW_MODE=shift $(OPENROAD) flow/scripts/views.tcl > $(FLOW)/logs/6_views_shift.log 2>&1 || { tail -n 40 $(FLOW)/logs/6_views_shift.log; exit 1; }
+	ls $(VIEWS) > /dev/null
+
 floorplan:    $(FLOW)/2_1_floorplan.odb
 power_grid:   $(FLOW)/2_2_power_grid.odb
 scan:         $(FLOW)/2_3_scan.odb
@@ -127,6 +145,7 @@ global_route: $(FLOW)/5_1_global_route.odb
 detail_route: $(FLOW)/5_2_detail_route.odb
 final:        $(FLOW)/6_final.odb
 gds:          $(FLOW)/6_final.gds
+views:        $(VIEWS)
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -77,10 +77,26 @@ foreach inst [$block getInsts] {
 # A pad adds about 30 ps at SS, so a root is padded only while it lies more
 # than half a pad below the latest mean of the first round. The target stays
 # fixed, or each overshoot would raise it for every other root.
+# The reg_clk tree joins them at its root buffer. In shift mode scan_clk
+# drives both trees, and with the reg_clk tree 220 ps shorter the paths from
+# its registers into the core_clk synchronizers and held registers missed
+# hold by up to 128 ps.
+set reg_loads {}
+foreach iterm [[$block findNet clk_reg_root] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend reg_loads [$iterm getInst]
+  }
+}
+if {[llength $reg_loads] != 1 || ![string match BUF* [[[lindex $reg_loads 0] getMaster] getName]]} {
+  error "clk_reg_root must drive one tree root buffer, not [llength $reg_loads] loads"
+}
+set reg_root [lindex $reg_loads 0]
+lappend leaf_roots [list $reg_root A [tree_sinks [[$reg_root findITerm Y] getNet]]]
+
 set pad_cell BUFx4_ASAP7_75t_SL
 set pad_step 30.0
 set pads {}
-for {set round 1} {$round <= 12} {incr round} {
+for {set round 1} {$round <= 16} {incr round} {
   estimate_parasitics -placement
   set means {}
   foreach root $leaf_roots {

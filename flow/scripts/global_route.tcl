@@ -13,6 +13,10 @@ set block [ord::get_db_block]
 # The router prints its congestion table only with -verbose, and the total
 # overflow is taken from the table's last line. A run without that line
 # stops the stage, so that a missing figure never reads as zero.
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
 proc route_with_overflow {args} {
   utl::teeStringBegin
   set failed [catch {global_route -verbose {*}$args} message]
@@ -29,6 +33,102 @@ proc route_with_overflow {args} {
   }
   return $overflow
 }
+
+# Port buffers
+
+# Timing repair removes buffers that it finds useless, port buffers among
+# them, and sign-off found 17 ports that met logic directly. Each such input
+# gets a buffer for all of its loads, and each such output a buffer of its
+# own, both beside the pin and kept from repair. They are placed before the
+# route, since the estimator refuses new nets on a routed database. The clock ports reach only
+# their root multiplexers and are left as they are.
+proc pin_point {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+set dbu [$block getDbUnitsPerMicron]
+set port_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {core_clk reg_clk scan_clk}} {
+    continue
+  }
+  set loads {}
+  set driver ""
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      if {![string match BUF* [$master getName]]} {
+        set logic 1
+      }
+    } else {
+      set driver $master
+    }
+  }
+  if {[$bterm getIoType] eq "INPUT" && $logic} {
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -location [pin_point $bterm] \
+      -load_pins [lmap iterm $loads { sta_pin $iterm }] -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]]
+    lappend port_buffers [get_full_name $buffer]
+  } elseif {[$bterm getIoType] eq "OUTPUT" && ($logic || ![string match BUF* [$driver getName]])} {
+    set name port_[regsub -all {[][]} [$bterm getName] _]
+    set inst [odb::dbInst_create $block $port_cell $name]
+    set port_net [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $port_net
+    $bterm connect $port_net
+    lassign [pin_point $bterm] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    lappend port_buffers $name
+  }
+}
+foreach buffer $port_buffers {
+  set_dont_touch [get_cells $buffer]
+}
+puts "port_buffers_added [llength $port_buffers]"
+
+# Clock slew
+
+# Sign-off holds every clock pin to 60 ps at TT. On the first routed
+# database three register pins behind one leaf buffer read 86 ps there,
+# where the placement estimate at SS with M5 clock wires gave 58. Every
+# clock buffer whose loads see more than 45 ps at SS, with the platform's
+# heavier clock wire estimate, is upsized one step before the route.
+estimate_parasitics -placement
+set clock_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set upsized {}
+foreach inst [$block getInsts] {
+  set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+  if {$size < 0 || $size == [llength $clock_sizes] - 1} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+    }
+  }
+  if {$worst > 45.0} {
+    lappend upsized [list [[sta_pin [$inst findITerm A]] instance] [lindex $clock_sizes [expr {$size + 1}]]]
+  }
+}
+foreach entry $upsized {
+  replace_cell {*}$entry
+}
+puts "clock_buffers_upsized [llength $upsized]"
+
+# The estimate is renewed after the edits, or the first repair on the route
+# stops with EST-0104.
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 # ============================================================================
 # Global route
@@ -69,13 +169,15 @@ proc legalize_and_reroute {masters_before congestion_report} {
 
 set masters_before [lmap inst [$block getInsts] { [$inst getMaster] getName }]
 
+
+
 # Slew, capacitance and fanout
 
 # As in placement repair, the case on scan_en and test_mode is lifted, so
 # that their trees, which toggle in shift mode, keep within the limits.
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_fanout 24 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Setup, then hold at both corners
