@@ -198,7 +198,7 @@ signoff: all
 	signoff run signoff/menai_hre.toml || failed="$$failed signoff"; \
 	tests/scan_shift/run.sh $(FLOW)/6_final.odb || failed="$$failed scan_shift"; \
 	tests/fourstate/run.sh || failed="$$failed fourstate"; \
-	scripts/clock_report.sh $(FLOW)/6_final.odb $(SIGNOFF_OUT)/parasitics/ss.spef || failed="$$failed clock_report"; \
+	scripts/clock_report.sh $(FLOW)/6_final.odb $(SIGNOFF_OUT)/parasitics/SS.spef || failed="$$failed clock_report"; \
 	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW)/6_final.odb || failed="$$failed floorplan"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 

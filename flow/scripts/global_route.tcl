@@ -85,6 +85,9 @@ foreach bterm [$block getBTerms] {
     lappend port_buffers $name
   }
 }
+# The buffers join the supplies before dont_touch, which global_connect
+# respects.
+global_connect
 foreach buffer $port_buffers {
   set_dont_touch [get_cells $buffer]
 }
