@@ -22,7 +22,7 @@ set_wire_rc -clock -layer M5
 
 proc clock_buffer {cell loads point name} {
   set inst [insert_buffer -buffer_cell $cell -load_pins $loads -location $point \
-    -buffer_name $name -net_name $name]
+    -buffer_name $name -net_name ${name}net]
   return [get_full_name $inst]
 }
 

@@ -111,10 +111,11 @@ puts [format "root_net_gates %d root_net_ungated_sinks %d" [llength $gate_pins] 
 
 # insert_buffer takes the loads off their net and drives them from a new
 # buffer at the point. It appends a number to the names, so the instance's
-# own name is kept.
+# own name is kept, and the net's name differs from it, since an instance and
+# a net of one name break the netlist.
 proc clock_buffer {cell loads point name} {
   set inst [insert_buffer -buffer_cell $cell -load_pins $loads -location $point \
-    -buffer_name $name -net_name $name]
+    -buffer_name $name -net_name ${name}net]
   return [get_full_name $inst]
 }
 

@@ -69,8 +69,9 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {[$bterm getIoType] eq "INPUT" && $logic} {
+    set name port_[regsub -all {[][]} [$bterm getName] _]
     set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -location [pin_point $bterm] \
-      -load_pins [lmap iterm $loads { sta_pin $iterm }] -buffer_name port_[$bterm getName] -net_name port_[$bterm getName]]
+      -load_pins [lmap iterm $loads { sta_pin $iterm }] -buffer_name $name -net_name ${name}_net]
     lappend port_buffers [get_full_name $buffer]
   } elseif {[$bterm getIoType] eq "OUTPUT" && ($logic || ![string match BUF* [$driver getName]])} {
     set name port_[regsub -all {[][]} [$bterm getName] _]
