@@ -77,10 +77,13 @@ foreach inst [$block getInsts] {
 # A pad adds about 30 ps at SS, so a root is padded only while it lies more
 # than half a pad below the latest mean of the first round. The target stays
 # fixed, or each overshoot would raise it for every other root.
-# The reg_clk tree joins them at its root buffer. In shift mode scan_clk
-# drives both trees, and with the reg_clk tree 220 ps shorter the paths from
-# its registers into the core_clk synchronizers and held registers missed
-# hold by up to 128 ps.
+# The reg_clk tree joins them at its root buffer, with a target 65 ps below
+# the others. In shift mode scan_clk drives both trees. With the reg_clk
+# tree 220 ps early, the paths from its registers into the core_clk
+# synchronizers and held registers missed hold by 128 ps (run R05). With it
+# at the full target, the acknowledge paths the other way missed by 39 ps
+# (run R06). Their slack moves one for one with the offset, so 65 ps leaves
+# each side about 26 ps.
 set reg_loads {}
 foreach iterm [[$block findNet clk_reg_root] getITerms] {
   if {[$iterm isInputSignal]} {
@@ -91,7 +94,7 @@ if {[llength $reg_loads] != 1 || ![string match BUF* [[[lindex $reg_loads 0] get
   error "clk_reg_root must drive one tree root buffer, not [llength $reg_loads] loads"
 }
 set reg_root [lindex $reg_loads 0]
-lappend leaf_roots [list $reg_root A [tree_sinks [[$reg_root findITerm Y] getNet]]]
+lappend leaf_roots [list $reg_root A [tree_sinks [[$reg_root findITerm Y] getNet]] 65.0]
 
 set pad_cell BUFx4_ASAP7_75t_SL
 set pad_step 30.0
@@ -107,15 +110,19 @@ for {set round 1} {$round <= 16} {incr round} {
   }
   set padded 0
   foreach root $leaf_roots mean $means {
-    lassign $root inst term
-    if {$target - $mean > $pad_step / 2.0} {
+    lassign $root inst term sinks offset
+    if {$offset eq ""} {
+      set offset 0.0
+    }
+    if {$target - $offset - $mean > $pad_step / 2.0} {
       set location [lmap value [$inst getLocation] { um $value }]
       lappend pads [clock_buffer $pad_cell [list [sta_pin [$inst findITerm $term]]] $location clk_pad_[$inst getId]_]
       incr padded
     }
   }
+  set core_means [lrange $means 0 end-1]
   puts [format "balance_round %d target_ps %.1f spread_ps %.1f pads_added %d" $round $target \
-    [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}] $padded]
+    [expr {[tcl::mathfunc::max {*}$core_means] - [tcl::mathfunc::min {*}$core_means]}] $padded]
   if {$padded == 0} {
     break
   }

@@ -74,12 +74,18 @@ foreach bterm [$block getBTerms] {
       -load_pins [lmap iterm $loads { sta_pin $iterm }] -buffer_name $name -net_name ${name}_net]
     lappend port_buffers [get_full_name $buffer]
   } elseif {[$bterm getIoType] eq "OUTPUT" && ($logic || ![string match BUF* [$driver getName]])} {
+    # The port keeps its net, whose name is the port's, and the driver and
+    # any logic loads move to a new inner net. Moved the other way, the old
+    # net kept the port's name and the netlist looped through the buffer.
     set name port_[regsub -all {[][]} [$bterm getName] _]
     set inst [odb::dbInst_create $block $port_cell $name]
-    set port_net [odb::dbNet_create $block ${name}_net]
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $port_net
-    $bterm connect $port_net
+    set inner [odb::dbNet_create $block ${name}_net]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$inst findITerm A] connect $inner
+    [$inst findITerm Y] connect $net
     lassign [pin_point $bterm] x y
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
