@@ -417,6 +417,33 @@ then reaches one regional clock gate per region. Each gate is a kit ICG cell
 behind a wrapper, with its test enable on test_mode. The clock tree builder
 builds only the leaf trees below each gate, at the same depth in every region.
 
+The tree as built is listed below, from the port to the leaves. The root
+multiplexers take the SLVT flavour of their cell, and every trunk, H-tree and
+leaf buffer is SLVT.
+
+=================  ==========================================  =====================================
+Level              Cell and place                              Drives
+=================  ==========================================  =====================================
+root multiplexer   AO22x2, beside the core_clk pin             the trunk buffer
+trunk              BUFx16f, keep-out's north-west corner       the tap
+tap                BUFx24, die centre                          four quadrant buffers, equal wires
+quadrant           BUFx16f, centre of each quadrant            the gates and the ungated root nearest
+regional gate      ICGx4, at the centre of its sinks           its leaf tree
+ungated root       BUFx6f, at the centre of its sinks          its leaf tree
+leaf tree          BUFx4 to BUFx16f, built by the tree builder  registers
+SRAM clock         BUFx12f beside the pin, one level above     one SRAM clock pin
+                   the leaves of its region's tree
+=================  ==========================================  =====================================
+
+The tree builder would put the SRAMs of a region on a macro tree of their
+own, with one buffer for three clock pins and an extra level ahead of the
+registers, so the SRAM clock pins are joined to the leaf trees by script.
+After the trees are built, every leaf root whose sinks arrive early on average
+is padded with BUFx4 cells ahead of its gate, until its mean lies within half
+a pad of the latest region's mean. The reg_clk tree is padded to the same
+target, because scan_clk drives both trees in shift mode and the paths from
+reg_clk registers into the core_clk synchronizers would otherwise miss hold.
+
 10.2 Regions and gate enables
 -----------------------------
 
@@ -730,9 +757,14 @@ Setup TNS                              -27.8 ps
 Routing tiles overflowed, estimated    about 5%
 =====================================  ================================
 
-The overflow is the global placer's own estimate and not a global route. It
-is judged at global routing, after clock tree synthesis. No run has yet gone
-beyond detailed placement.
+The overflow is the global placer's own estimate and not a global route.
+Run R05 took the design through clock trees, routing and GDS. Its global
+route had no overflow, its detailed route no violation, and its routed
+utilization over the core less the keep-out was 46.99%. At 52% the same
+cell and macro area (11,033 um2) needs 21,218 um2 of core less keep-out,
+which the present margins give in a die of about 191.7 x 119.8 um
+(22,960 um2). The outline is kept at 201.528 x 126.090 um for the runs on
+record, and its change to the smaller die is listed as open.
 
 13 Power Grid
 =============
@@ -793,6 +825,12 @@ the macros), 2.49 uA/um2 on average, and the grid is sized for twice that,
 4.98 uA/um2, in the multiplier arrays. A 128x64 macro draws 6.35 mA over
 361 um2, 17.6 uA/um2, and a 256x64 macro 9.52 mA over 702 um2, 13.6 uA/um2.
 The 128x64 macro is the densest load and sets the pitch.
+
+The block is fed from the chip's M8 straps, which are taken to cross the M7
+straps every 21.6 um and to join them there, 111 feed points on each rail.
+Sign-off's static analysis of run R05 gave 52.6 mW at the workload, of which
+33.4 mW is the SRAMs' stated power, and a drop of 1.04% (7.3 mV) on the worse
+rail, against the 3% limit.
 
 13.3 Strap pitch
 ----------------
