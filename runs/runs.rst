@@ -17,9 +17,15 @@ R01  synthesis, LANES 16 (8, 32)  0f6c305   -170.8                              
 R02  global placement, LANES 16   0f6c305   -71.4   -3,706                         8,333 cells
 R03  detailed placement, LANES 8  6ebd09a+  -5.0    -27.8         4.99% est.       8,124 cells  65,695
 R04  detailed placement, LANES 8  7b8f03f   -0.4    -0.4          0, GR est.       7,572 cells  58,796
+R05  GDS, whole sign-off          8b3608a+  +30.8   0       -128  0           4    7,750 cells  58,959
+R06  GDS, whole sign-off          d62c951   +30.7   0       -39   0           0    7,785 cells  59,346
+R07  GDS, whole sign-off          c1cce0c   +35.4   0       -2.4  0           0    7,783 cells  59,314
 ===  ===========================  ========  ======  ======  ====  ==========  ===  ===========  ======
 
 R01 slack is with ideal clocks and no wires. R03 was run from commit
 6ebd09a with the LANES default set to 8, before the carry-save products.
 R03's overflow is the global placer's estimate, and R04's a global route of
 the legal placement that is not kept. Every placed figure has ideal clocks.
+From R05 on, slack and hold are sign-off's, the worst over both modes and the
+SS, TT and FF corners on extracted parasitics, and DRC counts the markers
+that sign-off judges.

@@ -15,83 +15,100 @@ diode-off bank in SRAM for the host's weight solver. The block is one flat
 sign-off level, `menai_hre`, in ASAP7, with five fakeram7_128x64 weight
 memories and two fakeram_256x64 banks.
 
-![Placed layout](runs/r04_detail_place.png)
+![Routed layout](runs/r07_final.png)
 
-The picture is the detailed placement of run R04: weight SRAMs along the
-north edge in the west half, the two banks in the north-east corner and the
+The picture is the routed layout of run R07: weight SRAMs along the north
+edge in the west half, the two banks in the north-east corner and the empty
 clock keep-out on the south edge.
 
 ## Targets and results
 
 The table gives each target of the specification against the measured
-result, with the run that gave it. Layout figures come from run R04, the
-detailed placement of commit 7b8f03f, with ideal clocks, since no clock tree
-is built yet. Bench, coverage and mutant figures come from commit b14f49a,
-whose RTL is unchanged since. The SRAMs have typical-only views, derated by
-10%, so slack on paths through them is an estimate.
+result. Layout and timing figures come from run R07, built from commit
+c1cce0c and judged by `signoff run` on extracted parasitics. Bench,
+coverage and mutant figures come from the same run, on RTL that has not
+changed since commit b14f49a. The SRAMs have typical-only views, derated by
+10%, so slack on paths through them, and their share of power and IR drop,
+are estimates.
 
 | Target                                   | Limit                  | Measured                          | Run                          |
 |------------------------------------------|------------------------|-----------------------------------|------------------------------|
-| Setup at SS, func, 5% OCV, placed        | 0 ps (stage goal -47)  | -0.4 ps WNS, -0.4 ps TNS          | R04, detailed placement      |
+| Setup, every mode and corner             | 0 ps                   | +35.4 ps (func, SS)                         | R07, signoff slack           |
+| Hold, every mode and corner              | 0 ps                   | -2.4 ps (shift, FF, 1 endpoint)                          | R07, signoff slack           |
 | Sample-to-band latency                   | at most 9 cycles       | 7 cycles                          | bench, every run             |
 | Throughput                               | 1000 per 1000 cycles   | 1000                              | bench, test=workload         |
-| Cells as placed                          | about 50,000 (planned) | 58,796                            | R04                          |
-| SLVT share of cells                      | at most 28%            | 25.0%                             | R04, floorplan check         |
-| Utilization, core less keep-out          | 52% routed             | 45.9% placed                      | R04, floorplan check         |
-| Registers behind a regional gate         | at least 90%           | 93.5% (RTL elaboration)           | counts per clock net, LANES 8 |
-| core_clk insertion delay                 | at most 350 ps         | not measured, no tree yet         |                              |
-| core_clk skew                            | at most 80 ps          | not measured, no tree yet         |                              |
-| Static IR drop per rail                  | at most 3%             | not measured                      |                              |
+| Cells as placed                          | about 50,000 (planned) | 59,314                         | R07, signoff placement       |
+| SLVT share of cells                      | at most 28%            | 24.6%                          | R07, floorplan check         |
+| Utilization, core less keep-out          | 52% routed             | 47.13% routed                          | R07, floorplan check         |
+| Registers behind a regional gate         | at least 90%           | 94.76% (5,890 of 6,216)           | R07, clock report            |
+| core_clk insertion delay, SS and FF      | at most 350 ps         | 307.7 ps and 209.2 ps                     | R07, clock report            |
+| core_clk skew, SS and FF                 | at most 80 ps          | 64.9 ps and 42.1 ps                          | R07, clock report            |
+| Clock pin slew at TT                     | at most 60 ps          | 82.2 ps at 3 of 6,305 pins                          | R07, signoff clocks          |
+| Static IR drop per rail                  | at most 3%             | 1.19% (8.3 mV)                            | R07, signoff ir              |
+| Power at the workload (TT)               | none                   | 52.7 mW, 33.4 mW of it SRAMs                         | R07, signoff power           |
 | Bench lines and branches covered         | 90%                    | 97.8% and 97.9%                   | signoff coverage             |
 | Mutants caught                           | 26 of 30, 14 of 20     | 28 of 30, 19 of 20                | signoff mutants              |
 
 ## What is closed and what is open
 
+The RTL is frozen at commit b14f49a, the last commit that changed rtl/. From
+there on, an RTL change needs a reason from a report, a review or a failing
+test, and CI runs the coverage check with the other function checks.
+
 Closed:
 
 - The specification (doc/menai_hre.rst), the interface (doc/interface.rst)
-  and the review table (doc/design_review.rst), with every review finding
-  and second-review case settled in the specification.
+  and the review table (doc/design_review.rst).
 - The full-size RTL, the bit-exact model (model/) and the self-checking
-  bench: `signoff run --only lock,design,bench,coverage,mutants` passes, and
-  gatesim passes on the synthesized netlist from three random starts and
-  from all ones.
-- LANES is set to 8 from the measured cell counts (runs R01 and R03).
-- The flow through detailed placement at 941 ps, with scan flops swapped
-  and sixteen chains stitched: setup -0.4 ps at SS with ideal clocks (run
-  R04), within the stage goal of -47 ps.
-- The floorplan check, the scan shift simulation of every chain on the
-  placed database, the four-state reset simulation and the count-hold unit
-  test, each shown failing on a bad input (tests/cases).
+  bench, with coverage and mutants above their limits.
+- The flow from synthesis to GDS: scan swap and sixteen stitched chains, the
+  planned core_clk trunk and H-tree with leaf trees below the ten regional
+  gates, regional balance, repair at both corners, global route with no
+  overflow, detailed route with no violation, fill, GDS and the hand-off
+  views (LEF, Liberty at SS and FF, SPEF, SDC of both modes).
+- The whole sign-off has run in both modes at SS, TT and FF (runs R05 to
+  R07), and runs/signoff.csv records the figures of run R07. In run R07 every check passed but slack (one hold endpoint) and clocks (three clock pins), among them equivalence, the RTL proof, gatesim on the final netlist, crossings, routing, DRC, LVS by trace, power and IR drop.
+- The project's own checks on the final database: the scan shift simulation
+  of every chain, the floorplan check (utilization, keep-out, pins, macros,
+  supplies, SLVT share, layers and chains), the four-state reset simulation
+  and the per-region clock report.
 
-Open (each stands in signoff/pending):
+Open (the first four stand in signoff/pending):
 
-- Clock tree synthesis with the planned trunk, routing, GDS and the whole
-  sign-off. No routed database exists yet, so every layout, timing and deck
-  check of a full run is open, as are the per-region clock report and the
-  scan shift simulation.
-- The placed cell count (58,796) is above the planned 50,000. The planning
-  estimates for the recombination arrays and the counts were low, and no
-  lane count comes near the plan (runs R01, R03 and R04).
+- Hold in shift mode at FF misses by 2.4 ps on one path, from
+  request_level into the core_clk request synchronizer (run R07). scan_clk
+  drives both trees in that mode, and the reg_clk tree is set 65 ps early
+  to balance the two directions of the handshake. A hold buffer by ECO on
+  the routed database is the fix; that stage is not written yet.
+- Three clock pins of one corr_a leaf reach 82.2 ps of slew at TT against
+  60 ps (run R07).
+- The clock report's region means spread by 31.2 ps at SS against the
+  plan's 20 ps; insertion, skew and gated share pass at both corners.
+- Routed utilization is 47.13% against 52%. The outline that 52% gives is
+  about 191.7 x 119.8 um (22,960 um2), and it is not applied yet.
+- The placed cell count (59,314) is above the planned 50,000. The planning
+  estimates for the recombination arrays and the counts were low (runs R01,
+  R03 and R04).
 - The lanes of each correlator half spread over the whole south band, so
-  their leaf trees would span the keep-out (run R04). They are to be held to
-  their side before clock tree synthesis.
+  their leaf trees span the keep-out (runs R04 and R07).
 
-The design is one flat level, so flat timing across a hierarchy does not
-arise.
+The design is not signed off: only SIGNOFF PASS signs it off, and run R07
+gave SIGNOFF FAIL with 26 checks passed. The design is one flat level, so flat timing across a
+hierarchy does not arise.
 
 ## Running
 
 `make ci` is the test command. It runs `signoff run --only
-lock,design,bench,mutants`, the project's own reset and count-hold checks,
-the flow through detailed placement, the floorplan check and the scan shift
-simulation on that database and `signoff run --early` on it, and fails if any piece
-fails. It takes about 30 minutes at four threads on a clean checkout.
-`.ci/run` installs what it needs and calls it.
+lock,design,bench,coverage,mutants`, the project's own reset and count-hold
+checks, the flow through detailed placement, the floorplan check and the
+scan shift simulation on that database and `signoff run --early` on it, and
+fails if any piece fails. It takes about 30 minutes at four threads on a
+clean checkout. `.ci/run` installs what it needs and calls it.
 
-`make` rebuilds every stage from the committed files into build/; stages
-rerun when the content of their inputs changes. `make signoff` builds all
-stages and runs the whole sign-off.
+`make` rebuilds every stage from the committed files into build/, through
+GDS and the hand-off views, in about 75 minutes; stages rerun when the
+content of their inputs changes. `make signoff` builds all stages, runs the
+whole sign-off and then the project's own checks on the final database.
 
 ## Required tools
 
@@ -110,7 +127,7 @@ stages and runs the whole sign-off.
 | tests/        | generated cases, the four-state simulation, unit tests          |
 | constraints/  | SDC by mode (func, shift)                                      |
 | flow/         | synthesis settings and the OpenROAD stages                     |
-| scripts/      | the floorplan check                                            |
+| scripts/      | the floorplan check, the clock report, the supply feed points  |
 | signoff/      | sign-off configuration, locked limits and open items           |
 | doc/          | specification, interface, verification and review              |
 | runs/         | run table and records                                          |
