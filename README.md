@@ -85,7 +85,7 @@ Open (the first four stand in signoff/pending):
 - The clock report's region means spread by 31.2 ps at SS against the
   plan's 20 ps; insertion, skew and gated share pass at both corners.
 - Routed utilization is 47.13% against 52%. The outline that 52% gives is
-  about 191.7 x 119.8 um (22,960 um2), and it is not applied yet.
+  about 192.0 x 120.0 um (23,030 um2, from the 11,066 um2 of run R07), and it is not applied yet.
 - The placed cell count (59,314) is above the planned 50,000. The planning
   estimates for the recombination arrays and the counts were low (runs R01,
   R03 and R04).
