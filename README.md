@@ -31,23 +31,23 @@ changed since commit b14f49a. The SRAMs have typical-only views, derated by
 10%, so slack on paths through them, and their share of power and IR drop,
 are estimates.
 
-| Target                                   | Limit                  | Measured                          | Run                          |
-|------------------------------------------|------------------------|-----------------------------------|------------------------------|
-| Setup, every mode and corner             | 0 ps                   | +35.4 ps (func, SS)                         | R07, signoff slack           |
-| Hold, every mode and corner              | 0 ps                   | -2.4 ps (shift, FF, 1 endpoint)                          | R07, signoff slack           |
-| Sample-to-band latency                   | at most 9 cycles       | 7 cycles                          | bench, every run             |
-| Throughput                               | 1000 per 1000 cycles   | 1000                              | bench, test=workload         |
-| Cells as placed                          | about 50,000 (planned) | 59,314                         | R07, signoff placement       |
-| SLVT share of cells                      | at most 28%            | 24.6%                          | R07, floorplan check         |
-| Utilization, core less keep-out          | 52% routed             | 47.13% routed                          | R07, floorplan check         |
-| Registers behind a regional gate         | at least 90%           | 94.76% (5,890 of 6,216)           | R07, clock report            |
-| core_clk insertion delay, SS and FF      | at most 350 ps         | 307.7 ps and 209.2 ps                     | R07, clock report            |
-| core_clk skew, SS and FF                 | at most 80 ps          | 64.9 ps and 42.1 ps                          | R07, clock report            |
-| Clock pin slew at TT                     | at most 60 ps          | 82.2 ps at 3 of 6,305 pins                          | R07, signoff clocks          |
-| Static IR drop per rail                  | at most 3%             | 1.19% (8.3 mV)                            | R07, signoff ir              |
-| Power at the workload (TT)               | none                   | 52.7 mW, 33.4 mW of it SRAMs                         | R07, signoff power           |
-| Bench lines and branches covered         | 90%                    | 97.8% and 97.9%                   | signoff coverage             |
-| Mutants caught                           | 26 of 30, 14 of 20     | 28 of 30, 19 of 20                | signoff mutants              |
+| Target                              | Limit                  | Measured                        | Run                    |
+|-------------------------------------|------------------------|---------------------------------|------------------------|
+| Setup, every mode and corner        | 0 ps                   | +35.4 ps (func, SS)             | R07, signoff slack     |
+| Hold, every mode and corner         | 0 ps                   | -2.4 ps (shift, FF, 1 endpoint) | R07, signoff slack     |
+| Sample-to-band latency              | at most 9 cycles       | 7 cycles                        | bench, every run       |
+| Throughput                          | 1000 per 1000 cycles   | 1000                            | bench, test=workload   |
+| Cells as placed                     | about 50,000 (planned) | 59,314                          | R07, signoff placement |
+| SLVT share of cells                 | at most 28%            | 24.6%                           | R07, floorplan check   |
+| Utilization, core less keep-out     | 52% routed             | 47.13% routed                   | R07, floorplan check   |
+| Registers behind a regional gate    | at least 90%           | 94.76% (5,890 of 6,216)         | R07, clock report      |
+| core_clk insertion delay, SS and FF | at most 350 ps         | 307.7 ps and 209.2 ps           | R07, clock report      |
+| core_clk skew, SS and FF            | at most 80 ps          | 64.9 ps and 42.1 ps             | R07, clock report      |
+| Clock pin slew at TT                | at most 60 ps          | 82.2 ps at 3 of 6,305 pins      | R07, signoff clocks    |
+| Static IR drop per rail             | at most 3%             | 1.19% (8.3 mV)                  | R07, signoff ir        |
+| Power at the workload (TT)          | none                   | 52.7 mW, 33.4 mW of it SRAMs    | R07, signoff power     |
+| Bench lines and branches covered    | 90%                    | 97.8% and 97.9%                 | signoff coverage       |
+| Mutants caught                      | 26 of 30, 14 of 20     | 28 of 30, 19 of 20              | signoff mutants        |
 
 ## What is closed and what is open
 
@@ -67,7 +67,10 @@ Closed:
   overflow, detailed route with no violation, fill, GDS and the hand-off
   views (LEF, Liberty at SS and FF, SPEF, SDC of both modes).
 - The whole sign-off has run in both modes at SS, TT and FF (runs R05 to
-  R07), and runs/signoff.csv records the figures of run R07. In run R07 every check passed but slack (one hold endpoint) and clocks (three clock pins), among them equivalence, the RTL proof, gatesim on the final netlist, crossings, routing, DRC, LVS by trace, power and IR drop.
+  R07), and runs/signoff.csv records the figures of run R07. In run R07
+  every check passed but slack (one hold endpoint) and clocks (three clock
+  pins), among them equivalence, the RTL proof, gatesim on the final
+  netlist, crossings, routing, DRC, LVS by trace, power and IR drop.
 - The project's own checks on the final database: the scan shift simulation
   of every chain, the floorplan check (utilization, keep-out, pins, macros,
   supplies, SLVT share, layers and chains), the four-state reset simulation
@@ -85,7 +88,8 @@ Open (the first four stand in signoff/pending):
 - The clock report's region means spread by 31.2 ps at SS against the
   plan's 20 ps; insertion, skew and gated share pass at both corners.
 - Routed utilization is 47.13% against 52%. The outline that 52% gives is
-  about 192.0 x 120.0 um (23,030 um2, from the 11,066 um2 of run R07), and it is not applied yet.
+  about 192.0 x 120.0 um (23,030 um2, from the 11,066 um2 of run R07),
+  and it is not applied yet.
 - The placed cell count (59,314) is above the planned 50,000. The planning
   estimates for the recombination arrays and the counts were low (runs R01,
   R03 and R04).
@@ -119,15 +123,15 @@ whole sign-off and then the project's own checks on the final database.
 
 ## Layout of the repository
 
-| Folder        | Content                                                        |
-|---------------|----------------------------------------------------------------|
-| rtl/          | SystemVerilog, one module per file; rtl/models holds the SRAM models |
-| tb/           | top-level testbench                                            |
-| model/        | reference model and the generator of tests/cases               |
-| tests/        | generated cases, the four-state simulation, unit tests          |
-| constraints/  | SDC by mode (func, shift)                                      |
-| flow/         | synthesis settings and the OpenROAD stages                     |
-| scripts/      | the floorplan check, the clock report, the supply feed points  |
-| signoff/      | sign-off configuration, locked limits and open items           |
-| doc/          | specification, interface, verification and review              |
-| runs/         | run table and records                                          |
+| Folder       | Content                                                              |
+|--------------|----------------------------------------------------------------------|
+| rtl/         | SystemVerilog, one module per file; rtl/models holds the SRAM models |
+| tb/          | top-level testbench                                                  |
+| model/       | reference model and the generator of tests/cases                     |
+| tests/       | generated cases, the four-state simulation, unit tests               |
+| constraints/ | SDC by mode (func, shift)                                            |
+| flow/        | synthesis settings and the OpenROAD stages                           |
+| scripts/     | the floorplan check, the clock report, the supply feed points        |
+| signoff/     | sign-off configuration, locked limits and open items                 |
+| doc/         | specification, interface, verification and review                    |
+| runs/        | run table and records                                                |
