@@ -430,7 +430,7 @@ tap                BUFx24, die centre                          four quadrant buf
 quadrant           BUFx16f, centre of each quadrant            the gates and the ungated root nearest
 regional gate      ICGx4, at the centre of its sinks           its leaf tree
 ungated root       BUFx6f, at the centre of its sinks          its leaf tree
-leaf tree          BUFx4 to BUFx16f, built by the tree builder  registers
+leaf tree          BUFx4 to BUFx16f, by the tree builder       registers
 SRAM clock         BUFx12f beside the pin, one level above     one SRAM clock pin
                    the leaves of its region's tree
 =================  ==========================================  =====================================
