@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000
+cells = 120000                 # ceiling: twice the 60,000 measured at LANES 8
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -105,3 +105,9 @@ min    = 1000
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 9
+
+# Outline at 52% utilization of the core less the keep-out, from the routed
+# cell and macro area at RTL freeze (11,066 um2), 1.6 by 1
+[[goal]]
+figure = "die_area_um2"
+max    = 23100
