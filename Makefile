@@ -175,7 +175,7 @@ check-own:
 check-flow: $(FLOW)/3_5_detail_place.odb
 
 check-floorplan: $(FLOW)/3_5_detail_place.odb
-	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW)/3_5_detail_place.odb
+	$(OPENROAD) -python scripts/check_floorplan.py --stage placed $(FLOW)/3_5_detail_place.odb
 
 check-scan: $(FLOW)/3_5_detail_place.odb
 	tests/scan_shift/run.sh $(FLOW)/3_5_detail_place.odb
@@ -199,7 +199,7 @@ signoff: all
 	tests/scan_shift/run.sh $(FLOW)/6_final.odb || failed="$$failed scan_shift"; \
 	tests/fourstate/run.sh || failed="$$failed fourstate"; \
 	scripts/clock_report.sh $(FLOW)/6_final.odb $(SIGNOFF_OUT)/parasitics/SS.spef || failed="$$failed clock_report"; \
-	$(OPENROAD) -python scripts/check_floorplan.py $(FLOW)/6_final.odb || failed="$$failed floorplan"; \
+	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(FLOW)/6_final.odb || failed="$$failed floorplan"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 clean:

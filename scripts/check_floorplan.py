@@ -17,9 +17,7 @@ parser = argparse.ArgumentParser(
 parser.add_argument("database", nargs="?", help="OpenROAD database (.odb)")
 parser.add_argument("--def", dest="def_file", help="DEF to read instead of a database")
 parser.add_argument("--limits", default="signoff/menai_hre.limits.toml")
-parser.add_argument("--utilization-target", type=float, default=52.0)
-parser.add_argument("--utilization-below", type=float, default=15.0)
-parser.add_argument("--utilization-above", type=float, default=3.0)
+parser.add_argument("--stage", choices=["placed", "final"], default="final")
 parser.add_argument("--require-chains", action="store_true")
 arguments = parser.parse_args()
 
@@ -121,12 +119,16 @@ keepout_area = max(0, min(keepout[2], core.xMax()) - max(keepout[0], core.xMin()
     0, min(keepout[3], core.yMax()) - max(keepout[1], core.yMin())
 )
 utilization = 100.0 * (cell_area + macro_area) / (core_area - keepout_area)
-low = arguments.utilization_target - arguments.utilization_below
-high = arguments.utilization_target + arguments.utilization_above
+# The routed design must read 52% within one point. The clock trees, hold
+# and port buffers add about 1.2 points after detailed placement (45.92% in
+# run R04 to 47.13% in run R07 at the same cells), so a placed database may
+# read up to 2.5 points below the routed band.
+bands = {"placed": (48.5, 53.0), "final": (51.0, 53.0)}
+low, high = bands[arguments.stage]
 report(
     "utilization",
     low <= utilization <= high,
-    f"{utilization:.2f}% of the core less the keep-out, allowed {low:.0f} to {high:.0f}%",
+    f"{utilization:.2f}% of the core less the keep-out, allowed {low:.1f} to {high:.1f}% ({arguments.stage})",
 )
 
 # ============================================================================

@@ -36,9 +36,10 @@ foreach inst [$block getInsts] {
 }
 
 # Cell area grows by taps, repair, the clock trees and hold buffers between the
-# scan netlist and the routed design, by 8 to 24% on earlier ASAP7 blocks of
-# this size, so the midpoint is taken.
-set growth 1.16
+# scan netlist and the routed design. Run R07 routed 7,856.3 um2 of cells,
+# taps included, from 7,729.4 um2 of synthesized and scan area, a growth of
+# 1.0164.
+set growth 1.0164
 set routed_cell_area [expr {($cell_area + $scan_area) * $growth}]
 set target_utilization 0.52
 set placeable_area [expr {($routed_cell_area + $macro_area) / $target_utilization}]

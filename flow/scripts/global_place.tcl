@@ -38,12 +38,60 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.75, $cell_area / $free_area + 0.15)}]
 puts [format "cell_density %.3f target_density %.3f" [expr {$cell_area / $free_area}] $density]
 
+# ============================================================================
+# Correlator halves
+# ============================================================================
+
+# Left free, the placer spreads the lanes of both halves over the whole south
+# band, so one leaf tree crossed the keep-out (run R07). Each half's lanes are
+# held to their side of the keep-out, below its top edge, for global placement
+# only. The regions are removed before legalization, since the legalizer keeps
+# other cells out of a region and the repair and clock buffers join no group.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set keepout_left [expr {round(0.4 * [$die xMax])}]
+set keepout_right [expr {round(0.6 * [$die xMax])}]
+set band_top [expr {[$core yMin] + (round(0.25 * [$die yMax]) - [$core yMin]) / $row_height * $row_height}]
+set trunk_width [expr {round(4.32 * $dbu)}]
+set halves [dict create \
+  corr_a [list 0 3 [list [$core xMin] [$core yMin] [expr {$keepout_left - $trunk_width}] $band_top]] \
+  corr_b [list 4 7 [list $keepout_right [$core yMin] [$core xMax] $band_top]]]
+set guides {}
+dict for {name half} $halves {
+  lassign $half first last box
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_covariance/g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane] && $lane >= $first && $lane <= $last} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts [format "guide %s lanes %d-%d cells %d box_um %.2f %.2f %.2f %.2f" $name $first $last $members \
+    {*}[lmap value $box { expr {double($value) / $dbu} }]]
+  lappend guides $region $group
+}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
 global_placement \
   -timing_driven \
   -routability_driven \
   -density $density \
   -pad_left 1 \
   -pad_right 1
+
+foreach {region group} $guides {
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # ============================================================================
 # Regional gates onto their sinks
@@ -54,7 +102,6 @@ global_placement \
 # register that drives it now move to the mean location of the gate's sinks,
 # where the leaf tree will start, and detailed placement makes them legal.
 # The report keeps the distance that each gate moved.
-set dbu [$block getDbUnitsPerMicron]
 set report [open $reports_dir/3_2_gates.rpt w]
 puts $report [format "%-40s %6s %9s %9s %9s" gate sinks x_um y_um moved_um]
 foreach gate [$block getInsts] {
