@@ -79,7 +79,7 @@
       "+test=reg_reset_sweep",
       "+test=both_reset_sweep +seed=1",
       "+test=both_reset_sweep +seed=2",
-      "+test=dump_reset"
+      "+test=dump_reset,load_reset,split_read"
     ]
   },
   "spec": "doc/menai_hre.rst",

@@ -355,6 +355,11 @@ class Case:
         self.emit(OP_WAITRST)
         self.m.pause()
 
+    def lenient_read(self, address, values):
+        self.quiet()
+        self.emit(OP_REG, F_LENIENT, address, 0, values[0], values[1])
+        self.m.pause()
+
     def bg_lenient_read(self, address, value, after=0):
         self.emit(OP_REG, F_BACKGROUND | F_LENIENT, address | after, 0, value, value)
 
@@ -1266,9 +1271,109 @@ def case_dump_reset():
     return case
 
 
+# ------------------------------------------------------------------------------
+# test=load_reset
+# ------------------------------------------------------------------------------
+
+def race_allow(dc):
+    # From edge 4 after core_rst_n falls the register port refuses every
+    # request, so a reset that falls 4 cycles before the raise leaves only a
+    # refusal: the request then meets the reset or the invalid staged or held
+    # half that it leaves.
+    return ALLOW_ERROR if dc <= -4 else ALLOW_NORMAL | ALLOW_ERROR
+
+
+def case_load_reset():
+    case = Case("load_reset", 12)
+    case.watchdog(8000)
+    case.begin()
+    enable_and_probe(case)
+    span = range(-12, 61)
+
+    # core reset over a set select, staged low half waiting
+    # An executed select leaves its set and a valid shadow only when it was
+    # decided after the reset, which the bench cannot tell from the ports.
+    words = sweep_words(case, len(span))
+    for (place, old), dc in zip(words, span):
+        value = new_word(case, old)
+        case.wr(weight_address(place[0], place[1], 0), value & MASK32, error=0)
+        case.race_write(WSET_SELECT, place[0], dc=dc, allow=ALLOW_NORMAL | ALLOW_ERROR)
+        case.lenient_read(STATUS, (0, 1))
+        case.lenient_read(WSET_SELECT, (0, place[0]))
+        case.wr(weight_address(place[0], place[1], 1), value >> 32, error=1)
+        case.rd(weight_address(place[0], place[1], 0), expect=old & MASK32)
+        case.rd(weight_address(place[0], place[1], 1), expect=old >> 32)
+
+    # core reset over a weight write presented right behind a set select
+    for (place, old), dc in zip(words, span):
+        value = new_word(case, old)
+        case.wr(weight_address(place[0], place[1], 0), value & MASK32, error=0)
+        case.wr(WSET_SELECT, place[0], error=0)
+        case.race_write(weight_address(place[0], place[1], 1), value >> 32, dc=dc, allow=race_allow(dc))
+        case.m.weight_sram[place[0]][place[1]] = None
+        case.rdc(weight_address(place[0], place[1], 0), value & MASK32, old & MASK32)
+        case.rdc(weight_address(place[0], place[1], 1), value >> 32, old >> 32)
+        case.rd(STATUS, expect=0)
+        case.rd(WSET_SELECT, expect=0)
+    case.rd(CTRL, expect=0)
+    case.end()
+    return case
+
+
+# ------------------------------------------------------------------------------
+# test=split_read
+# ------------------------------------------------------------------------------
+
+def case_split_read():
+    case = Case("split_read", 13)
+    case.watchdog(8000)
+    case.begin()
+    enable_and_probe(case)
+    case.wr(CTRL, 0, error=0)
+    case.write_offsets([case.rng.randint(-60, 60) for _ in range(16)])
+
+    # entries of both signs in groups 0 to 3 of the on bank
+    start_correlator(case, 64, recombination=0)
+    case.play(case.samples(64 * 4, diode=1))
+    case.settle_dumps()
+    case.wr(CTRL, 0, error=0)
+    count = case.m.counts[1][0]
+    entries = list(range(4 * LANES))
+    bank = [list(b) for b in case.m.bank]
+    if len({bank[1][e] >> 32 for e in entries}) < 2:
+        raise AssertionError("split_read needs entries of both signs")
+
+    # a count split by a quiet core reset, then by one at each offset
+    case.rd(count_address(1, 0, 0), expect=count)
+    case.core_reset_quiet()
+    case.rd(count_address(1, 0, 1), error=1)
+    for dc in range(-6, 30, 5):
+        case.rd(count_address(1, 0, 0), expect=0)
+        case.race_read(count_address(1, 0, 1), (0, 0), dc=dc, allow=race_allow(dc))
+        case.rd(count_address(1, 0, 1), error=1)
+
+    # an entry split by a core reset at each offset of its high-half read
+    case.m.bank = [list(b) for b in bank]
+    for n, dc in enumerate(range(-12, 61)):
+        e = entries[(5 * n) % len(entries)]
+        value = bank[1][e]
+        case.rd(entry_address(1, e, 0), expect=value & MASK32)
+        case.race_read(entry_address(1, e, 1), (value >> 32, value >> 32), dc=dc, allow=race_allow(dc))
+        # the correlator is stopped and no dump runs, so the reset leaves the bank as it was
+        case.m.bank = [list(b) for b in bank]
+        case.rd(entry_address(1, e, 1), error=1)
+
+    # pairs read whole again after the resets
+    for e in (entries[0], entries[-1]):
+        case.rd(entry_address(1, e, 0), expect=bank[1][e] & MASK32)
+        case.rd(entry_address(1, e, 1), expect=bank[1][e] >> 32)
+    case.end()
+    return case
+
+
 CASES = [case_workload, case_registers, case_recombination, case_sweep, case_dwells,
          case_core_reset, case_reg_reset, case_core_reset_sweep, case_reg_reset_sweep,
-         case_both_reset_sweep, case_dump_reset]
+         case_both_reset_sweep, case_dump_reset, case_load_reset, case_split_read]
 
 
 def main():

@@ -753,7 +753,7 @@ module menai_hre_tb;
     end
   endtask
 
-  task automatic finish_run();
+  task automatic finish_test();
     align_core();
     repeat (16)
       @(core_tick);
@@ -761,6 +761,10 @@ module menai_hre_tb;
       fail("background request still open at the end");
     if (latency_measured < 0)
       fail("latency was not measured");
+    latency_measured = -1;
+  endtask
+
+  task automatic finish_run();
     if (window_from >= 0) begin
       $display("FIGURE band_per_kcycle %0d", (window_results * 1000 + (window_to - window_from + 1) / 2)
                                              / (window_to - window_from + 1));
@@ -787,11 +791,11 @@ module menai_hre_tb;
       flags = command[119:112];
       case (op)
         OP_END: begin
-          finish_run();
+          finish_test();
           return;
         end
         OP_WATCHDOG: begin
-          watchdog_ps = longint'(command[95:64]) * 1_000_000;
+          watchdog_ps = now_ps() + longint'(command[95:64]) * 1_000_000;
         end
         OP_PLAY: begin
           align_core();
@@ -892,8 +896,37 @@ module menai_hre_tb;
     end
   endtask
 
+  // Every generated script opens with its watchdog, so a missing or unread
+  // script is caught here and not run as the previous test again.
+  task automatic load_case(input string name);
+    script[0] = '0;
+    $readmemh({"tests/cases/", name, ".script.hex"}, script);
+    $readmemh({"tests/cases/", name, ".stim.hex"}, stim);
+    $readmemh({"tests/cases/", name, ".alt.hex"}, alternate);
+    $readmemh({"tests/cases/", name, ".image.hex"}, image);
+    if (script[0][127:120] !== OP_WATCHDOG) begin
+      $display("BENCH FAIL: no script for test %s", name);
+      $finish;
+    end
+    command_index = 0;
+  endtask
+
+  // A run may name several tests, separated by commas. Each later test starts
+  // like the first, from both resets at their minimum lengths.
+  task automatic restart_resets();
+    align_core();
+    crst_fall_at = cycle + 1;
+    crst_release_at = cycle + 9;
+    rrst_fall_at = reg_cycle + 1;
+    rrst_release_at = reg_cycle + 5;
+    while (resets_pending())
+      @(core_tick or reg_tick);
+  endtask
+
   initial begin
-    real period_ns;
+    real   period_ns;
+    string tests [$];
+    int    from;
 
     period_ns = 0.941;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -906,11 +939,16 @@ module menai_hre_tb;
     if (random_state == 0)
       random_state = 1;
 
+    from = 0;
+    for (int at = 0; at <= test_name.len(); at++) begin
+      if (at == test_name.len() || test_name.getc(at) == ",") begin
+        tests.push_back(test_name.substr(from, at - 1));
+        from = at + 1;
+      end
+    end
+
     $readmemh("tests/cases/sample_pool.hex", pool);
-    $readmemh({"tests/cases/", test_name, ".script.hex"}, script);
-    $readmemh({"tests/cases/", test_name, ".stim.hex"}, stim);
-    $readmemh({"tests/cases/", test_name, ".alt.hex"}, alternate);
-    $readmemh({"tests/cases/", test_name, ".image.hex"}, image);
+    load_case(tests[0]);
 
     fork
       run_core_clock();
@@ -923,7 +961,15 @@ module menai_hre_tb;
     // is raised in the first reg_clk cycle after reg_rst_n rises.
     while (in_reg_reset || in_core_reset)
       @(reg_tick);
-    run_script();
+    foreach (tests[index]) begin
+      if (index > 0) begin
+        $display("test %s", tests[index]);
+        load_case(tests[index]);
+        restart_resets();
+      end
+      run_script();
+    end
+    finish_run();
   end
 
 endmodule
