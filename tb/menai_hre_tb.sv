@@ -385,6 +385,115 @@ module menai_hre_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // Regional clock gates
+  // --------------------------------------------------------------------------
+
+  // The sign-off bench must not reach inside the design, so the gates are seen
+  // only in the gate bench, which adds tb/menai_hre_gate_monitor.sv and +gates.
+  localparam int REGIONS = 10;
+
+  function automatic string region_name(input int region);
+    case (region)
+      0:       return "input";
+      1:       return "array_i";
+      2:       return "array_q";
+      3:       return "format";
+      4:       return "weights";
+      5:       return "corr_a";
+      6:       return "corr_b";
+      7:       return "dump";
+      8:       return "counts_off";
+      default: return "counts_on";
+    endcase
+  endfunction
+
+  bit   gate_checks = 1'b0;
+  bit   gate_bound [REGIONS];
+  int   gate_edges [REGIONS];
+  int   gate_judged [REGIONS];
+
+  // What the bench knows of the state that opens the gates
+  int   settled_from = 14;
+  int   request_seen_at = -1000;
+  bit   enables_known = 1'b1;
+  logic recomb_on = 1'b0;
+  logic correlator_on = 1'b0;
+  bit   control_in_flight = 1'b0;
+  int   recomb_sample_at = -1000;
+  int   correlator_sample_at = -1000;
+  int   frame_at = -1000;
+  int   clear_end_by = -1000;
+
+  // Each rule names when the specification lets the region's gate open, and
+  // the clock must then be stopped in every cycle that none of those terms can
+  // hold (Menai-HRE Specification, section 10.2, Regions and gate enables).
+  // The margins cover the one-cycle-ahead enable register and the pipeline.
+  function automatic bit gate_must_stop(input int region);
+    bit settled;
+    bit requests_quiet;
+    bit recomb_off;
+    bit correlator_off;
+    bit correlator_drained;
+
+    settled            = !in_core_reset && cycle >= settled_from;
+    requests_quiet     = cycle - request_seen_at >= 4;
+    recomb_off         = enables_known && !recomb_on;
+    correlator_off     = enables_known && !correlator_on;
+    correlator_drained = cycle - correlator_sample_at >= 40;
+    if (!settled)
+      return 1'b0;
+    case (region)
+      // input: an engine is enabled, an accepted sample is on its way into S1,
+      // or an offset write is pending
+      0: return requests_quiet && recomb_off && correlator_off
+                && cycle - recomb_sample_at >= 4 && cycle - correlator_sample_at >= 4;
+      // array_i and array_q: recombination is enabled, a sample is on its way
+      // into S2 to S4, or a swap is due
+      1, 2: return recomb_off && cycle - recomb_sample_at >= 8;
+      // format: recombination is enabled, or a sample is on its way into S5 or S6
+      3: return recomb_off && cycle - recomb_sample_at >= 11;
+      // weights: a shadow load, a swap, or a host weight access is pending
+      4: return requests_quiet && cycle - frame_at >= 4;
+      // corr_a and corr_b: the correlator is enabled, a sample is on its way
+      // into S2 to S4, or a snapshot is pending
+      5, 6: return correlator_off && correlator_drained;
+      // dump, counts_off and counts_on: a dump, a clear, or a host entry or
+      // count read is pending
+      default: return requests_quiet && correlator_drained && cycle > clear_end_by;
+    endcase
+  endfunction
+
+  task automatic check_gates();
+    if (cycle == 2) begin
+      for (int region = 0; region < REGIONS; region++) begin
+        if (!gate_bound[region])
+          fail($sformatf("no monitor on the %s clock gate", region_name(region)));
+      end
+    end
+    for (int region = 0; region < REGIONS; region++) begin
+      if (gate_must_stop(region)) begin
+        gate_judged[region] = gate_judged[region] + 1;
+        if (gate_edges[region] != 0)
+          fail($sformatf("%s clock ran while nothing may open its gate", region_name(region)));
+      end
+      gate_edges[region] = 0;
+    end
+  endtask
+
+  task automatic note_gate_terms();
+    if (host_waiting || in_reg_reset)
+      request_seen_at = cycle;
+    if (phase_valid) begin
+      if (!enables_known || recomb_on)
+        recomb_sample_at = cycle;
+      if (!enables_known || correlator_on)
+        correlator_sample_at = cycle;
+      if (phase_frame)
+        frame_at = cycle;
+    end
+  endtask
+
   always @(negedge core_clk) begin
     cycle = cycle + 1;
     core_tick_ps = now_ps();
@@ -394,6 +503,7 @@ module menai_hre_tb;
       crst_falls = crst_falls + 1;
       check_from = cycle + 4;
       crst_fall_at = -1;
+      enables_known = 1'b0;
     end
     if (crst_release_at >= 0 && cycle == crst_release_at) begin
       core_rst_n = 1'b1;
@@ -402,9 +512,16 @@ module menai_hre_tb;
       hold_i = '0;
       hold_q = '0;
       hold_known = 1'b1;
+      settled_from = cycle + 6;
+      enables_known = !control_in_flight;
+      recomb_on = 1'b0;
+      correlator_on = 1'b0;
     end
     check_band();
+    if (gate_checks)
+      check_gates();
     present();
+    note_gate_terms();
     -> core_tick;
   end
 
@@ -548,6 +665,8 @@ module menai_hre_tb;
     int          bound;
     int          ack_cycle;
     int          raised_cycle;
+    bit          control_write;
+    bit          control_known;
 
     flags = command[119:112];
     field = command[111:96];
@@ -579,6 +698,12 @@ module menai_hre_tb;
     reg_addr = field[13:0];
     reg_wdata = flags[F_WRITE] ? data : 32'h0;
     host_waiting = 1'b1;
+    control_write = flags[F_WRITE] && field[13:0] == 14'h0000;
+    control_known = enables_known;
+    if (control_write) begin
+      control_in_flight = 1'b1;
+      enables_known = 1'b0;
+    end
     raised_at = reg_cycle;
     raised_cycle = cycle;
     core_overlap = in_core_reset;
@@ -617,6 +742,26 @@ module menai_hre_tb;
     if (flags[F_BACKGROUND])
       background_ack = cycle;
     core_overlap = core_overlap || in_core_reset || crst_falls != core_falls_at_raise;
+
+    // engine enables and clears, for the clock-gate rules
+    if (control_write) begin
+      control_in_flight = 1'b0;
+      if (core_overlap || in_core_reset || outcome == OUTCOME_ABANDON) begin
+        enables_known = 1'b0;
+      end
+      else if (outcome == OUTCOME_NORMAL) begin
+        enables_known = 1'b1;
+        recomb_on = data[0];
+        correlator_on = data[1];
+      end
+      else begin
+        enables_known = control_known;
+      end
+    end
+    if (flags[F_WRITE] && field[13:0] == 14'h0006
+        && (outcome != OUTCOME_ERROR || core_overlap) && cycle + 270 > clear_end_by)
+      clear_end_by = cycle + 270;
+
     if (outcome != OUTCOME_ABANDON)
       @(reg_tick);
     reg_req = 1'b0;
@@ -765,6 +910,14 @@ module menai_hre_tb;
   endtask
 
   task automatic finish_run();
+    if (gate_checks) begin
+      for (int region = 0; region < REGIONS; region++) begin
+        $display("clock gate %s stopped as required in %0d judged cycles", region_name(region),
+                 gate_judged[region]);
+        if (gate_judged[region] == 0)
+          fail($sformatf("no cycle in which the %s clock had to be stopped", region_name(region)));
+      end
+    end
     if (window_from >= 0) begin
       $display("FIGURE band_per_kcycle %0d", (window_results * 1000 + (window_to - window_from + 1) / 2)
                                              / (window_to - window_from + 1));
@@ -932,6 +1085,7 @@ module menai_hre_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    gate_checks = $test$plusargs("gates");
     core_period_ps = int'(period_ns * 1000.0);
     core_high_ps = core_period_ps / 2;
     reg_phase_ps = 500 + (seed * 2731) % 7000;
