@@ -96,11 +96,29 @@ if {[llength $reg_loads] != 1 || ![string match BUF* [[[lindex $reg_loads 0] get
 set reg_root [lindex $reg_loads 0]
 lappend leaf_roots [list $reg_root A [tree_sinks [[$reg_root findITerm Y] getNet]] 65.0]
 
+# The means are taken on global-route parasitics, since the placement
+# estimate with M5 clock wires put array_q 31 ps ahead of input once
+# extracted (run R07) where it had them level. The route uses the layers
+# and adjustments of the route stage.
+proc route_estimate {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2    0.50
+  set_global_routing_layer_adjustment M3    0.35
+  set_global_routing_layer_adjustment M4-M7 0.25
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+# Each round adds as many pads to a root as its gap holds, so that few
+# routes are needed. Once a global route exists, insert_buffer legalizes
+# each new buffer, which crashed in the legalizer (signal 8 in
+# pointOffMacro) until detailed placement had run in the session.
+detailed_placement
 set pad_cell BUFx4_ASAP7_75t_SL
 set pad_step 30.0
 set pads {}
-for {set round 1} {$round <= 16} {incr round} {
-  estimate_parasitics -placement
+for {set round 1} {$round <= 5} {incr round} {
+  route_estimate
   set means {}
   foreach root $leaf_roots {
     lappend means [mean_arrival [lindex $root 2]]
@@ -114,8 +132,9 @@ for {set round 1} {$round <= 16} {incr round} {
     if {$offset eq ""} {
       set offset 0.0
     }
-    if {$target - $offset - $mean > $pad_step / 2.0} {
-      set location [lmap value [$inst getLocation] { um $value }]
+    set count [expr {int(floor(($target - $offset - $mean) / $pad_step + 0.5))}]
+    set location [lmap value [$inst getLocation] { um $value }]
+    for {set pad 0} {$pad < $count} {incr pad} {
       lappend pads [clock_buffer $pad_cell [list [sta_pin [$inst findITerm $term]]] $location clk_pad_[$inst getId]_]
       incr padded
     }
@@ -150,7 +169,7 @@ check_placement
 # Figures
 # ============================================================================
 
-estimate_parasitics -placement
+route_estimate
 report_clock_skew -digits 1 > $reports_dir/4_2_clock_skew.rpt
 puts [exec cat $reports_dir/4_2_clock_skew.rpt]
 report_core_utilization

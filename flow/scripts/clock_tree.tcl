@@ -202,9 +202,75 @@ clock_tree_synthesis \
   -root_buf BUFx8_ASAP7_75t_SL \
   -sink_clustering_enable \
   -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40 \
+  -sink_clustering_max_diameter 30 \
   -apply_ndr none \
   -repair_clock_nets
+
+# ============================================================================
+# Leaf depth
+# ============================================================================
+
+# The builder can hang a cluster one level higher than the rest of its tree,
+# which gave array_i leaves at two and three levels and 50 ps of its own skew
+# (run R07). Every register below a leaf root that sits fewer buffers deep
+# than the deepest gets buffers of its driver's size ahead of it, at the
+# centre of its group, until all are at one depth.
+proc sink_groups {net} {
+  set groups {}
+  set work [list [list $net 0]]
+  while {[llength $work] > 0} {
+    set next {}
+    foreach item $work {
+      lassign $item net depth
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next [list $output [expr {$depth + 1}]]
+          }
+        } elseif {[string match SDF* $master]} {
+          lappend sinks $iterm
+        }
+      }
+      if {[llength $sinks] > 0} {
+        lappend groups [list $net $depth $sinks]
+      }
+    }
+    set work $next
+  }
+  return $groups
+}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+set depth_buffers 0
+foreach net_name $leaf_nets {
+  set groups [sink_groups [$block findNet $net_name]]
+  set deepest [tcl::mathfunc::max {*}[lmap group $groups { lindex $group 1 }]]
+  foreach group $groups {
+    lassign $group net depth sinks
+    if {$depth == $deepest} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set cell [expr {[string match BUF* [[$driver getMaster] getName]] ? [[$driver getMaster] getName] : "BUFx8_ASAP7_75t_SL"}]
+    set pins [lmap iterm $sinks { sta_pin $iterm }]
+    for {set level $depth} {$level < $deepest} {incr level} {
+      clock_buffer $cell $pins [centroid $pins] clk_depth_${depth_buffers}_
+      incr depth_buffers
+    }
+    puts [format "leaf_depth %s %d sinks from level %d to %d" $net_name [llength $sinks] $depth $deepest]
+  }
+}
+puts "leaf_depth_buffers $depth_buffers"
 
 # ============================================================================
 # SRAM clocks

@@ -5,7 +5,7 @@
 set corners {ss ff}
 set ::clock_tree_built 1
 source [file dirname [info script]]/load_design.tcl
-read_db $results_dir/5_2_detail_route.odb
+read_db $results_dir/5_3_eco.odb
 read_constraints
 
 # Filler in every flavour

@@ -38,49 +38,6 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.75, $cell_area / $free_area + 0.15)}]
 puts [format "cell_density %.3f target_density %.3f" [expr {$cell_area / $free_area}] $density]
 
-# ============================================================================
-# Correlator halves
-# ============================================================================
-
-# Left free, the placer spreads the lanes of both halves over the whole south
-# band, so one leaf tree crossed the keep-out (run R07). Each half's lanes are
-# held to their side of the keep-out, below its top edge, for global placement
-# only. The regions are removed before legalization, since the legalizer keeps
-# other cells out of a region and the repair and clock buffers join no group.
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set dbu [$block getDbUnitsPerMicron]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set keepout_left [expr {round(0.4 * [$die xMax])}]
-set keepout_right [expr {round(0.6 * [$die xMax])}]
-set band_top [expr {[$core yMin] + (round(0.25 * [$die yMax]) - [$core yMin]) / $row_height * $row_height}]
-set trunk_width [expr {round(4.32 * $dbu)}]
-set halves [dict create \
-  corr_a [list 0 3 [list [$core xMin] [$core yMin] [expr {$keepout_left - $trunk_width}] $band_top]] \
-  corr_b [list 4 7 [list $keepout_right [$core yMin] [$core xMax] $band_top]]]
-set guides {}
-dict for {name half} $halves {
-  lassign $half first last box
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^u_covariance/g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane] && $lane >= $first && $lane <= $last} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  puts [format "guide %s lanes %d-%d cells %d box_um %.2f %.2f %.2f %.2f" $name $first $last $members \
-    {*}[lmap value $box { expr {double($value) / $dbu} }]]
-  lappend guides $region $group
-}
-
-# ============================================================================
-# Placement
-# ============================================================================
-
 global_placement \
   -timing_driven \
   -routability_driven \
@@ -88,9 +45,76 @@ global_placement \
   -pad_left 1 \
   -pad_right 1
 
-foreach {region group} $guides {
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
+# ============================================================================
+# Correlator halves
+# ============================================================================
+
+# Left free, the placer spreads the lanes of both halves over the whole south
+# band, so one leaf tree crossed the keep-out (run R07). Placement regions do
+# not serve: the placer counts every unplaceable area of the die against a
+# region (GPL-0301 at 389% for the west band). Each half's lanes are therefore
+# moved into their side of the keep-out, below its top edge, in the order
+# that the first pass gave them along each axis, and are held there while a
+# second, incremental pass makes room around them.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set keepout_left [expr {round(0.4 * [$die xMax])}]
+set keepout_right [expr {round(0.6 * [$die xMax])}]
+set band_top [expr {round(0.25 * [$die yMax]) - 1000}]
+set trunk_width [expr {round(4.32 * $dbu)}]
+set edge [expr {round(1.0 * $dbu)}]
+set halves [dict create \
+  corr_a [list 0 3 [list [expr {[$core xMin] + $edge}] [expr {[$core yMin] + $edge}] \
+    [expr {$keepout_left - $trunk_width - $edge}] $band_top]] \
+  corr_b [list 4 7 [list [expr {$keepout_right + $edge}] [expr {[$core yMin] + $edge}] \
+    [expr {[$core xMax] - $edge}] $band_top]]]
+
+proc spread_by_rank {insts axis low high} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend keyed [list [expr {$axis eq "x" ? $x : $y}] $inst]
+  }
+  set count [llength $keyed]
+  set rank 0
+  set positions [dict create]
+  foreach entry [lsort -integer -index 0 $keyed] {
+    dict set positions [lindex $entry 1] [expr {$low + round(($high - $low) * ($rank + 0.5) / $count)}]
+    incr rank
+  }
+  return $positions
+}
+
+set held {}
+dict for {name half} $halves {
+  lassign $half first last box
+  lassign $box left bottom right top
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_covariance/g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane] && $lane >= $first && $lane <= $last} {
+      lappend members $inst
+    }
+  }
+  set xs [spread_by_rank $members x $left [expr {$right - 1000}]]
+  set ys [spread_by_rank $members y $bottom [expr {$top - 270}]]
+  foreach inst $members {
+    $inst setLocation [dict get $xs $inst] [dict get $ys $inst]
+    $inst setPlacementStatus FIRM
+  }
+  lappend held {*}$members
+  puts [format "half %s lanes %d-%d cells %d box_um %.2f %.2f %.2f %.2f" $name $first $last [llength $members] \
+    {*}[lmap value $box { expr {double($value) / $dbu} }]]
+}
+
+global_placement \
+  -incremental \
+  -timing_driven \
+  -density $density \
+  -pad_left 1 \
+  -pad_right 1
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 
 # ============================================================================

@@ -5,7 +5,7 @@
 set corners {ss ff}
 set ::clock_tree_built 1
 source [file dirname [info script]]/load_design.tcl
-read_db $results_dir/4_3_cts_repair.odb
+read_db $results_dir/4_4_shift_hold.odb
 read_constraints
 
 set block [ord::get_db_block]

@@ -54,9 +54,13 @@ proc read_physical_libraries {} {
 
 # Constraints and wire parasitics
 
-proc read_constraints {} {
-  global func_sdc platform_dir
-  read_sdc $func_sdc
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
+
+# A session reads one mode's constraints, since a second SDC cannot replace
+# the input delays that the first one ties to reference pins.
+proc read_constraints {{mode func}} {
+  global func_sdc shift_sdc platform_dir
+  read_sdc [expr {$mode eq "shift" ? $shift_sdc : $func_sdc}]
   source $platform_dir/setRC.tcl
 
   # Repair must not pick the platform's weak and tiny cells, scan and clock
