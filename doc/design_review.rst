@@ -185,9 +185,13 @@ are listed below.
        access completes, and its return path carries no core reset
        (Interface 5.2 and 7).
      - test=dump_reset (an entry read waiting behind a dump, with a core
-       reset at every offset from 0 to 47) and test=core_reset_sweep
-       (weight high-half writes at every core reset offset). A weight write
-       waiting behind a shadow load under core reset is not covered yet.
+       reset at every offset from 0 to 47), test=core_reset_sweep (weight
+       high-half writes at every core reset offset) and test=load_reset (a
+       core reset at every offset from -12 to 60 of a set select and of a
+       weight high-half write presented right behind it). The write cannot
+       be made to wait behind the load from the ports, because the load
+       ends within 3 cycles of the select's decision and one request is
+       served at a time.
    * - S2
      - A group's sums hold 8,192 samples. core_rst_n alone clears the 40-bit
        count but not the SRAM, so after one more dwell of 4,096 samples the
@@ -211,10 +215,12 @@ are listed below.
      - Staged and held halves carry a valid bit and the item's address, both
        cleared by core reset. A high-half access without its matching low
        half is refused with reg_error and has no effect (Interface 5.5).
-     - test=core_reset (a core reset between the halves of a weight write)
-       and test=registers (high halves without their low half, held halves
-       across dumps). An entry read split by a core reset is not covered
-       yet.
+     - test=core_reset (a core reset between the halves of a weight write),
+       test=registers (high halves without their low half, held halves
+       across dumps) and test=split_read (64-bit entry reads split by a
+       core reset at every offset from -12 to 60 of the high-half read, and
+       count reads at eight offsets, each high half refused after the
+       reset).
    * - S4
      - The dump engine is busy until cycle 20. Sample A (diode off) is in S1
        at cycle 5, and phase_valid then stays low until sample B (diode on)

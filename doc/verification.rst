@@ -23,7 +23,14 @@ swap at the framed sample, shift, round and saturation), the correlator and
 dump (dwells, diode changes, decision cycles, acceptance after D = 2 x LANES
 + 6 cycles, pointers, overrun, 64-bit entries, 40-bit counts, clear and bank
 readiness) and the register map (decode, refusals, staging and held halves),
-for LANES = 16.
+for LANES = 8.
+
+The same bench is also built as a gate bench, with
+tb/menai_hre_gate_monitor.sv added and +gates given to every run. That file
+binds a monitor into every kit ICG cell, so that the bench can judge the
+clock of each region (section 4). Sign-off requires that the bench of
+design.json never reaches inside the design, so the monitor is never part of
+that bench.
 
 Each case consists of the files below.
 
@@ -73,7 +80,14 @@ offset from the rising edge of reg_req, in core_clk or reg_clk cycles. It
 must end as executed, refused with reg_error or, under reg_rst_n, abandoned.
 The next read of the item then shows the write's effect exactly when the
 write was executed. An abandoned write may have had its effect, and that read
-decides which.
+decides which. A core reset that falls at least 4 cycles before the rising
+edge of reg_req leaves only a refusal, because the register port refuses
+every request from the fourth core_clk edge after core_rst_n falls.
+
+A run may name several tests, separated by commas (+test=A,B). Each later
+test is loaded when the one before it ends, and starts like the first, from
+both resets at their minimum lengths. Every test's watchdog counts from its
+own start. A test whose script cannot be read fails the run.
 
 3 Runs
 ======
@@ -82,63 +96,82 @@ The runs are listed below under the names that sign-off gives them. Each run
 prints FIGURE latency_cycles, measured from the port of an isolated sample to
 its band_valid, and ends with BENCH PASS.
 
-================================  ==============================================================
-Run                               Coverage
-================================  ==============================================================
-test=workload                     4,096 samples valid on every cycle with frames every 256,
-                                  a set select every 512 and diode runs of 20 to 400 samples,
-                                  correlator at dwell length 64, results, counts, pointers and
-                                  overrun compared; FIGURE band_per_kcycle over the sustained
-                                  input
-test=registers                    reset values, every register field and unnamed bits, writes
-                                  to read-only and unmapped addresses, DWELL_LENGTH limits,
-                                  CTRL and CLEAR refusals, clear status and entry reads during a
-                                  clear, a clear of one bank leaving the other, weight staging, held halves of weights, entries and
-                                  counts, a held entry half and a held count half across dumps
-test=recombination                offsets written before any engine is enabled, framed samples
-                                  with phase_valid low and with recombination disabled, swap at
-                                  the framed sample, frames on consecutive cycles, a set select
-                                  under frames on every cycle, every shift with ties of both
-                                  signs, saturation, recombination disabled and enabled under
-                                  sustained samples and across gaps
-test=sweep                        back-to-back dwells of one diode state over a full sweep and
-                                  one more, alternating states ended by length and by the
-                                  diode, dwells of D - 1 and D cycles, a 4,096-sample dwell at
-                                  the largest products of both signs, every entry and count of
-                                  both banks
-test=dwells                       clear then enable at dwell length 1, enable refused during the
-                                  clear, overrun stopping at 0xFFFF, pointer and overrun zeroed
-                                  when a clear starts, diode ends decided after gaps D - 2,
-                                  D - 1, D and D + 1 cycles after the last accepted decision,
-                                  length ends after gaps, a dwell end
-                                  1,500 cycles after the last dump, an open dwell keeping its
-                                  length, a dwell abandoned when the correlator stops
-test=core_reset                   core reset alone under sustained samples with a request in
-                                  flight, an access in the first reg_clk cycle after it, reset
-                                  values, a minimum-length core reset under samples, enable
-                                  refused until both banks are cleared, zero weights after
-                                  reset, weight and bank contents surviving, counts not, a core
-                                  reset between the halves of a weight write, a core reset
-                                  during a clear
-test=reg_reset                    register port reset alone under sustained samples with a
-                                  request in flight, an access in the first cycle after it,
-                                  settings, band results and correlator unaffected, quiet
-                                  resets of 4 and 9 cycles with an access after each
-test=core_reset_sweep             minimum-length core reset at every core_clk offset from -12
-                                  to 60 of a weight high-half write and of a read, with an
-                                  access in the first cycle after each reset
-test=reg_reset_sweep              minimum-length register port reset at every reg_clk offset
-                                  from -4 to 8 of offset writes, reads and weight high-half
-                                  writes, with an access in the first cycle after each reset
-test=both_reset_sweep,seed=1      both resets at minimum length together at every core_clk
-                                  offset from -12 to 60 of a weight high-half write
-test=both_reset_sweep,seed=2      the same with another reg_clk phase and offsets between the
-                                  two resets
-test=dump_reset                   a host entry read waiting behind a dump, with a core reset at
-                                  every offset from 0 to 47 core_clk cycles, answered with
-                                  reg_error or a correct entry; banks not ready and the
-                                  correlator refused after each reset
-================================  ==============================================================
+======================================  ==============================================================
+Run                                     Coverage
+======================================  ==============================================================
+test=workload                           4,096 samples valid on every cycle with frames every 256,
+                                        a set select every 512 and diode runs of 20 to 400 samples,
+                                        correlator at dwell length 64, results, counts, pointers and
+                                        overrun compared; FIGURE band_per_kcycle over the sustained
+                                        input
+test=registers                          reset values, every register field and unnamed bits, writes
+                                        to read-only and unmapped addresses, DWELL_LENGTH limits,
+                                        CTRL and CLEAR refusals, clear status and entry reads during a
+                                        clear, a clear of one bank leaving the other, weight staging, held halves of weights, entries and
+                                        counts, a held entry half and a held count half across dumps
+test=recombination                      offsets written before any engine is enabled, framed samples
+                                        with phase_valid low and with recombination disabled, swap at
+                                        the framed sample, frames on consecutive cycles, a set select
+                                        under frames on every cycle, every shift with ties of both
+                                        signs, saturation, recombination disabled and enabled under
+                                        sustained samples and across gaps
+test=sweep                              back-to-back dwells of one diode state over a full sweep and
+                                        one more, alternating states ended by length and by the
+                                        diode, dwells of D - 1 and D cycles, a 4,096-sample dwell at
+                                        the largest products of both signs, every entry and count of
+                                        both banks
+test=dwells                             clear then enable at dwell length 1, enable refused during the
+                                        clear, overrun stopping at 0xFFFF, pointer and overrun zeroed
+                                        when a clear starts, diode ends decided after gaps D - 2,
+                                        D - 1, D and D + 1 cycles after the last accepted decision,
+                                        length ends after gaps, a dwell end
+                                        1,500 cycles after the last dump, an open dwell keeping its
+                                        length, a dwell abandoned when the correlator stops
+test=core_reset                         core reset alone under sustained samples with a request in
+                                        flight, an access in the first reg_clk cycle after it, reset
+                                        values, a minimum-length core reset under samples, enable
+                                        refused until both banks are cleared, zero weights after
+                                        reset, weight and bank contents surviving, counts not, a core
+                                        reset between the halves of a weight write, a core reset
+                                        during a clear
+test=reg_reset                          register port reset alone under sustained samples with a
+                                        request in flight, an access in the first cycle after it,
+                                        settings, band results and correlator unaffected, quiet
+                                        resets of 4 and 9 cycles with an access after each
+test=core_reset_sweep                   minimum-length core reset at every core_clk offset from -12
+                                        to 60 of a weight high-half write and of a read, with an
+                                        access in the first cycle after each reset
+test=reg_reset_sweep                    minimum-length register port reset at every reg_clk offset
+                                        from -4 to 8 of offset writes, reads and weight high-half
+                                        writes, with an access in the first cycle after each reset
+test=both_reset_sweep,seed=1            both resets at minimum length together at every core_clk
+                                        offset from -12 to 60 of a weight high-half write
+test=both_reset_sweep,seed=2            the same with another reg_clk phase and offsets between the
+                                        two resets
+test=dump_reset,load_reset,split_read   three tests in one run, each from both resets
+
+                                        dump_reset: a host entry read waiting behind a dump, with a
+                                        core reset at every offset from 0 to 47 core_clk cycles,
+                                        answered with reg_error or a correct entry; banks not ready
+                                        and the correlator refused after each reset
+
+                                        load_reset: a core reset at every offset from -12 to 60 of a
+                                        set select made while a low half is staged, after which the
+                                        high half is refused and the word is unchanged; the same
+                                        offsets over a weight high-half write presented right behind
+                                        a set select, whose word then shows the write exactly when it
+                                        was executed; STATUS and WSET_SELECT after every reset
+
+                                        split_read: a count read split by a quiet core reset and by
+                                        core resets at offsets -6 to 29 of its high-half read, and
+                                        entries of both signs split at every offset from -12 to 60,
+                                        each high half answered with reg_error or the held bits and
+                                        refused once more after the reset; whole pairs afterwards
+======================================  ==============================================================
+
+The sign-off bench takes at most twelve runs, so load_reset and split_read
+run behind dump_reset. Each can also be run alone, as +test=load_reset or
++test=split_read.
 
 The review findings map to the runs as follows. R1 is covered by
 test=recombination, test=dwells and test=core_reset, R2 by test=sweep and
@@ -147,13 +180,153 @@ run. R5 is covered by the four reset sweep runs, test=core_reset and
 test=reg_reset, and R6 by test=dwells and test=registers. R10 needs a count
 crossing bit 32 and is covered by the count-hold unit test, because
 test=registers checks the held count half only while it is 0. Of the
-second-review cases, S1 is covered by test=dump_reset and
-test=core_reset_sweep, S2 by test=core_reset and test=dump_reset, S3 by
-test=core_reset and test=registers, S4 by test=dwells and S5 by
-test=recombination. The Menai-HRE Design Review, section 1, gives the other
-checks for each finding and the parts that no run covers yet.
+second-review cases, S1 is covered by test=dump_reset,
+test=core_reset_sweep and test=load_reset, S2 by test=core_reset and
+test=dump_reset, S3 by test=core_reset, test=registers and test=split_read,
+S4 by test=dwells and S5 by test=recombination. The Menai-HRE Design
+Review, section 1, gives the other checks for each finding and the parts
+that no run covers yet.
 
-4 Limits
+4 Clock-Gate Rules
+==================
+
+The Menai-HRE Specification, section 10.2, lists for every region the terms
+that may open its gate, beside core reset. In every cycle in which none of
+them can hold, the region's clock must be stopped. The gate bench counts the
+rising edges of each gated clock between two falling edges of core_clk and
+fails the run when a region's clock has run in a cycle that its rule judges.
+The rule does not ask a gate to be open.
+
+The bench knows the terms only from the ports and from its own requests, so
+each rule holds back by a margin. Every rule waits 6 cycles after core reset
+ends, because the gate-enable registers are 1 through the reset and compute
+from their terms only after the synchronizer releases. "No request" means no
+register request in flight and no register port reset for 4 cycles. "Known
+off" means that the bench is sure of the CTRL bit. Core reset sets both bits
+off, a CTRL write acknowledged without reg_error and without meeting a reset
+sets them, and a CTRL write in flight, or one that met a reset, leaves them
+unknown until the next such write or core reset. A sample counts for an
+engine if it was presented while that engine was on or unknown. The rules
+are listed below.
+
+============================  ==========================================  ==========================================
+Region                        Gate may open for                           Clock must be stopped when
+============================  ==========================================  ==========================================
+input                         an engine enabled, an accepted sample on    no request, both engines known off, no
+                              its way into S1, an offset write pending    sample for either engine for 4 cycles
+array_i, array_q              recombination enabled, a sample on its      recombination known off, no sample for
+                              way into S2 to S4, a swap due               it for 8 cycles
+format                        recombination enabled, a sample on its      recombination known off, no sample for
+                              way into S5 or S6                           it for 11 cycles
+weights                       a shadow load, a swap or a host weight      no request, no framed sample for 4
+                              access pending                              cycles
+corr_a, corr_b                correlator enabled, a sample on its way     correlator known off, no sample for it
+                              into S2 to S4, a snapshot pending           for 40 cycles
+dump, counts_off, counts_on   a dump, a clear, or a host entry or count   no request, no sample for the
+                              read pending                                correlator for 40 cycles, no CLEAR
+                                                                          write acknowledged in the last 270
+                                                                          cycles
+============================  ==========================================  ==========================================
+
+A sample presented in cycle c is in S6 in cycle c + 7, and the enable
+register is computed one cycle ahead, which gives the margins of 4, 8 and 11
+cycles. A length end is decided 2 cycles after its last sample and its dump
+takes D = 22 cycles, within 40. A clear starts before its acknowledge and
+takes 256 cycles, within 270.
+
+With +gates, a run also fails when a gate has no monitor by the second
+core_clk cycle, and when a region has not been judged in a single cycle by
+the end of the run. At the end it prints the number of cycles judged for
+each region, for example these lines of test=registers.
+
+.. code-block:: text
+
+   clock gate input stopped as required in 1876 judged cycles
+   clock gate weights stopped as required in 3598 judged cycles
+   clock gate dump stopped as required in 1889 judged cycles
+
+Every one of the twelve runs passes with +gates on the RTL. Sign-off's
+mutant and coverage checks run the gate bench only when the sign-off
+configuration lists it as an extra bench of the same top, with the files
+rtl/models/fakeram7_128x64.sv, rtl/models/fakeram_256x64.sv,
+tb/menai_hre_tb.sv and tb/menai_hre_gate_monitor.sv and the twelve runs of
+design.json, each with +gates added. The configuration of this tree does not
+list it yet.
+
+5 Checks Seen to Fail
+=====================
+
+Each new check was run once on a bad input. A bad RTL input was made in a
+copy of rtl/, outside the repository, by ``patch -p1`` with a patch kept in
+tests/cases/, and the bench was built on that copy with Verilator as
+sign-off builds it. The mutants are those of sign-off's draw, simulated with
+its own mutated netlist. The results are listed below.
+
+=========================  ========================================  ========================================
+Check                      Bad input                                 Result
+=========================  ========================================  ========================================
+gate rules, five regions   mutants 1, 14 and 104 of the draw, which  test=core_reset,gates and
+                           hold enable terms of the weights, dump,   test=registers,gates fail, from core_clk
+                           count and format gates at 1               cycle 14 (format) or 88 (the others)
+gate rules, all regions    gate_enables_open.patch, every gate       test=registers,gates fails for each of
+                           enable register held at 1                 the ten regions, seen with the bench's
+                                                                     stop after 8 errors raised for the run
+monitors bound             the bench built without                   test=registers,gates fails with "no
+                           tb/menai_hre_gate_monitor.sv              monitor on the input clock gate" and
+                                                                     nine more
+every region judged        a one-off bench edit that never lets a    "no cycle in which the input clock had
+                           rule start, reverted                      to be stopped" and nine more
+test=load_reset            staging_kept_in_core_reset.patch, the     fails at the first offset, where the
+                           staged low half survives core reset       high half is executed, not refused
+test=split_read            held_half_kept_in_core_reset.patch, the   fails where the high-half read after
+                           held half survives core reset             the reset is executed, not refused
+chained tests              +test=registers,nosuch                    "no script for test nosuch"
+=========================  ========================================  ========================================
+
+The staging patch leaves test=core_reset_sweep passing, and the held-half
+patch leaves test=core_reset and test=registers passing, so the two cases
+were not covered before these tests. test=load_reset printed these lines on
+the staging patch.
+
+.. code-block:: text
+
+   BENCH FAIL: write 1641 ended with outcome 0, allowed 2 (rdata 00000000)
+   BENCH FAIL: read 1640 gave 46cbd355, expected 797d76de
+   BENCH FAIL: read 1641 gave 7f90925c, expected 44dcda6a
+
+6 Mutants and Coverage
+======================
+
+The mutant draw is sign-off's own and was not changed. Its kill counts are
+given below, each with the run that gave it.
+
+============================================  ============  ============  =====================
+Run                                           All modules   Control       Survivors
+============================================  ============  ============  =====================
+bench and mutants, commit b64d5cf             28 of 30      19 of 20      1, 14, 104
+design, bench, coverage and mutants on a      30 of 30      20 of 20      none
+copy of commit 5a737d4 whose configuration
+lists the gate bench
+============================================  ============  ============  =====================
+
+The survivors were three clock-gate enables: the weights enable and the
+format enable stuck at 1, and the clear term of the dump and count enables
+stuck at 1. The first two change no port. The third keeps the dump and count
+gates open, so an entry or count read that meets no dump and no clear is
+granted one cycle earlier and returns the same data. Mutant 14 was run on
+all twelve runs with the acknowledge of every request logged. Addresses,
+outcomes and data agreed with the unmutated design except for raced
+requests whose offset the earlier grant moved, and the acknowledges moved
+by one to three reg_clk cycles, which the Menai-HRE Interface, section 5.1,
+leaves free. No port test can therefore see it, and the dump gate's rule
+catches it. In the copy that lists the gate bench, test=core_reset,gates
+caught all three. Sign-off notes that the design's own bench alone still
+catches 93.3% and 95.0%, and only that part counts at a release.
+
+The same run on the copy reached 97.8% of the RTL's lines (435 of 445) and
+97.9% of its branches (228 of 233).
+
+7 Limits
 ========
 
 The items below are outside what the bench reaches from the ports in its
@@ -166,3 +339,15 @@ time budget.
   because a register request is slower than a dump.
 * A random start state is reached in the gate-level runs, which start from
   random and all-ones register values. The RTL runs start from zero.
+* A host weight write cannot be made to wait behind a shadow load from the
+  ports. One request is served at a time, and the load ends within 3 cycles
+  of the set select's decision, long before the next request reaches its
+  access edge. test=load_reset places the write as close behind the select
+  as the port allows.
+* After a raced set select, STATUS and WSET_SELECT may read either the
+  reset values or the selected set with a valid shadow, because an executed
+  select keeps its effect only when it was decided after the reset.
+* The clock-gate rules run only in the gate bench, and only a gate that runs
+  when nothing may open it is caught. A gate closed too early is seen only
+  through lost results, and at a release sign-off counts the design's own
+  bench alone.
