@@ -307,6 +307,9 @@ bench and mutants, commit b64d5cf             28 of 30      19 of 20      1, 14,
 design, bench, coverage and mutants on a      30 of 30      20 of 20      none
 copy of commit 5a737d4 whose configuration
 lists the gate bench
+lock, design, bench, coverage and mutants,    28 of 30      19 of 20      1, 14, 104
+commit 3dad00a, configuration without the
+gate bench
 ============================================  ============  ============  =====================
 
 The survivors were three clock-gate enables: the weights enable and the
@@ -323,8 +326,10 @@ catches it. In the copy that lists the gate bench, test=core_reset,gates
 caught all three. Sign-off notes that the design's own bench alone still
 catches 93.3% and 95.0%, and only that part counts at a release.
 
-The same run on the copy reached 97.8% of the RTL's lines (435 of 445) and
-97.9% of its branches (228 of 233).
+The run at commit 3dad00a passed lock, design, bench, coverage and mutants.
+Its runs reached 97.8% of the RTL's lines (435 of 445) and 97.9% of its
+branches (228 of 233), as on the copy with the gate bench, and took 1.49 s
+of simulation against the 3 s that design.json allows.
 
 7 Limits
 ========
