@@ -113,21 +113,44 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.def flow/scripts/stream_gds.sh
 
 # Hand-off views
 
-# Each corner's timing model is written in a session of its own. The slow
-# session also writes the abstract, the parasitics and the func constraints.
-VIEW_INPUTS = $(FLOW)/6_final.odb flow/scripts/views.tcl $(HELPERS) $(SDC_FILES)
-VIEWS       = $(FLOW)/menai_hre.lef $(FLOW)/menai_hre.spef $(FLOW)/menai_hre_ss.lib \
-              $(FLOW)/menai_hre_ff.lib $(FLOW)/menai_hre_func.sdc $(FLOW)/menai_hre_shift.sdc
+# The views are written from the final database into VIEWS_DIR, each timing
+# model and each mode's constraints in an openroad session of its own, and
+# every view is then read back by the tool that consumes it. VIEW_SOURCE is
+# the folder of the database, so that the views of a copy can be built
+# elsewhere. The key stands beside the views for the same reason.
+VIEW_SOURCE  ?= $(FLOW)
+VIEWS_DIR    ?= $(FLOW)
+VIEW_CORNERS  = ss ff
+VIEW_MODES    = func shift
+VIEW_LOGS     = $(VIEWS_DIR)/logs
+VIEW_SCRIPTS  = flow/scripts/views.tcl flow/scripts/views_liberty.tcl flow/scripts/views_sdc.tcl \
+                flow/scripts/views_check.sh flow/scripts/views_check.tcl flow/scripts/views_check_gds.py
+VIEW_INPUTS   = $(VIEW_SOURCE)/6_final.odb $(VIEW_SOURCE)/6_final.gds $(VIEW_SCRIPTS) $(HELPERS) \
+                $(SDC_FILES) $(RTL_FILES) design.json
+VIEW_ENV      = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(VIEW_SOURCE) \
+                REPORTS_DIR=$(VIEWS_DIR)/reports VIEWS_DIR=$(VIEWS_DIR) NUM_THREADS=$(THREADS) \
+                FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc VIEW_CORNERS="$(VIEW_CORNERS)"
+VIEWS         = $(addprefix $(VIEWS_DIR)/menai_hre,.gds .lef .v _power.v .spef) \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/menai_hre_$(corner).lib) \
+                $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/menai_hre_$(mode).sdc)
 
-$(STAMPS)/6_views.key: FORCE | $(FLOW)/6_final.odb
-	@$(STAMP) $@ $(VIEW_INPUTS) --setting '$(STAGE_ENV) $(OPENROAD)' --setting "$(TOOLS)"
+$(VIEWS_DIR)/6_views.key: FORCE | $(VIEW_SOURCE)/6_final.odb $(VIEW_SOURCE)/6_final.gds
+	@$(STAMP) $@ $(VIEW_INPUTS) --setting '$(VIEW_ENV) $(OPENROAD)' --setting "$(TOOLS)"
 
-$(VIEWS) &: $(STAMPS)/6_views.key
+$(VIEWS) &: $(VIEWS_DIR)/6_views.key
 	rm -f $(VIEWS)
-	$(STAGE_ENV) VIEW_CORNER=ss $(OPENROAD) flow/scripts/views.tcl > $(FLOW)/logs/6_views_ss.log 2>&1 || { tail -n 40 $(FLOW)/logs/6_views_ss.log; exit 1; }
-	$(STAGE_ENV) VIEW_CORNER=ff $(OPENROAD) flow/scripts/views.tcl > $(FLOW)/logs/6_views_ff.log 2>&1 || { tail -n 40 $(FLOW)/logs/6_views_ff.log; exit 1; }
-	$(STAGE_ENV) FUNC_SDC=constraints/shift.sdc VIEW_MODE=shift $(OPENROAD) flow/scripts/views.tcl > $(FLOW)/logs/6_views_shift.log 2>&1 || { tail -n 40 $(FLOW)/logs/6_views_shift.log; exit 1; }
-	ls $(VIEWS) > /dev/null
+	mkdir -p $(VIEW_LOGS)
+	cp $(VIEW_SOURCE)/6_final.gds $(VIEWS_DIR)/menai_hre.gds
+	$(VIEW_ENV) $(OPENROAD) flow/scripts/views.tcl > $(VIEW_LOGS)/6_views.log 2>&1 || { tail -n 40 $(VIEW_LOGS)/6_views.log; exit 1; }
+	for corner in $(VIEW_CORNERS); do \
+	    log=$(VIEW_LOGS)/6_views_$$corner.log; \
+	    $(VIEW_ENV) VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views_liberty.tcl > $$log 2>&1 || { tail -n 40 $$log; exit 1; }; \
+	done
+	for mode in $(VIEW_MODES); do \
+	    log=$(VIEW_LOGS)/6_views_$$mode.log; \
+	    $(VIEW_ENV) VIEW_MODE=$$mode $(OPENROAD) flow/scripts/views_sdc.tcl > $$log 2>&1 || { tail -n 40 $$log; exit 1; }; \
+	done
+	$(VIEW_ENV) flow/scripts/views_check.sh $(VIEWS_DIR) $(VIEW_SOURCE) | tee $(VIEW_LOGS)/6_views_check.log
 
 floorplan:    $(FLOW)/2_1_floorplan.odb
 power_grid:   $(FLOW)/2_2_power_grid.odb

@@ -1,0 +1,330 @@
+# ============================================================================
+# views_check.tcl   Read-back of the abstract, netlists and timing views
+# ============================================================================
+
+set check $::env(VIEW_CHECK)
+set views_dir $::env(VIEWS_DIR)
+set failures {}
+
+proc fail {message} {
+  lappend ::failures $message
+  puts "views_check $::check: $message"
+}
+
+# Messages of a load, which must hold no warning or error but those that
+# match the allowed pattern. The log is returned.
+proc load_quietly {script {allowed {^$}}} {
+  utl::teeStringBegin
+  set status [catch {uplevel 1 $script} message]
+  set log [utl::teeStringEnd]
+  if {$status} {
+    fail "load failed: $message"
+  }
+  foreach line [split $log "\n"] {
+    if {[regexp {^(\[(WARNING|ERROR|CRITICAL)|Warning:|Error:)} $line] && ![regexp $allowed $line]} {
+      fail "load reported: $line"
+    }
+  }
+  return $log
+}
+
+# Ports of the RTL, one bit a line, as yosys lists them
+proc rtl_ports {} {
+  set ports [dict create]
+  set stream [open $::env(RTL_PORTS)]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(input|output|inout)\s+\[\d+:\d+\]\s+(\S+)$} $line -> direction name]} {
+      dict set ports $name $direction
+    }
+  }
+  close $stream
+  if {![dict size $ports]} {
+    error "views_check: no ports in $::env(RTL_PORTS)"
+  }
+  return $ports
+}
+
+# Each port of a view against the RTL, by name and direction
+proc compare_ports {view found expected} {
+  dict for {name direction} $expected {
+    if {![dict exists $found $name]} {
+      fail "$view has no port $name"
+    } elseif {[dict get $found $name] ne $direction} {
+      fail "$view has $name as [dict get $found $name], the RTL as $direction"
+    }
+  }
+  dict for {name direction} $found {
+    if {![dict exists $expected $name]} {
+      fail "$view has a port $name that the RTL does not have"
+    }
+  }
+  puts "views_check $::check: $view has [dict size $found] ports"
+}
+
+# Whether one of the boxes covers the target box
+proc covered {boxes target} {
+  lassign $target left bottom right top
+  foreach box $boxes {
+    lassign $box box_left box_bottom box_right box_top
+    if {$box_left <= $left && $box_bottom <= $bottom && $box_right >= $right && $box_top >= $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set expected [rtl_ports]
+set supplies {VDD inout VSS inout}
+
+# ============================================================================
+# Abstract against the final database
+# ============================================================================
+
+if {$check eq "abstract"} {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+
+  # Routing and cut layers, bottom up
+  set routing_layers {}
+  set all_layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend routing_layers [$layer getName]
+    }
+    if {[$layer getType] in {ROUTING CUT}} {
+      lappend all_layers [$layer getName]
+    }
+  }
+
+  # Keep-out boxes of the database, on every routing and cut layer
+  set layers_of_box [dict create]
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    dict lappend layers_of_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [[$box getTechLayer] getName]
+  }
+  set keepouts {}
+  dict for {box layers} $layers_of_box {
+    if {[llength [lsort -unique $layers]] == [llength $all_layers]} {
+      lappend keepouts $box
+    }
+  }
+  if {![llength $keepouts]} {
+    fail "the database has no keep-out on every layer to check against"
+  }
+
+  load_quietly { read_lef -library $views_dir/menai_hre.lef }
+  set master [[ord::get_db] findMaster menai_hre]
+  if {$master eq "NULL"} {
+    fail "menai_hre.lef defines no macro menai_hre"
+    puts "views_check $check: [llength $failures] failures"
+    exit 1
+  }
+
+  # Outline
+  if {![$master isBlock] || [$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
+    fail "macro is [$master getType] [$master getWidth] x [$master getHeight], the die [$die dx] x [$die dy]"
+  }
+
+  # Pins, their direction and layers
+  set found [dict create]
+  set pin_layers [dict create]
+  foreach mterm [$master getMTerms] {
+    set direction [string tolower [$mterm getIoType]]
+    dict set found [$mterm getName] $direction
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        dict lappend pin_layers [$mterm getName] [[$box getTechLayer] getName]
+      }
+    }
+  }
+  compare_ports menai_hre.lef $found [dict merge $expected $supplies]
+  dict for {name layers} $pin_layers {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      continue
+    }
+    set database_layers {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend database_layers [[$box getTechLayer] getName]
+      }
+    }
+    if {[lsort -unique $layers] ne [lsort -unique $database_layers]} {
+      fail "pin $name is on [lsort -unique $layers], in the database on [lsort -unique $database_layers]"
+    }
+  }
+
+  # The supply pins' layer is the block's top layer.
+  set top_layer [lindex [lsort -unique [dict get $pin_layers VDD]] end]
+  set top_index [lsearch -exact $all_layers $top_layer]
+  puts "views_check $check: top layer $top_layer"
+
+  # Obstructions: the outline up to the top layer, the keep-out on every layer
+  set obstructions [dict create]
+  foreach box [$master getObstructions] {
+    dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach layer $all_layers {
+    set boxes [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+    foreach keepout $keepouts {
+      if {![covered $boxes $keepout]} {
+        fail "the keep-out is open on $layer"
+      }
+    }
+    set below_top [expr {[lsearch -exact $all_layers $layer] <= $top_index}]
+    if {$below_top && $layer in $routing_layers} {
+      if {![covered $boxes $outline]} {
+        fail "the outline is open on $layer, which the block routes"
+      }
+    }
+    if {!$below_top} {
+      foreach box $boxes {
+        if {![covered $keepouts $box]} {
+          fail "$layer is obstructed outside the keep-out at $box"
+        }
+      }
+    }
+  }
+}
+
+# ============================================================================
+# Netlists and parasitics
+# ============================================================================
+
+if {$check in {netlist power}} {
+  set corners {ss}
+  source [file dirname [info script]]/load_design.tcl
+  read_physical_libraries
+  set netlist [dict get {netlist menai_hre.v power menai_hre_power.v} $check]
+
+  # The kit's fakeram Liberty views have no pg_pin, so the reader warns of
+  # each macro's VDD and VSS connection and leaves it open. Those warnings
+  # are allowed, and each macro must have both of them.
+  set macro_supply {STA-0201.* instance (\S+)\s+port (VDD|VSS) not found}
+  set log [load_quietly {
+    read_verilog $views_dir/$netlist
+    link_design menai_hre
+  } [expr {$check eq "power" ? $macro_supply : {^$}}]]
+
+  set found [dict create]
+  foreach port [get_ports *] {
+    dict set found [get_full_name $port] [string map {bidirect inout} [get_property $port direction]]
+  }
+  compare_ports $netlist $found [expr {$check eq "power" ? [dict merge $expected $supplies] : $expected}]
+  puts "views_check $check: $netlist has [llength [get_cells -hierarchical *]] instances"
+}
+
+if {$check eq "power"} {
+  set named [dict create]
+  foreach line [split $log "\n"] {
+    if {[regexp $macro_supply $line -> instance supply]} {
+      dict set named [string map {\\ {}} $instance] $supply 1
+    }
+  }
+  set joined 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach supply {VDD VSS} {
+        if {![dict exists $named [string map {\\ {}} [$inst getName]] $supply]} {
+          fail "macro [$inst getName] has no $supply connection in $netlist"
+        }
+      }
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set supply [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $supply} {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] is not on $supply"
+      } else {
+        incr joined
+      }
+    }
+  }
+  puts "views_check $check: $joined cell supply pins on VDD and VSS, [dict size $named] macros named on both"
+}
+
+if {$check eq "netlist"} {
+  load_quietly { read_spef $views_dir/menai_hre.spef }
+
+  # A driver without a load (the tree builder's dummy loads) has no wire
+  # to annotate. Every other driver must be annotated.
+  utl::teeStringBegin
+  report_parasitic_annotation -report_unannotated
+  set report [utl::teeStringEnd]
+  set unannotated 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $pin_name]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      fail "driver $pin_name has loads but no parasitics"
+      incr unannotated
+    }
+  }
+  if {![regexp {Found (\d+) unannotated drivers} $report -> listed]} {
+    fail "report_parasitic_annotation gave no count"
+  } else {
+    puts "views_check $check: menai_hre.spef leaves $listed drivers unannotated, $unannotated of them with loads"
+  }
+}
+
+# ============================================================================
+# Timing models
+# ============================================================================
+
+# write_timing_model gives the supply pins as plain inputs without arcs.
+if {$check eq "liberty"} {
+  foreach corner $::env(VIEW_CORNERS) {
+    set library menai_hre_$corner
+    load_quietly { read_liberty $views_dir/$library.lib }
+    set found [dict create]
+    foreach pin [get_lib_pins -quiet $library/menai_hre/*] {
+      if {![$pin is_bus]} {
+        dict set found [get_name $pin] [get_property $pin direction]
+      }
+    }
+    compare_ports $library.lib $found [dict merge $expected {VDD input VSS input}]
+  }
+}
+
+# ============================================================================
+# Constraints of a mode on the netlist and parasitics
+# ============================================================================
+
+# Every input must have its delay and every func endpoint its constraint,
+# as check_setup sees them. In shift, test_mode holds the test enable of
+# every regional clock gate at 1, and OpenSTA passes no edge through such an
+# ICG, so the registers and SRAMs behind the gates and the outputs that they
+# drive read as unconstrained here. Sign-off times them, and shift is not
+# checked for unconstrained endpoints.
+if {$check in {func shift}} {
+  set corners {ss}
+  source [file dirname [info script]]/load_design.tcl
+  read_physical_libraries
+  read_verilog $views_dir/menai_hre.v
+  link_design menai_hre
+  load_quietly { read_sdc $views_dir/menai_hre_$check.sdc }
+  read_spef $views_dir/menai_hre.spef
+  set endpoints [expr {$check eq "func" ? "-unconstrained_endpoints" : ""}]
+  load_quietly { check_setup -verbose -no_input_delay {*}$endpoints -no_clock -generated_clocks -loops }
+  set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
+  if {$clocks ne {core_clk reg_clk scan_clk}} {
+    fail "menai_hre_$check.sdc defines the clocks $clocks"
+  }
+  puts "views_check $check: menai_hre_$check.sdc read with clocks $clocks"
+}
+
+puts "views_check $check: [llength $failures] failures"
+exit [expr {[llength $failures] ? 1 : 0}]
