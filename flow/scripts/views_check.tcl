@@ -187,6 +187,69 @@ if {$check eq "abstract"} {
       }
     }
   }
+
+  # Figures for the integration notes
+
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  proc um {value} { return [format %.3f [expr {double($value) / $::dbu}]] }
+  puts "views_check $check: outline [um [$die dx]] x [um [$die dy]] um"
+  foreach keepout $keepouts {
+    puts "views_check $check: keep-out [join [lmap value $keepout { um $value }]] um"
+  }
+
+  # Signal pins by edge, in order along it, with their layers and pitch
+  set edges [dict create]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [[lindex [$mterm getMPins] 0] getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMin] == [$die xMin]} {
+      dict lappend edges west [list $centre_y [$mterm getName]]
+    } elseif {[$box xMax] == [$die xMax]} {
+      dict lappend edges east [list $centre_y [$mterm getName]]
+    } elseif {[$box yMin] == [$die yMin]} {
+      dict lappend edges south [list $centre_x [$mterm getName]]
+    } else {
+      dict lappend edges north [list $centre_x [$mterm getName]]
+    }
+  }
+  dict for {edge pins} $edges {
+    set pins [lsort -integer -index 0 $pins]
+    set steps {}
+    for {set index 1} {$index < [llength $pins]} {incr index} {
+      lappend steps [expr {[lindex $pins $index 0] - [lindex $pins [expr {$index - 1}] 0]}]
+    }
+    set steps [lsort -integer $steps]
+    set layers [lsort -unique [concat {*}[lmap pin $pins { dict get $pin_layers [lindex $pin 1] }]]]
+    puts "views_check $check: $edge [llength $pins] pins on $layers from [lindex $pins 0 1] at\
+      [um [lindex $pins 0 0]] to [lindex $pins end 1] at [um [lindex $pins end 0]] um, pitch\
+      [um [lindex $steps 0]] to [um [lindex $steps end]] um, median [um [lindex $steps [expr {[llength $steps] / 2}]]] um"
+  }
+
+  # Supply straps, the full-height shapes of the supply pins
+  foreach supply {VDD VSS} {
+    set straps {}
+    foreach mpin [[$master findMTerm $supply] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getDY] > [$die dy] / 2} {
+          lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    set straps [lsort -integer -index 0 -unique $straps]
+    set short 0
+    foreach strap $straps {
+      if {[lindex $strap 3] - [lindex $strap 2] < [$die dy]} {
+        incr short
+      }
+    }
+    puts "views_check $check: $supply [llength $straps] straps on $top_layer,\
+      [um [expr {[lindex $straps 0 1] - [lindex $straps 0 0]}]] um wide, first at x [um [lindex $straps 0 0]],\
+      pitch [um [expr {[lindex $straps 1 0] - [lindex $straps 0 0]}]] um, $short short of the full height"
+  }
 }
 
 # ============================================================================
@@ -296,6 +359,26 @@ if {$check eq "liberty"} {
       }
     }
     compare_ports $library.lib $found [dict merge $expected {VDD input VSS input}]
+
+    # Insertion at each clock port, as the model gives it
+    set stream [open $views_dir/$library.lib]
+    set text [read $stream]
+    close $stream
+    foreach clock {core_clk reg_clk} {
+      set start [string first "pin(\"$clock\")" $text]
+      set body [string range $text $start [string first "pin(" $text [expr {$start + 4}]]]
+      set figures {}
+      foreach side {min max} {
+        set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
+        if {[regexp $pattern $body -> rise fall]} {
+          lappend figures "$side [format %.1f $rise] rise [format %.1f $fall] fall"
+        }
+      }
+      if {[llength $figures] != 2} {
+        fail "$library.lib gives no clock tree insertion for $clock"
+      }
+      puts "views_check $check: $library $clock insertion [join $figures {, }] ps"
+    }
   }
 }
 
