@@ -111,6 +111,33 @@ sources.VSS = [
 ]
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The main bench sees the block only at its ports. This second build of it
+# binds a monitor to every regional clock gate and judges each region's stop
+# rule, which catches enable terms stuck at 1 that no port shows.
+[[extra_bench]]
+top       = "menai_hre_tb"
+files     = ["rtl/models/fakeram7_128x64.sv", "rtl/models/fakeram_256x64.sv",
+             "tb/menai_hre_tb.sv", "tb/menai_hre_gate_monitor.sv"]
+timescale = "1ns/1ps"
+plusargs  = [
+  "+test=workload +gates",
+  "+test=registers +gates",
+  "+test=recombination +gates",
+  "+test=sweep +gates",
+  "+test=dwells +gates",
+  "+test=core_reset +gates",
+  "+test=reg_reset +gates",
+  "+test=core_reset_sweep +gates",
+  "+test=reg_reset_sweep +gates",
+  "+test=both_reset_sweep +seed=1 +gates",
+  "+test=both_reset_sweep +seed=2 +gates",
+  "+test=dump_reset,load_reset,split_read +gates",
+]
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
