@@ -21,7 +21,7 @@ SDC_FILES   = constraints/clocks.tcl constraints/func.sdc constraints/shift.sdc
 TOOLS       = $(shell yosys -V) $(shell openroad -version)
 
 .PHONY: all synth floorplan power_grid scan gates global_place scan_chains repair detail_place place
-.PHONY: cts balance cts_repair global_route detail_route final gds views
+.PHONY: cts balance cts_repair shift_hold global_route detail_route eco final gds views
 .PHONY: check ci check-bench check-flow check-floorplan check-early signoff clean FORCE
 
 all: gds views
@@ -99,9 +99,11 @@ $(eval $(call stage,3_5_detail_place,$(FLOW)/3_4_repair.odb,flow/scripts/detail_
 $(eval $(call stage,4_1_cts,$(FLOW)/3_5_detail_place.odb,flow/scripts/clock_tree.tcl,$(OPENROAD) flow/scripts/clock_tree.tcl))
 $(eval $(call stage,4_2_balance,$(FLOW)/4_1_cts.odb,flow/scripts/clock_balance.tcl,$(OPENROAD) flow/scripts/clock_balance.tcl))
 $(eval $(call stage,4_3_cts_repair,$(FLOW)/4_2_balance.odb,flow/scripts/cts_repair.tcl,$(OPENROAD) flow/scripts/cts_repair.tcl))
-$(eval $(call stage,5_1_global_route,$(FLOW)/4_3_cts_repair.odb,flow/scripts/global_route.tcl,$(OPENROAD) flow/scripts/global_route.tcl))
+$(eval $(call stage,4_4_shift_hold,$(FLOW)/4_3_cts_repair.odb,flow/scripts/shift_hold.tcl,$(OPENROAD) flow/scripts/shift_hold.tcl))
+$(eval $(call stage,5_1_global_route,$(FLOW)/4_4_shift_hold.odb,flow/scripts/global_route.tcl,$(OPENROAD) flow/scripts/global_route.tcl))
 $(eval $(call stage,5_2_detail_route,$(FLOW)/5_1_global_route.odb,flow/scripts/detail_route.tcl,$(ROUTE_OPENROAD) flow/scripts/detail_route.tcl))
-$(eval $(call stage,6_final,$(FLOW)/5_2_detail_route.odb,flow/scripts/fill.tcl,$(OPENROAD) flow/scripts/fill.tcl))
+$(eval $(call stage,5_3_eco,$(FLOW)/5_2_detail_route.odb,flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/eco_extract.tcl,NUM_THREADS=$(ROUTE_THREADS) flow/scripts/eco.sh))
+$(eval $(call stage,6_final,$(FLOW)/5_3_eco.odb,flow/scripts/fill.tcl,$(OPENROAD) flow/scripts/fill.tcl))
 
 # The DEF and netlist come with the final database.
 $(FLOW)/6_final.def $(FLOW)/6_final.v: $(FLOW)/6_final.odb
@@ -164,8 +166,10 @@ place:        detail_place
 cts:          $(FLOW)/4_1_cts.odb
 balance:      $(FLOW)/4_2_balance.odb
 cts_repair:   $(FLOW)/4_3_cts_repair.odb
+shift_hold:   $(FLOW)/4_4_shift_hold.odb
 global_route: $(FLOW)/5_1_global_route.odb
 detail_route: $(FLOW)/5_2_detail_route.odb
+eco:          $(FLOW)/5_3_eco.odb
 final:        $(FLOW)/6_final.odb
 gds:          $(FLOW)/6_final.gds
 views:        $(VIEWS)

@@ -60,24 +60,22 @@ sources.VDD = [
   ["M7", 47.176, 97.200], ["M7", 47.176, 118.800], ["M7", 57.976, 10.800], ["M7", 57.976, 32.400],
   ["M7", 57.976, 54.000], ["M7", 57.976, 75.600], ["M7", 57.976, 97.200], ["M7", 57.976, 118.800],
   ["M7", 68.776, 10.800], ["M7", 68.776, 32.400], ["M7", 68.776, 54.000], ["M7", 68.776, 75.600],
-  ["M7", 68.776, 97.200], ["M7", 68.776, 118.800], ["M7", 79.576, 10.800], ["M7", 79.576, 32.400],
-  ["M7", 79.576, 54.000], ["M7", 79.576, 75.600], ["M7", 79.576, 97.200], ["M7", 79.576, 118.800],
-  ["M7", 90.376, 32.400], ["M7", 90.376, 54.000], ["M7", 90.376, 75.600], ["M7", 90.376, 97.200],
-  ["M7", 90.376, 118.800], ["M7", 101.176, 32.400], ["M7", 101.176, 54.000], ["M7", 101.176, 75.600],
-  ["M7", 101.176, 97.200], ["M7", 101.176, 118.800], ["M7", 111.976, 32.400], ["M7", 111.976, 54.000],
-  ["M7", 111.976, 75.600], ["M7", 111.976, 97.200], ["M7", 111.976, 118.800], ["M7", 122.776, 10.800],
-  ["M7", 122.776, 32.400], ["M7", 122.776, 54.000], ["M7", 122.776, 75.600], ["M7", 122.776, 97.200],
-  ["M7", 122.776, 118.800], ["M7", 133.576, 10.800], ["M7", 133.576, 32.400], ["M7", 133.576, 54.000],
-  ["M7", 133.576, 75.600], ["M7", 133.576, 97.200], ["M7", 133.576, 118.800], ["M7", 144.376, 10.800],
-  ["M7", 144.376, 32.400], ["M7", 144.376, 54.000], ["M7", 144.376, 75.600], ["M7", 144.376, 97.200],
-  ["M7", 144.376, 118.800], ["M7", 155.176, 10.800], ["M7", 155.176, 32.400], ["M7", 155.176, 54.000],
-  ["M7", 155.176, 75.600], ["M7", 155.176, 97.200], ["M7", 155.176, 118.800], ["M7", 165.976, 10.800],
-  ["M7", 165.976, 32.400], ["M7", 165.976, 54.000], ["M7", 165.976, 75.600], ["M7", 165.976, 97.200],
-  ["M7", 165.976, 118.800], ["M7", 176.776, 10.800], ["M7", 176.776, 32.400], ["M7", 176.776, 54.000],
-  ["M7", 176.776, 75.600], ["M7", 176.776, 97.200], ["M7", 176.776, 118.800], ["M7", 187.576, 10.800],
-  ["M7", 187.576, 32.400], ["M7", 187.576, 54.000], ["M7", 187.576, 75.600], ["M7", 187.576, 97.200],
-  ["M7", 187.576, 118.800], ["M7", 198.376, 10.800], ["M7", 198.376, 32.400], ["M7", 198.376, 54.000],
-  ["M7", 198.376, 75.600], ["M7", 198.376, 97.200], ["M7", 198.376, 118.800],
+  ["M7", 68.776, 97.200], ["M7", 68.776, 118.800], ["M7", 79.576, 32.400], ["M7", 79.576, 54.000],
+  ["M7", 79.576, 75.600], ["M7", 79.576, 97.200], ["M7", 79.576, 118.800], ["M7", 90.376, 32.400],
+  ["M7", 90.376, 54.000], ["M7", 90.376, 75.600], ["M7", 90.376, 97.200], ["M7", 90.376, 118.800],
+  ["M7", 101.176, 32.400], ["M7", 101.176, 54.000], ["M7", 101.176, 75.600], ["M7", 101.176, 97.200],
+  ["M7", 101.176, 118.800], ["M7", 111.976, 32.400], ["M7", 111.976, 54.000], ["M7", 111.976, 75.600],
+  ["M7", 111.976, 97.200], ["M7", 111.976, 118.800], ["M7", 122.776, 10.800], ["M7", 122.776, 32.400],
+  ["M7", 122.776, 54.000], ["M7", 122.776, 75.600], ["M7", 122.776, 97.200], ["M7", 122.776, 118.800],
+  ["M7", 133.576, 10.800], ["M7", 133.576, 32.400], ["M7", 133.576, 54.000], ["M7", 133.576, 75.600],
+  ["M7", 133.576, 97.200], ["M7", 133.576, 118.800], ["M7", 144.376, 10.800], ["M7", 144.376, 32.400],
+  ["M7", 144.376, 54.000], ["M7", 144.376, 75.600], ["M7", 144.376, 97.200], ["M7", 144.376, 118.800],
+  ["M7", 155.176, 10.800], ["M7", 155.176, 32.400], ["M7", 155.176, 54.000], ["M7", 155.176, 75.600],
+  ["M7", 155.176, 97.200], ["M7", 155.176, 118.800], ["M7", 165.976, 10.800], ["M7", 165.976, 32.400],
+  ["M7", 165.976, 54.000], ["M7", 165.976, 75.600], ["M7", 165.976, 97.200], ["M7", 165.976, 118.800],
+  ["M7", 176.776, 10.800], ["M7", 176.776, 32.400], ["M7", 176.776, 54.000], ["M7", 176.776, 75.600],
+  ["M7", 176.776, 97.200], ["M7", 176.776, 118.800], ["M7", 187.576, 10.800], ["M7", 187.576, 32.400],
+  ["M7", 187.576, 54.000], ["M7", 187.576, 75.600], ["M7", 187.576, 97.200], ["M7", 187.576, 118.800],
 ]
 sources.VSS = [
   ["M7", 3.080, 10.800], ["M7", 3.080, 32.400], ["M7", 3.080, 54.000], ["M7", 3.080, 75.600],
@@ -90,24 +88,22 @@ sources.VSS = [
   ["M7", 46.280, 97.200], ["M7", 46.280, 118.800], ["M7", 57.080, 10.800], ["M7", 57.080, 32.400],
   ["M7", 57.080, 54.000], ["M7", 57.080, 75.600], ["M7", 57.080, 97.200], ["M7", 57.080, 118.800],
   ["M7", 67.880, 10.800], ["M7", 67.880, 32.400], ["M7", 67.880, 54.000], ["M7", 67.880, 75.600],
-  ["M7", 67.880, 97.200], ["M7", 67.880, 118.800], ["M7", 78.680, 10.800], ["M7", 78.680, 32.400],
-  ["M7", 78.680, 54.000], ["M7", 78.680, 75.600], ["M7", 78.680, 97.200], ["M7", 78.680, 118.800],
-  ["M7", 89.480, 32.400], ["M7", 89.480, 54.000], ["M7", 89.480, 75.600], ["M7", 89.480, 97.200],
-  ["M7", 89.480, 118.800], ["M7", 100.280, 32.400], ["M7", 100.280, 54.000], ["M7", 100.280, 75.600],
-  ["M7", 100.280, 97.200], ["M7", 100.280, 118.800], ["M7", 111.080, 32.400], ["M7", 111.080, 54.000],
-  ["M7", 111.080, 75.600], ["M7", 111.080, 97.200], ["M7", 111.080, 118.800], ["M7", 121.880, 10.800],
-  ["M7", 121.880, 32.400], ["M7", 121.880, 54.000], ["M7", 121.880, 75.600], ["M7", 121.880, 97.200],
-  ["M7", 121.880, 118.800], ["M7", 132.680, 10.800], ["M7", 132.680, 32.400], ["M7", 132.680, 54.000],
-  ["M7", 132.680, 75.600], ["M7", 132.680, 97.200], ["M7", 132.680, 118.800], ["M7", 143.480, 10.800],
-  ["M7", 143.480, 32.400], ["M7", 143.480, 54.000], ["M7", 143.480, 75.600], ["M7", 143.480, 97.200],
-  ["M7", 143.480, 118.800], ["M7", 154.280, 10.800], ["M7", 154.280, 32.400], ["M7", 154.280, 54.000],
-  ["M7", 154.280, 75.600], ["M7", 154.280, 97.200], ["M7", 154.280, 118.800], ["M7", 165.080, 10.800],
-  ["M7", 165.080, 32.400], ["M7", 165.080, 54.000], ["M7", 165.080, 75.600], ["M7", 165.080, 97.200],
-  ["M7", 165.080, 118.800], ["M7", 175.880, 10.800], ["M7", 175.880, 32.400], ["M7", 175.880, 54.000],
-  ["M7", 175.880, 75.600], ["M7", 175.880, 97.200], ["M7", 175.880, 118.800], ["M7", 186.680, 10.800],
-  ["M7", 186.680, 32.400], ["M7", 186.680, 54.000], ["M7", 186.680, 75.600], ["M7", 186.680, 97.200],
-  ["M7", 186.680, 118.800], ["M7", 197.480, 10.800], ["M7", 197.480, 32.400], ["M7", 197.480, 54.000],
-  ["M7", 197.480, 75.600], ["M7", 197.480, 97.200], ["M7", 197.480, 118.800],
+  ["M7", 67.880, 97.200], ["M7", 67.880, 118.800], ["M7", 78.680, 32.400], ["M7", 78.680, 54.000],
+  ["M7", 78.680, 75.600], ["M7", 78.680, 97.200], ["M7", 78.680, 118.800], ["M7", 89.480, 32.400],
+  ["M7", 89.480, 54.000], ["M7", 89.480, 75.600], ["M7", 89.480, 97.200], ["M7", 89.480, 118.800],
+  ["M7", 100.280, 32.400], ["M7", 100.280, 54.000], ["M7", 100.280, 75.600], ["M7", 100.280, 97.200],
+  ["M7", 100.280, 118.800], ["M7", 111.080, 32.400], ["M7", 111.080, 54.000], ["M7", 111.080, 75.600],
+  ["M7", 111.080, 97.200], ["M7", 111.080, 118.800], ["M7", 121.880, 10.800], ["M7", 121.880, 32.400],
+  ["M7", 121.880, 54.000], ["M7", 121.880, 75.600], ["M7", 121.880, 97.200], ["M7", 121.880, 118.800],
+  ["M7", 132.680, 10.800], ["M7", 132.680, 32.400], ["M7", 132.680, 54.000], ["M7", 132.680, 75.600],
+  ["M7", 132.680, 97.200], ["M7", 132.680, 118.800], ["M7", 143.480, 10.800], ["M7", 143.480, 32.400],
+  ["M7", 143.480, 54.000], ["M7", 143.480, 75.600], ["M7", 143.480, 97.200], ["M7", 143.480, 118.800],
+  ["M7", 154.280, 10.800], ["M7", 154.280, 32.400], ["M7", 154.280, 54.000], ["M7", 154.280, 75.600],
+  ["M7", 154.280, 97.200], ["M7", 154.280, 118.800], ["M7", 165.080, 10.800], ["M7", 165.080, 32.400],
+  ["M7", 165.080, 54.000], ["M7", 165.080, 75.600], ["M7", 165.080, 97.200], ["M7", 165.080, 118.800],
+  ["M7", 175.880, 10.800], ["M7", 175.880, 32.400], ["M7", 175.880, 54.000], ["M7", 175.880, 75.600],
+  ["M7", 175.880, 97.200], ["M7", 175.880, 118.800], ["M7", 186.680, 10.800], ["M7", 186.680, 32.400],
+  ["M7", 186.680, 54.000], ["M7", 186.680, 75.600], ["M7", 186.680, 97.200], ["M7", 186.680, 118.800],
 ]
 
 # ------------------------------------------------------------------------------
