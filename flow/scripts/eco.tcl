@@ -57,8 +57,102 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Setup is repaired by threshold swaps and upsizing of the cells on the
+# failing paths, timed on the extracted parasitics. repair_timing stopped
+# here, since it rebuilds each net it touches from the global routes, which
+# the detailed route no longer matches (RSZ-0074). Each pass swaps every
+# non-SLVT gate of a failing path to SLVT while the share stays below 27.5%,
+# and upsizes the gate with the slowest edge on it.
+set sizes [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} [$master getName] -> family drive fast flavour]} {
+      dict lappend sizes $family,$flavour [list [expr {$drive + ($fast eq "f" ? 0.5 : 0.0)}] [$master getName]]
+    }
+  }
+}
+
+proc larger_cell {name} {
+  if {![regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_(L|R|SL)$} $name -> family drive fast flavour]} {
+    return ""
+  }
+  set drive [expr {$drive + ($fast eq "f" ? 0.5 : 0.0)}]
+  foreach entry [lsort -real -index 0 [dict get $::sizes $family,$flavour]] {
+    if {[lindex $entry 0] > $drive} {
+      return [lindex $entry 1]
+    }
+  }
+  return ""
+}
+
+proc slvt_cell {name} {
+  if {![regexp {^(.+)_ASAP7_75t_(L|R)$} $name -> base]} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster ${base}_ASAP7_75t_SL] eq "NULL"} {
+    return ""
+  }
+  return ${base}_ASAP7_75t_SL
+}
+
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+  if {[string match *_ASAP7_75t_* [[$inst getMaster] getName]] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    incr cell_count
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+      incr slvt_count
+    }
+  }
+}
+
+for {set pass 1} {$pass <= 12} {incr pass} {
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set edits [dict create]
+  foreach path $paths {
+    set slowest ""
+    set slowest_slew 0.0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {[string match SDF* $master] || [string match ICG* $master] || [dict exists $edits $name]} {
+        continue
+      }
+      set faster [slvt_cell $master]
+      if {$faster ne "" && $slvt_count < 0.275 * $cell_count} {
+        dict set edits $name $faster
+        incr slvt_count
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $slowest_slew && [larger_cell $master] ne ""} {
+        set slowest $name
+        set slowest_slew $slew
+      }
+    }
+    if {$slowest ne "" && ![dict exists $edits $slowest]} {
+      dict set edits $slowest [larger_cell [get_property [get_cells $slowest] ref_name]]
+    }
+  }
+  if {[dict size $edits] == 0} {
+    break
+  }
+  dict for {name master} $edits {
+    replace_cell [get_cells $name] $master
+  }
+  puts [format "eco_setup pass %d failing_paths %d edits %d worst_ps %.1f" $pass [llength $paths] \
+    [dict size $edits] [worst_slack -max]]
+}
+
 global_route -start_incremental
-repair_timing -setup -setup_margin 2 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -repair_tns 100
 global_connect
 detailed_placement
