@@ -106,6 +106,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+set edited {}
 for {set pass 1} {$pass <= 12} {incr pass} {
   set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
   if {[llength $paths] == 0} {
@@ -147,15 +148,22 @@ for {set pass 1} {$pass <= 12} {incr pass} {
   }
   dict for {name master} $edits {
     replace_cell [get_cells $name] $master
+    lappend edited $name
   }
   puts [format "eco_setup pass %d failing_paths %d edits %d worst_ps %.1f" $pass [llength $paths] \
     [dict size $edits] [worst_slack -max]]
+}
+
+# Resized cells were locked with the rest, and are freed to be legalized.
+foreach name [lsort -unique $edited] {
+  [sta::sta_to_db_inst [get_cells $name]] setPlacementStatus PLACED
 }
 
 global_route -start_incremental
 repair_timing -hold -hold_margin 5 -repair_tns 100
 global_connect
 detailed_placement
+check_placement
 
 # New, resized and moved cells lose their wires, and their nets are routed
 # again.
