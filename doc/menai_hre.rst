@@ -24,8 +24,10 @@ Interface (doc/interface.rst), which is authoritative where it is more precise
 than this document.
 
 The key figures are listed below. Each measured figure names the run that
-gave it, R01 for the first synthesis and R03 for the placement at LANES = 8.
-The plan's estimates are kept beside the figures that replaced them.
+gave it, R01 for the first synthesis and R08 for the routed design. Run R08
+was built from commit c6fb7b8, and its ECO stage was run again at commit
+11450b4, which lets the placer legalize the resized cells. The plan's
+estimates are kept beside the figures that replaced them.
 
 =============================  ==========================================  ===============
 Figure                         Value                                       Plan's estimate
@@ -35,18 +37,16 @@ Samples                        16 phases of 8 bits per cycle
 Output                         one I and Q pair of 16 bits per accepted
                                sample
 Latency                        7 cycles, constant (bound 9)
-Correlator lanes               LANES = 8 (8, 16 or 32 legal), set from     16
-                               the placed count (run R03)
-Standard cells                 about 66,000 as placed at LANES = 8         about 50,000
-                               (65,695, run R03), to be updated after
-                               clock tree synthesis and routing
+Correlator lanes               LANES = 8 (8, 16 or 32 legal), the lowest   16
+                               legal value (runs R01 and R03)
+Standard cells                 59,446 as routed at LANES = 8, and 2,280    about 50,000
+                               well taps and end caps (run R08)
 SRAM macros                    five fakeram7_128x64, two fakeram_256x64
-Outline                        203.904 x 127.440 um as placed (run R03),   180 x 112 um
-                               1.6 by 1
+Outline                        192.240 x 120.150 um, 1.6 by 1 (run R08)    180 x 112 um
 Utilization                    52% over the core less the keep-out,
-                               47.19% after placement (run R03)
-SLVT share                     at most 28% of cells, 17.8% after
-                               placement (run R03)
+                               52.23% routed (run R08)
+SLVT share                     at most 28% of cells, 25.7% routed (run
+                               R08)
 Core_clk insertion, skew       at most 350 ps, at most 80 ps
 Static IR drop                 at most 3% per rail
 =============================  ==========================================  ===============
@@ -77,42 +77,46 @@ Interface, section 2.
 3 Units
 =======
 
-The block contains the units listed below. Run R01 synthesized the RTL at
-LANES = 16 and counted the recombination arrays, the correlator lanes and the
-sample counts apart. The other units were not counted one by one, and they
-are measured only together, in the row for the rest of the block. The plan's
-estimates, also for LANES = 16, are kept in their own column.
+The block contains the units listed below. Their cells and cell area are
+measured on the final database of run R08, at LANES = 8, by the instance
+names of each unit. Buffers that repair inserted inside a unit count with
+it, and cells at the top level and in the covariance control count in the
+rest of the block. Well taps and end caps are not counted. The plan's
+estimates, which were made for LANES = 16, are kept in their own column.
 
-======================  ==============================================  ==========  ============
-Unit                    Content                                         Plan's      Run R01,
-                                                                        estimate    LANES = 16
-======================  ==============================================  ==========  ============
-Input stage             phase capture, per-phase offset removal,        1,500       in the rest
+======================  ==============================================  ==========  ==========  ==========
+Unit                    Content                                         Plan's      Cells,      Area, R08
+                                                                        estimate    R08         (um2)
+======================  ==============================================  ==========  ==========  ==========
+Input stage             phase capture, per-phase offset removal,        1,500       1,969       308.9
                         control flags
-Recombination array     32 Booth products of 9 x 10 bits in             18,000      24,181
+Recombination array     32 Booth products of 9 x 10 bits in             18,000      21,227      2,799.5
                         carry-save form, two 32-row compressor trees
                         with 23-bit adders, 320 active weights
-Weight store            five 128x64 SRAMs, shadow registers, write      2,500       in the rest
+Weight store            five 128x64 SRAMs, shadow registers, write      2,500       2,271       295.1
                         staging, load control
-Covariance correlator   LANES lanes of 9 x 9 multiply and 29-bit        9,000       23,344
+Covariance correlator   LANES lanes of 9 x 9 multiply and 29-bit        9,000       11,412      1,349.6
                         accumulate, snapshot registers
-Covariance dump         read-modify-write of two 256x64 banks, clear,   4,000       in the rest
+Covariance dump         read-modify-write of two 256x64 banks, clear,   4,000       1,858       235.4
                         count read register
-Sample counts           one 40-bit count per bank and group             in the      9,142
+Sample counts           one 40-bit count per bank and group             in the      13,103      1,920.1
                                                                         dump
-Output formatter        shift, round, saturate, band output registers   1,000       in the rest
-Register port           reg_clk handshake, crossings, address decode,   2,000       in the rest
+Output formatter        shift, round, saturate, band output registers   1,000       766         92.4
+Register port           reg_clk handshake, crossings, address decode,   2,000       1,362       179.9
                         read mux
-Control sequencer       enables, dwell control, clock-gate enables,     1,500       in the rest
+Control sequencer       enables, dwell control, clock-gate enables,     1,500       298         39.8
                         status
-Rest of the block       the units marked "in the rest", and every                   9,565
-                        other cell outside the three counted
-Total                                                                   39,500      66,232
-======================  ==============================================  ==========  ============
+Rest of the block       covariance control (dwell control, gate                     5,180       634.6
+                        enables), clock tree, hold, port and repair
+                        buffers, reset synchronizers
+Total                                                                   39,500      59,446      7,855.2
+======================  ==============================================  ==========  ==========  ==========
 
-The array figure of run R01 is that of the first RTL, which formed each
-product whole in S2. The carry-save products of section 4.1 came later and
-have not yet been counted by unit.
+The seven macros add 3,210.2 um2, and the 2,280 well taps and end caps
+66.5 um2. Of the rest of the block, 1,711 cells (236.1 um2) are the
+covariance control, 502 (90.0 um2) the clock tree, 1,816 (132.4 um2) hold
+buffers and 1,151 (176.1 um2) port and repair buffers and the reset
+synchronizers.
 
 The sizing parameter is LANES. It is 8, 16 or 32, since a full sweep of the
 256 matrix entries takes 256/LANES dwells of each diode state. LANES was to
@@ -140,10 +144,14 @@ the 66,232 that LANES = 16 has before placement, and placement only adds
 cells, so LANES is 8. LANES = 16 was not placed.
 
 At LANES = 8 there are G = 32 groups, a dump takes D = 22 cycles, and a full
-sweep takes 32 dwells of each diode state. The block's size is therefore
-about 66,000 cells as placed, and not the planned 50,000. Run R03 placed the
-RTL from before the carry-save products, and the figure is updated after
-clock tree synthesis and routing.
+sweep takes 32 dwells of each diode state. LANES = 8 is the lowest legal
+value, so the sizing parameter cannot bring the block any nearer the planned
+50,000 cells, and the planned size is corrected to the measured one. Run R08
+routed the present RTL, with the carry-save products, in 59,446 cells of
+7,855.2 um2, besides the taps and the macros (7,921.7 um2 with the taps,
+11,131.9 um2 with the macros). The synthesized netlist of that RTL has
+60,586 cells of 7,269.8 um2, before the scan flops and the cells that
+placement, clock tree synthesis and repair add and remove.
 
 4 Data Path
 ===========
@@ -417,9 +425,9 @@ then reaches one regional clock gate per region. Each gate is a kit ICG cell
 behind a wrapper, with its test enable on test_mode. The clock tree builder
 builds only the leaf trees below each gate, at the same depth in every region.
 
-The tree as built is listed below, from the port to the leaves. The root
-multiplexers take the SLVT flavour of their cell, and every trunk, H-tree and
-leaf buffer is SLVT.
+The tree as built in run R08 is listed below, from the port to the leaves.
+The root multiplexers take the SLVT flavour of their cell, and every trunk,
+H-tree, pad and leaf buffer is SLVT.
 
 =================  ==========================================  =====================================
 Level              Cell and place                              Drives
@@ -427,22 +435,38 @@ Level              Cell and place                              Drives
 root multiplexer   AO22x2, beside the core_clk pin             the trunk buffer
 trunk              BUFx16f, keep-out's north-west corner       the tap
 tap                BUFx24, die centre                          four quadrant buffers, equal wires
-quadrant           BUFx16f, centre of each quadrant            the gates and the ungated root nearest
+quadrant           BUFx16f in the south, BUFx24 in the         the gates and the ungated buffer of
+                   north, centre of each quadrant              its quadrant
+pad                BUFx4, beside its leaf root                 the leaf root or the next pad
 regional gate      ICGx4, at the centre of its sinks           its leaf tree
-ungated root       BUFx6f, at the centre of its sinks          its leaf tree
-leaf tree          BUFx4 to BUFx16f, by the tree builder       registers
-SRAM clock         BUFx12f beside the pin, one level above     one SRAM clock pin
-                   the leaves of its region's tree
+ungated buffer     BUFx6f, at the centre of the ungated        its leaf tree
+                   sinks of its quadrant
+leaf tree          BUFx8 to BUFx16f, by the tree builder,      registers
+                   BUFx8 at the leaves
+SRAM clock         BUFx12f or BUFx16f beside the pin, one      one SRAM clock pin
+                   level above the leaves of its region
 =================  ==========================================  =====================================
 
 The tree builder would put the SRAMs of a region on a macro tree of their
 own, with one buffer for three clock pins and an extra level ahead of the
 registers, so the SRAM clock pins are joined to the leaf trees by script.
-After the trees are built, every leaf root whose sinks arrive early on average
-is padded with BUFx4 cells ahead of its gate, until its mean lies within half
-a pad of the latest region's mean. The reg_clk tree is padded to the same
-target, because scan_clk drives both trees in shift mode and the paths from
-reg_clk registers into the core_clk synchronizers would otherwise miss hold.
+Before the global route, every clock buffer whose loads see more than 45 ps
+of slew at SS is upsized one step, which in run R08 took 18 buffers, the two
+northern quadrant buffers and five SRAM clock buffers among them.
+
+The lanes of each correlator half are placed on their own side of the
+keep-out (section 12.3), so the leaf trees of corr_a and corr_b each stay on
+one side. In run R07 the lanes of both halves were spread over the whole
+south band, and one corr_a leaf crossed the keep-out and reached 82.2 ps of
+slew at TT.
+
+The builder can hang a cluster one level higher than the rest of its tree,
+which gave array_i leaves at two and three levels and 50.3 ps of skew of its
+own at SS in run R07. After the leaf trees are built, every register that
+sits fewer buffers below its leaf root than the deepest register of that
+tree therefore gets buffers of its driver's size ahead of it, until all are
+at one depth. In run R08 the builder already gave every tree one depth, and
+this step added no buffer.
 
 10.2 Regions and gate enables
 -----------------------------
@@ -555,6 +579,52 @@ for the balance, and a pin on the cut line pulls to neither side. The report
 found an average wirelength reduction of 27.8% over a plain min-cut on four
 benchmark circuits, which is the reason to propagate terminals here.
 
+10.6 Regional balance and the reg_clk tree
+------------------------------------------
+
+After the leaf trees are built, every leaf root (each regional gate, each
+ungated buffer and the root buffer of the reg_clk tree) whose sinks arrive
+early on average is padded with BUFx4 cells ahead of it. A pad adds about
+30 ps at SS, so a root is padded only while its mean lies more than half a
+pad below the target, which is the latest mean of the first round and stays
+fixed. The means are taken on global-route parasitics. The placement
+estimate with M5 clock wires had the regions level, while extraction of run
+R07 put array_q 31.2 ps ahead of input.
+
+The reg_clk tree is balanced to a target 65 ps below that of the core_clk
+leaves. In shift mode scan_clk drives both trees, so the request and
+acknowledge paths of the register port are timed between two trees of one
+clock. With the reg_clk tree 220 ps early, the paths from its registers into
+the core_clk synchronizers missed hold by 128 ps (run R05). With it at the
+full target, the acknowledge paths the other way missed by 39 ps (run R06).
+Shift-mode hold is then repaired in a stage of its own after the repair that
+follows clock tree synthesis, with the shift constraints, propagated clocks
+and a hold margin of 15 ps. The balance and the shift-mode repair of run R08
+are listed below.
+
+=========================================  ===========================================
+Figure                                     Run R08
+=========================================  ===========================================
+balance target, SS                         322.7 ps
+pads added, rounds 1 to 3                  25, 4 and 0
+spread of the region means, rounds 1 to 3  81.4, 31.8 and 19.6 ps
+reg_clk root, pads and mean                7 pads, 254.3 ps against its 257.7 ps
+shift hold before the repair, SS and FF    +19.8 ps, -0.4 ps
+hold buffers inserted in shift mode        36, at 34 endpoints below the margin
+shift hold after the repair, SS and FF     +39.1 ps, +15.0 ps
+=========================================  ===========================================
+
+The balance figures are on global-route parasitics and the shift-mode hold
+on placement estimates with propagated clocks. The figures of the routed
+design are those of the clock report (section 10.8) and of sign-off.
+
+10.7 reg_clk offset window
+--------------------------
+
+The derivation of the window of reg_clk offsets within which both directions
+of the handshake meet hold in shift mode at SS and FF is to be written here.
+
+
 11 Scan
 =======
 
@@ -589,48 +659,74 @@ reads 0.95 times the figure, 49.4% for 52%, and is not used for this target.
 
 The floorplan stage sizes the outline from the synthesized netlist. It takes
 the standard-cell area, adds what the scan flops add over the plain flops
-that they replace, and allows a further 16% for the taps, timing repair,
-clock trees and hold buffers that are added before routing. That area and
-the macros, at 52%, give the core less the keep-out. The stage then takes the
-smallest 1.6 by 1 die that provides it, with the core inset by 1.08 um (four
-rows) and snapped to whole rows (0.27 um) and sites (0.054 um). For the
-netlist of run R03 this gave a die of 203.904 x 127.440 um. The outline as
-placed in that run is listed below.
+that they replace, and multiplies the sum by a growth factor for the taps,
+timing repair, clock trees and hold buffers that are added before routing.
+That area and the macros, at 52%, give the core less the keep-out. The stage
+then takes the smallest 1.6 by 1 die that provides it, with the core inset by
+1.08 um (four rows) and snapped to whole rows (0.27 um) and sites (0.054 um).
 
-===========================  ======================  ============================================
-Item                         Value                   Basis
-===========================  ======================  ============================================
-die                          203.904 x 127.440 um    the core and a 1.08 um inset on each side
-core                         201.744 x 125.280 um    3,736 sites by 464 rows, 25,274.5 um2
-keep-out                     1,255.2 um2             a fifth of the die width by a quarter of
-                                                     its height, less the inset
-core less keep-out           24,019.3 um2
-standard cells               8,123.7 um2             placed cells, taps included
-macros                       3,210.2 um2             5 x 16.72 x 21.60 + 2 x 16.72 x 42.00 um
-utilization after placement  47.19%
-standard cells at 52%        9,279.8 um2             1,156.1 um2 (14.2%) above the placed area
-===========================  ======================  ============================================
+The growth factor is the ratio that run R07 measured between its routed
+cells and its synthesized netlist, as the next table shows. Run R07 had the
+same netlist as run R08 on a larger outline, so its ratio is the best
+estimate for the routed design. It replaces a planning allowance of 16%,
+about ten times the measured growth, on whose outline run R07 routed at
+47.13%.
+
+=============================================  ============  ==========================================
+Quantity                                       Value         Basis
+=============================================  ============  ==========================================
+synthesized standard cells                     7,269.8 um2   netlist of commit c6fb7b8, without scan
+scan flops over the plain flops they replace   459.6 um2     SDFH against DFFHQN of the same drive
+synthesized and scan area                      7,729.4 um2
+routed standard cells of run R07               7,856.3 um2   taps included, fill and decap excluded
+growth factor                                  1.0164        7,856.3 / 7,729.4
+routed standard cells expected                 7,856.2 um2   7,729.4 x 1.0164
+macros                                         3,210.2 um2   5 x 16.72 x 21.60 + 2 x 16.72 x 42.00 um
+core less keep-out needed at 52%               21,281.5 um2  (7,856.2 + 3,210.2) / 0.52
+=============================================  ============  ==========================================
+
+The smallest die that gives this area is 192.240 x 120.150 um. The die one
+step narrower (192.024 um) gives 21,265.5 um2 of core less keep-out, which
+is too little. The outline of run R08 is listed below.
+
+===================================  =====================  ==========================================
+Item                                 Value                  Basis
+===================================  =====================  ==========================================
+die                                  192.240 x 120.150 um   23,097.6 um2, against a goal of at most
+                                                            23,100 um2
+core                                 190.080 x 117.990 um   3,520 sites by 437 rows, 22,427.5 um2
+keep-out                             1,113.4 um2            a fifth of the die width by a quarter of
+                                                            its height, less the inset
+core less keep-out                   21,314.2 um2           21,281.5 um2 needed
+standard cells after placement       7,631.1 um2            58,750 cells, taps included
+standard cells routed                7,921.7 um2            61,726 cells, taps included
+macros                               3,210.2 um2
+utilization after placement          50.86%                 detailed placement (3_5_detail_place)
+utilization routed                   52.23%                 final database
+===================================  =====================  ==========================================
 
 The utilization counts the keep-out at its nominal size. The placed keep-out
 is snapped outwards to the site and row grid (section 12.2) and covers a
-further 10.6 um2 of the core. Placement starts at 47.2%, with the taps, the
-scan flops and the buffers of repair_design already placed. The design
-reaches 52% when the standard cells grow by 14.2%, which is the room kept for
-the clock trees, hold buffers and the repair after clock tree synthesis.
+further 6.4 um2 of the core. The routed cells of run R08 grew by a factor of
+1.0249 over the synthesized and scan area, more than the 1.0164 of run R07,
+so the design reads 52.23% and not 52%. Of that growth, 3.8% came after
+detailed placement, from the clock trees, the hold buffers and the repair
+after clock tree synthesis and global route.
 
 The plan's first estimate, 180 x 112 um, was derived for about 50,000 cells
-and is too small for the measured design. The outline is derived again from
-each synthesis, so the RTL with carry-save products, which has not been
-placed yet, gets its own. It is fixed at RTL freeze.
+and was too small for the measured design. The outline is fixed at RTL
+freeze.
 
 12.2 Keep-out and ports
 -----------------------
 
 The keep-out is centred on the south edge, a fifth of the width wide and a
-quarter of the height deep. In run R03 it lies at x = 81.54 to 122.36 um and
-y = 0 to 32.09 um, snapped outwards to the site and row grid. It holds the PLL's loop filter and no cell, buffer, power strap or
-wire on any layer. The port sides follow the data flow, as the next table
-shows.
+quarter of the height deep. In run R08 it lies at x = 76.896 to 115.344 um
+and y = 0 to 30.204 um. The sides fall on the site grid, and the top is
+snapped upwards to 36 nm below a row boundary, so that the rail on that
+boundary keeps its spacing to the obstruction. It holds the PLL's loop
+filter and no cell, buffer, power strap or wire on any layer. The port sides
+follow the data flow, as the next table shows.
 
 ======  ===================================================  =====  ===================
 Edge    Ports                                                Pins   Delay budget
@@ -659,7 +755,7 @@ engine and the counts below them. The correlator lanes fill the south band on
 both sides of the keep-out, and their snapshots reach the dump engine over a
 pipelined path. A free channel beside the keep-out's west side is kept for the
 trunk. The first arrangement is sketched below on the plan's first outline
-of 180 x 112 um. The placed outline of run R03 is given in section 12.1.
+of 180 x 112 um. The outline of run R08 is given in section 12.1.
 
 ::
 
@@ -682,89 +778,128 @@ one pin channel and their pins face the logic that uses them. W0 (mirrored)
 and W1 face one channel, W2 (mirrored) and W3 a second, and W4 (mirrored)
 faces east towards the register port. The off bank (mirrored) and the on bank
 face a channel of their own, from which the dump engine is reached.
-Each channel is 2.16 um wide (45 M5 tracks), enough to turn every pin from M4
-to M5, since signals then leave over the macros on M5 to M7. The channels are
-too narrow for taps and are blocked for placement. The weight row is then
-5 x 16.72 + 3 x 2.16 = 90.1 um long, the west half of the first outline, and
-the bank pair is 35.6 um wide and 42 um deep.
+Each channel is 6.48 um wide (135 M4 tracks). The pins turn there from M4 to
+M5, and signals then leave over the macros on M5 to M7. A channel is
+narrower than the 14 um that a tapped row needs, so it is blocked for
+placement. W1 and W2 stand back to back without a channel. In run R08 the
+weight row runs from x = 1.08 to 97.72 um (5 x 16.72 + 2 x 6.48 um and the
+site snapping), about half the die width, and the bank pair from x = 151.20
+to 191.14 um, 42 um deep.
 
-The south band is as deep as the keep-out. In run R03 each side of the
-keep-out offers 80.46 x 31.01 = 2,495 um2 inside the core, the west side less
-the trunk channel. By the plan's estimate corr_b needed about 1,450 um2 at
-52%, but the lanes of run R01 have 2.6 times the plan's cells. Whether each
-half of the lanes fits its side is judged from the region areas of section
-12.4 once they are measured. The banks are kept out of the band.
+The south band is as deep as the keep-out. Global placement runs in two
+passes. After the first, the lanes of each correlator half are moved into a
+box on their own side of the keep-out, in the order that the first pass gave
+them along each axis, and are held there while an incremental second pass
+makes room around them. Left free, the placer spread both halves over the
+whole band, and one leaf tree crossed the keep-out (run R07). Placement
+regions are not used, because the placer counts every unplaceable area of
+the die against a region (GPL-0301). The boxes of run R08 are listed below,
+with the area that each half needs at 52% (section 12.4).
+
+======  =============================  ==============  ===========  ============
+Half    Box, x and y (um)              Box area (um2)  Cells, R08   Area at 52%
+                                                                    (um2)
+======  =============================  ==============  ===========  ============
+corr_a  2.08 to 71.58, 2.08 to 29.04   1,873.7         5,691        1,291.1
+corr_b  116.34 to 190.16, 2.08 to      1,990.2         5,721        1,304.2
+        29.04
+======  =============================  ==============  ===========  ============
+
+Each box lies 1 um inside the core and the keep-out, and the west box also
+clears the 4.32 um trunk channel. Each half's cells fill about 35% of its
+box, so both halves fit their sides. On the final database of run R08 every
+lane cell lies on its half's side except 30 wire and slew buffers that
+repair placed on nets leaving the lanes. The banks are kept out of the band.
 
 12.4 Region areas
 -----------------
 
-Each region is sized from its cell area at 52%, in the next table, before
-the macros and bands are placed. The plan's estimates of cells and area are
-kept in their own columns. The registers at LANES = 8 are counted on the
-elaborated RTL, as in section 10.2, with the ungated core_clk branch and the
-reg_clk registers under the register port and control. No run has yet
-reported cell area by region, so that column still reads "to be measured",
-and only its total is measured (run R01, LANES = 8, macros included). The
-area at 52% is recomputed by region once the areas are measured.
+Each region is sized from its cell area at 52%, in the next table. The cells,
+their area and the flops are counted by instance name on the final database
+of run R08, as in section 3, with well taps and end caps in a row of their
+own. The regions follow the hierarchy and not the clock gates, so their flops
+differ somewhat from the sinks of section 10.2. The area at 52% is the cell
+area and the macros divided by 0.52.
 
-==========================  ===========  =========  ======  =================  ===========
-Region                      Plan's       Registers  Macros  Synthesized area   Plan's area
-                            estimate,    LANES = 8          (um2)              at 52%
-                            cells                                              (um2)
-==========================  ===========  =========  ======  =================  ===========
-input                       1,500        400        0       to be measured     507
-array_i                     9,000        820        0       to be measured     2,189
-array_q                     9,000        820        0       to be measured     2,189
-format                      1,000        64         0       to be measured     243
-weights                     2,500        363        5       to be measured     4,154
-register port and control   3,500        414        0       to be measured     1,014
-dump                        2,000        207        2       to be measured     3,237
-counts_off and counts_on    2,000        2,560      0       to be measured     1,046
-corr_a                      4,500        349        0       to be measured     1,221
-corr_b                      4,500        349        0       to be measured     1,221
-not yet assigned            10,500                  0                          2,019
-well taps                   (3,817)                 0       placed at          214
-                                                            floorplan
-total                       50,000       6,346      7       10,654             19,255
-==========================  ===========  =========  ======  =================  ===========
+===========================  ======  ======  ======  ============  ============
+Region                       Flops   Macros  Cells   Cell area     Area at 52%
+                                                     (um2)         (um2)
+===========================  ======  ======  ======  ============  ============
+input                        415     0       1,969   308.9         593.9
+array_i                      772     0       10,596  1,399.4       2,691.2
+array_q                      772     0       10,631  1,400.0       2,692.4
+format                       66      0       766     92.4          177.7
+weights                      376     5       2,271   295.1         4,040.1
+register port and control    280     0       1,660   219.7         422.5
+dump                         207     2       1,838   232.7         3,148.4
+counts_off                   1,280   0       6,540   958.7         1,843.6
+counts_on                    1,280   0       6,563   961.5         1,848.9
+corr_a                       376     0       5,691   671.4         1,291.1
+corr_b                       376     0       5,721   678.2         1,304.2
+covariance control           99      0       1,731   238.9         459.4
+clock tree                   0       0       502     90.0          173.1
+hold buffers                 0       0       1,816   132.4         254.6
+port and repair buffers,     6       0       1,151   176.1         338.6
+reset synchronizers
+well taps and end caps       0       0       2,280   66.5          127.9
+total                        6,305   7       61,726  7,921.7       21,407.5
+===========================  ======  ======  ======  ============  ============
 
-The plan's area at 52% counts each register at 0.3645 um2, each other cell
-at 0.100 um2 and each macro at its footprint, all divided by 0.52. Its row
-"not yet assigned" is the difference between the plan's unit estimates and
-its 50,000 cells. The plan counted the counts as one region of 1,300
-registers, while both banks hold 2,560 at LANES = 8. The measured design
-is larger than the plan in total, as sections 3 and 12.1 show, and the
-outline of section 12.1 is sized from the measured total rather than from
-this table.
+The regions need 21,407.5 um2 together, 93.3 um2 (0.4%) more than the core
+less the keep-out of section 12.1, which is why the routed design reads
+52.23%. The clock tree row holds the root multiplexers, the trunk and H-tree
+buffers, the ten regional gates, the pads and the leaf and SRAM clock
+buffers. The weight row needs the most area (4,040.1 um2, 1,805.8 um2 of it
+the five macros), then the dump with both banks and the two arrays. The plan
+counted the counts as one region of 1,300 registers, while the two banks
+hold 2,560 at LANES = 8 and need 3,692.5 um2 at 52%.
 
 12.5 Placement
 --------------
 
-Run R03 took the design at LANES = 8 through detailed placement, with the RTL
-from before the carry-save products of section 4.1. Its figures are listed
-below. Slack is setup at SS in func mode, with 5% OCV, the setup uncertainty
-and ideal clocks.
+Run R08 placed and routed the design at LANES = 8 on the outline of section
+12.1. Its figures after detailed placement, after global route and on the
+final database are listed below. Slack is setup at SS in func mode, with 5%
+OCV and the setup uncertainty. After placement the clocks are ideal and the
+wires estimated from placement. After global route the clocks are
+propagated on global-route parasitics. The final figures are those of the
+ECO stage, on its own extraction of the routed design.
 
-=====================================  ================================
-Figure                                 Run R03
-=====================================  ================================
-Cells placed                           65,695
-Cells without buffers and ties         59,688
-Vt share (LVT, RVT, SLVT)              25.1%, 57.1%, 17.8%
-Utilization, core less keep-out        47.19%
-Setup WNS                              -5.0 ps
-Setup TNS                              -27.8 ps
-Routing tiles overflowed, estimated    about 5%
-=====================================  ================================
+=====================================  =====================  =====================  =====================
+Figure                                 Detailed placement     Global route           Final
+=====================================  =====================  =====================  =====================
+Cells, taps excluded                   56,470                 59,446                 59,446
+Vt share (LVT, RVT, SLVT)              21.0%, 53.0%, 26.0%    20.0%, 54.4%, 25.7%    20.0%, 54.3%, 25.7%
+Utilization, core less keep-out        50.86%                 52.23%                 52.23%
+Setup WNS                              -32.9 ps               +0.1 ps                +18.8 ps
+Setup TNS                              -219.7 ps              0                      0
+Hold WNS, func, SS and FF                                     +39.3 ps, +13.1 ps     +17.9 ps, +5.1 ps
+Hold WNS, shift, SS and FF                                                           +38.3 ps, +13.6 ps
+Global route overflow                                         0
+Detailed route violations                                                            0
+=====================================  =====================  =====================  =====================
 
-The overflow is the global placer's own estimate and not a global route.
-Run R05 took the design through clock trees, routing and GDS. Its global
-route had no overflow, its detailed route no violation, and its routed
-utilization over the core less the keep-out was 46.99%. At 52% the same
-cell and macro area (11,033 um2) needs 21,218 um2 of core less keep-out,
-which the present margins give in a die of about 191.7 x 119.8 um
-(22,960 um2). The outline is kept at 201.528 x 126.090 um for the runs on
-record, and its change to the smaller die is listed as open.
+The setup miss after placement is closed by the repair after clock tree
+synthesis and global route. On the routed design, the worst path was the
+dwell control's s3_first broadcast into the accumulator of lane 6, at
+-19.5 ps on extraction. The ECO stage fixed it with 17 threshold swaps and
+upsizes on the four failing paths, which gave +18.8 ps. The global route
+uses the layers as follows, after its repair.
+
+======  =====
+Layer   Usage
+======  =====
+M2      56.0%
+M3      42.1%
+M4      34.1%
+M5      11.4%
+M6      16.7%
+M7      1.9%
+======  =====
+
+Earlier runs placed the design on larger outlines. Run R03 placed the RTL
+from before the carry-save products at 47.19%, and runs R05 to R07 routed
+the present RTL at about 47%, which led to the outline of section 12.1.
 
 13 Power Grid
 =============
