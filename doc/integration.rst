@@ -1,0 +1,397 @@
+.. ============================================================================
+.. integration.rst   Menai-HRE hard block integration notes
+.. ============================================================================
+
+==============================
+Menai-HRE Integration Notes
+==============================
+
+Menai-HRE is delivered to the digitizer chip as a hard block, the macro
+``menai_hre``, which is placed four times, once for each polarization and IF
+path. The block is routed flat in ASAP7 on M1 to M7, its supply pins are its
+M7 straps, and the chip reaches it from M8 upwards. Function, ports and
+registers are specified in the Menai-HRE Specification and the Menai-HRE
+Interface. This document gives what the chip needs to place, feed, clock,
+reset and test the block, and the views that it receives.
+
+The measured figures come from the final database of commit 11450b4,
+through ``make views`` and its read-back (section 8), run on a copy of that
+database. Figures that rest on
+the SRAM views are estimates, because those views are typical only. Power
+and IR drop are marked "from the release run" until the sign-off run of the
+release gives them.
+
+The key figures are listed below.
+
+============================  ==================================================
+Figure                        Value
+============================  ==================================================
+Outline                       192.240 x 120.150 um
+Keep-out                      38.448 x 30.204 um on the south edge, every layer
+Block layers                  M1 to M7, top layer M7
+Supply pins                   VDD and VSS, M7 straps at a pitch of 10.8 um
+Signal pins                   286, on M4 (west, east) and M5 (north, south)
+core_clk                      941 ps (1062.5 MHz), south edge
+Latency                       7 core_clk cycles, fixed
+Scan                          16 chains, scan_clk at 10.0 ns
+============================  ==================================================
+
+1 Outline and Pins
+==================
+
+1.1 Outline
+-----------
+
+The macro is a rectangle with its origin at the lower-left corner, class
+BLOCK, and the die and the LEF SIZE are the same. The PLL's loop filter sits
+in a keep-out centred on the south edge, a fifth of the width wide and a
+quarter of the height deep, snapped outwards to the site and row grid. The
+outline is listed below.
+
+============================  ==================================================
+Item                          Value
+============================  ==================================================
+Die and macro size            192.240 x 120.150 um
+Core                          inset by 1.08 um (four rows) on every side
+Keep-out                      x = 76.896 to 115.344 um, y = 0 to 30.204 um
+Signal pins                   286 on the four edges
+Supply pins                   VDD and VSS on M7
+============================  ==================================================
+
+1.2 Pins
+--------
+
+Every signal pin is a 0.024 um wide rectangle that reaches 0.24 um into the
+block from its edge. The pins of each edge are placed in order on the
+routing tracks of that edge's layer, evenly spread between two points, so
+the pitch varies by one track. Each edge, its pins from first to last and
+their positions are listed below. Positions are along the edge, from the
+south on the west and east edges and from the west on the north and south
+edges.
+
+======  ==================================================  =====  ===================  ===================
+Edge    Ports, first to last                                Layer  Position (um)        Pitch (um)
+======  ==================================================  =====  ===================  ===================
+west    phase_sample[0] to phase_sample[63]                 M4     32.220 to 61.884     0.432, 0.480
+west    phase_diode, phase_frame, phase_valid               M4     62.364 to 63.276     0.432, 0.480
+west    phase_sample[64] to phase_sample[127]               M4     63.756 to 93.420     0.432, 0.480
+east    band_q[0] to band_q[15]                             M4     32.220 to 50.748     1.200, 1.248
+east    band_frame, band_valid                              M4     51.996, 53.244       1.248
+east    band_i[0] to band_i[15]                             M4     54.492 to 73.020     1.200, 1.248
+north   reg_clk, reg_req, reg_rst_n, reg_write              M5     106.188 to 107.772   0.528
+north   reg_addr[0] to reg_addr[13]                         M5     108.252 to 115.020   0.480, 0.528
+north   reg_wdata[0] to reg_wdata[31]                       M5     115.548 to 131.580   0.480, 0.528
+north   reg_ack, reg_error                                  M5     132.108, 132.636     0.528
+north   reg_rdata[0] to reg_rdata[31]                       M5     133.116 to 149.196   0.480, 0.528
+south   scan_in[0] to scan_in[15]                           M5     11.100 to 62.748     3.408, 3.456
+south   core_rst_n, scan_en, scan_clk, test_mode, core_clk  M5     66.732 to 74.748     1.008, 2.976, 3.024
+south   scan_out[0] to scan_out[15]                         M5     125.340 to 181.164   3.696, 3.744
+======  ==================================================  =====  ===================  ===================
+
+The phase input faces the abutting ADC back end and the band output the
+channelizer across its channel. The register port is on the north edge.
+core_clk enters on the south edge at the keep-out's west side, where the
+trunk channel starts, with scan_clk, test_mode, core_rst_n and scan_en
+beside it to the west. The scan inputs lie west of the keep-out and the scan
+outputs east of it.
+
+1.3 Blockages and Routing over the Block
+----------------------------------------
+
+The LEF obstructs each layer as listed below. The keep-out holds the loop
+filter, and the chip must place no cell, buffer, strap or wire in it on any
+layer, so the LEF obstructs it on every routing and cut layer.
+
+=====================  ===============================  =====================================
+Layers                 Obstructed                       The chip may
+=====================  ===============================  =====================================
+M1 to M7               the whole outline                reach the signal pins at the edge only
+V0 to V6               the keep-out                     nothing, as M1 to M7 are obstructed
+V7                     the keep-out                     place vias onto the M7 supply straps
+M8, V8, M9, V9, Pad    the keep-out                     route and strap over the block,
+                                                        outside the keep-out
+=====================  ===============================  =====================================
+
+The M7 straps cross the whole height of the block except above the
+keep-out, where they stop at its north side. A chip M8 strap that would
+cross the keep-out must stop at its east and west sides.
+
+2 Power
+=======
+
+2.1 Supply Pins
+---------------
+
+VDD and VSS are the M7 straps of the block's grid, which the LEF gives as
+the pins over their whole length. They are listed below. Four straps of each
+rail stand above the keep-out and start at its north side. Below M7 the grid
+has M6 and M5 straps and the M1 and M2 rails, as the Menai-HRE
+Specification, section 13.1, describes.
+
+======  ==============================================================
+Pin     Straps
+======  ==============================================================
+VDD     18 straps, 0.544 um wide, x = 3.704 um (left edge) and every 10.8 um
+VSS     18 straps, 0.544 um wide, x = 2.808 um (left edge) and every 10.8 um
+======  ==============================================================
+
+2.2 Feed Points
+---------------
+
+The chip's M8 straps run east to west and must cross the block's M7 straps
+every 21.6 um, the first at y = 10.8 um, and join every strap that they cross
+with V7 vias. No M8 may run over the keep-out, so the crossing at
+y = 10.8 um stops at its sides, and the straps above the keep-out, which
+start at its north side, are fed from y = 32.4 um upwards. These crossings
+are the supply sources of the block's IR analysis. They are listed under
+sources in the [power] table of the sign-off configuration, where
+scripts/power_sources.py writes them from the routed database, 104 feed
+points on each rail for this outline.
+
+The block's IR limit is 3% per rail from its M7 pins to its cells. The
+chip's own grid adds its drop to the pins, since the drops of the levels
+add, so the chip's part of the supply budget must be reduced by the block's
+measured drop.
+
+2.3 Power and IR Drop
+---------------------
+
+The power and drop of the block are listed below. Power is sign-off's static
+analysis at TT with the activity of the sustained-workload testbench run,
+with 4 mW for each 128x64 and 6 mW for each 256x64 SRAM. The SRAM figures are
+the specification's, so the block's total is an estimate.
+
+===================================  =========================  ======================
+Figure                               Value                      Basis
+===================================  =========================  ======================
+Power, func mode, workload           from the release run       estimate (SRAMs)
+SRAM part of the power               32 mW (5 x 4 and 2 x 6)    specification
+Power, shift mode                    not analysed
+Static IR drop, worse rail           from the release run       estimate (SRAMs)
+Static IR drop limit                 3% per rail                specification
+===================================  =========================  ======================
+
+3 Clocks
+========
+
+3.1 Clocks and Modes
+--------------------
+
+The block has three clock inputs, which are listed below with their
+constraints.
+
+==========  =======  =========================  ========================================
+Clock       Period   Uncertainty, setup / hold  Relation
+==========  =======  =========================  ========================================
+core_clk    941 ps   28 ps / 8 ps               synchronous with the ADC back end and
+                                                the channelizer
+reg_clk     8.0 ns   240 ps / 8 ps              asynchronous to core_clk
+scan_clk    10.0 ns  28 ps / 8 ps               shift mode only
+==========  =======  =========================  ========================================
+
+In func mode test_mode and scan_en are 0. In shift mode both are 1, and
+scan_clk replaces core_clk at the root multiplexer of the core_clk trunk and
+reg_clk at the root of the reg_clk tree, so it reaches every register through
+the core trunk. Every crossing between core_clk and reg_clk is synchronized
+inside the block, and the chip needs no timing relation between the two.
+
+3.2 Insertion at the Ports
+--------------------------
+
+The timing models give the clock tree of the block from each clock port to
+its registers, min_clock_tree_path and max_clock_tree_path, in the table
+below (rising edges). The chip balances its clock to the neighbours against
+these figures. Each model states in its comment attribute that the figures
+resting on the SRAM views are estimates.
+
+==========  ======  =====================  ================
+Clock       Corner  Insertion, min to max  Model
+==========  ======  =====================  ================
+core_clk    SS      237.3 to 285.0 ps      menai_hre_ss.lib
+core_clk    FF      157.7 to 189.1 ps      menai_hre_ff.lib
+reg_clk     SS      227.7 to 238.4 ps      menai_hre_ss.lib
+reg_clk     FF      143.6 to 151.3 ps      menai_hre_ff.lib
+==========  ======  =====================  ================
+
+3.3 Port Budgets
+----------------
+
+The block was closed to the budgets below (constraints/func.sdc and
+constraints/shift.sdc). In func mode each budget counts from the mean clock
+arrival at the block's registers, not from the clock port. The constraints
+therefore name a register clock pin near the mean as the reference of each
+delay, and the hand-off SDC gives that pin. Every input is driven by a
+BUFx4_ASAP7_75t_R and every output drives 10 fF.
+
+======  ====================================  ========  ========================  ========
+Mode    Ports                                 Clock     Outside, max / min        Budget
+======  ====================================  ========  ========================  ========
+func    phase_sample, phase_valid,            core_clk  input 380 ps / 0          40%
+        phase_frame, phase_diode
+func    band_i, band_q, band_valid,           core_clk  output 425 ps / 0         45%
+        band_frame
+func    core_rst_n, test_mode, scan_en        core_clk  input 283 ps / 0          30%
+func    scan_in[14:0], scan_out[14:0]         core_clk  283 ps / 0 each way       30%
+func    reg_req, reg_write, reg_addr,         reg_clk   input 4.0 ns / 0          50%
+        reg_wdata, reg_rst_n
+func    reg_ack, reg_rdata, reg_error         reg_clk   output 4.0 ns / 0         50%
+func    scan_in[15], scan_out[15]             reg_clk   2.4 ns / 0 each way       30%
+shift   every input but the clocks            scan_clk  input 3.0 ns / 3.0 ns     30%
+shift   every output                          scan_clk  output 3.0 ns / 0         30%
+======  ====================================  ========  ========================  ========
+
+core_rst_n and reg_rst_n are asynchronous, and each enters only the first
+stage of its reset synchronizer. Their func budgets are bounds from the
+outside edge (1,224 ps and 4,941 ps, set_max_delay) with no hold
+requirement. The budget percentages are of the delay's own clock period.
+
+4 Resets
+========
+
+core_rst_n and reg_rst_n are asynchronous and active low, and each is taken
+through a two-stage synchronizer of its own clock. Both core_clk and reg_clk
+must run while either reset is asserted. The minimum lengths below and the
+effect of each reset alone are those of the Menai-HRE Interface, section 7,
+and are repeated here as it gives them. The Menai-HRE Specification,
+section 9, derives the lengths.
+
+==========  ============================  ===========================================================
+Reset       Minimum length                Clears
+==========  ============================  ===========================================================
+core_rst_n  8 core_clk cycles             the control state of the core_clk logic, except the
+                                          core_clk half of the register port
+reg_rst_n   4 reg_clk cycles              both halves of the register port
+==========  ============================  ===========================================================
+
+core_rst_n alone stops the sample path within 4 cycles of its falling edge:
+samples presented from then until the reset has ended are not accepted, and
+band_valid is 0 until samples are accepted again. All settings return to
+their reset values, the shadow, staging and held registers become invalid,
+data registers that carry no meaning until written are left as they are,
+both banks become not ready, and the weight and bank SRAM contents stay as
+they were. A register request decided during core reset is refused with
+reg_error. A request already granted is completed and acknowledged normally.
+After the reset ends, the next request is served normally.
+
+reg_rst_n alone returns reg_ack, reg_rdata and reg_error to 0 and abandons
+any transfer. A request that was already decided in core_clk has had its
+effect, but may not be acknowledged. Because the reset passes through the
+two-stage synchronizer, an acknowledge can still appear at the first two
+reg_clk edges after reg_rst_n falls. From the third edge, and until 2 reg_clk
+cycles after reg_rst_n is removed, no request is accepted and reg_ack,
+reg_rdata and reg_error stay 0. reg_rst_n does not affect the sample path or
+the correlator.
+
+5 Scan
+======
+
+Every register is a scan flop, stitched into 16 chains from scan_in[k] to
+scan_out[k]. Chains 0 to 14 hold the core_clk registers and chain 15 the
+reg_clk registers. The ASAP7 scan flop (SDFH) has only an inverting output,
+so each stage inverts the shifted data, and a chain of odd length delivers
+its pattern inverted at scan_out. The chains, traced through the hand-off
+netlist, are listed below.
+
+==============================  =====  ====================  ===============
+Chains                          Flops  Output against input  One load at 10 ns
+==============================  =====  ====================  ===============
+0, 1, 3, 5, 6, 8, 10, 11, 13    414    not inverted          4.14 us
+2, 4, 7, 9, 12, 14              415    inverted              4.15 us
+15                              89     inverted              0.89 us
+==============================  =====  ====================  ===============
+
+The states of the test pins in the two constrained modes are listed below.
+
+==========  ==================  ==================================================
+Pin         func                shift
+==========  ==================  ==================================================
+test_mode   0                   1
+scan_en     0                   1
+scan_clk    may be stopped      10.0 ns, the only clock that reaches a register
+scan_in     free, ignored       chain data, set up to scan_clk
+scan_out    follows the last    chain data, launched by scan_clk
+            flop of its chain,
+            no information
+core_clk    941 ps              may run, reaches no register
+reg_clk     8.0 ns              may run, reaches no register
+==========  ==================  ==================================================
+
+6 Latency
+=========
+
+A sample presented on phase_sample in core_clk cycle c gives its result on
+band_i and band_q, with band_valid, in cycle c + 7. The latency is fixed at 7
+cycles and does not depend on any setting, so the channelizer can align the
+results of the four copies by sample count. The specification bounds it at
+9 cycles.
+
+7 Timing Models and Their Limits
+================================
+
+The timing models are written for func mode only, one corner to an openroad
+session, from constraints/func.sdc without its set_driving_cell lines,
+because write_timing_model counts the clock port's driving cell into every
+arc. The ports therefore see an ideal input transition, and the chip's own
+driver is timed by the chip. The arcs are scalar setup and hold constraints
+at the inputs and clock-to-output tables over the output load. Shift mode is
+timed at the chip on the netlist with its SPEF and the shift SDC.
+write_timing_model gives VDD and VSS as plain inputs without arcs, and they
+need no constraint.
+
+8 Hand-off Views
+================
+
+``make views`` writes every view from the final database into VIEWS_DIR
+(build/flow by default) and then reads each back with the tool that consumes
+it. The target fails when a view does not load, when a load reports a
+warning or an error, or when a view's ports differ from the top ports of the
+RTL, which yosys lists from rtl/menai_hre.sv. The views and what was run on
+each are listed below.
+
+=======================  ==================================  ============================================
+View                     File                                Read back (flow/scripts/views_check.sh)
+=======================  ==================================  ============================================
+GDS                      menai_hre.gds, top cell menai_hre   KLayout: menai_hre is the only top cell, and
+                         (``make gds`` streams it)           its labels are the RTL ports and VDD, VSS
+LEF abstract             menai_hre.lef                       openroad: size against the die, pins and
+                                                             their layers against the database,
+                                                             obstructions of section 1.3 on every layer
+Netlist                  menai_hre.v                         openroad: read_verilog, link_design, ports
+Netlist with supplies    menai_hre_power.v                   openroad: as above, and every cell's supply
+                                                             pins on VDD and VSS
+Parasitics               menai_hre.spef                      openroad: read_spef on menai_hre.v, every
+                                                             driver with a load annotated
+Liberty, SS and FF       menai_hre_ss.lib, menai_hre_ff.lib  openroad's timer: read_liberty, ports
+Constraints, func        menai_hre_func.sdc                  openroad's timer: read_sdc on menai_hre.v,
+                                                             check_setup without a warning
+Constraints, shift       menai_hre_shift.sdc                 as func, less the unconstrained endpoints
+=======================  ==================================  ============================================
+
+Both netlists leave out the filler and tap cells, so that they differ only in
+the supply pins. The kit's fakeram Liberty views have no pg_pin, so a reader
+of menai_hre_power.v warns of each SRAM's VDD and VSS connection. The
+read-back allows exactly those warnings and checks that every SRAM has both.
+
+The platform has one set of OpenRCX extraction rules, and no corner scale is
+applied, so menai_hre.spef is the one extraction and serves SS, TT and FF, as
+it does in sign-off.
+
+In shift mode every regional clock gate has its test enable held at 1.
+OpenSTA passes no edge through such a gate, so the registers behind the gates
+read as unconstrained in the shift read-back, and that check is left out of
+shift. Sign-off times those registers.
+
+The read-back was seen to fail once on a bad view. A copy of the views of
+commit 11450b4 with pin phase_valid taken out of menai_hre_ss.lib gave,
+among others, the lines below, and the check failed.
+
+::
+
+   views_check liberty: menai_hre_ss.lib has no port phase_valid
+   views_check liberty: menai_hre_ss.lib has 287 ports
+   views_check liberty: load reported: [WARNING STA-1110] cell menai_hre_ff/menai_hre
+     port phase_valid not found in cell menai_hre_ss/menai_hre.
+   views_check liberty: 7 failures
+   views_check: failed: liberty
+
+The views are built files and are not committed.
