@@ -457,8 +457,8 @@ northern quadrant buffers and five SRAM clock buffers among them.
 The lanes of each correlator half are placed on their own side of the
 keep-out (section 12.3), so the leaf trees of corr_a and corr_b each stay on
 one side. In run R07 the lanes of both halves were spread over the whole
-south band, and one corr_a leaf crossed the keep-out and reached 82.2 ps of
-slew at TT.
+south band, one leaf tree crossed the keep-out, and three clock pins of a
+long corr_a leaf net reached 82.2 ps of slew at TT.
 
 The builder can hang a cluster one level higher than the rest of its tree,
 which gave array_i leaves at two and three levels and 50.3 ps of skew of its
@@ -907,8 +907,8 @@ the present RTL at about 47%, which led to the outline of section 12.1.
 13.1 Structure
 --------------
 
-The grid uses the layers listed below. Every strap is a VDD and VSS pair, and
-the pitch is that of the pairs.
+The grid uses the layers listed below, as built in run R08. Every strap is
+a VDD and VSS pair, and the pitch is that of the pairs.
 
 =====  ===========  =========  =========  ==================================================
 Layer  Direction    Width      Pitch      Role
@@ -916,24 +916,30 @@ Layer  Direction    Width      Pitch      Role
 M1     horizontal   0.018 um   0.54 um    rails along the cell rows
 M2     horizontal   0.018 um   0.54 um    rails over the M1 rails
 M5     vertical     0.120 um   5.4 um     straps, joined to the rails by via stacks
+M5     vertical     0.120 um   2.7 um     macro grid, straps over each SRAM joined to its
+                                          M4 supply bars
 M6     horizontal   0.288 um   5.4 um     straps
-M7     vertical     0.288 um   10.8 um    straps that are the block's VDD and VSS pins
+M7     vertical     0.544 um   10.8 um    straps that are the block's VDD and VSS pins
 =====  ===========  =========  =========  ==================================================
 
-Each SRAM's supply pins are horizontal M4 bars across the macro's width. A
-macro grid joins them to the M5 straps that cross the macro, which is free
-above M4. The grid is cut around the keep-out on every layer. Signal routing
-uses M1 to M7. The straps take 4.4% of M5, 10.7% of M6 and 5.3% of M7.
+Each SRAM's supply pins are horizontal M4 bars across the macro's width. The
+macro grid joins them to M5 straps at half the core pitch, which the macro
+leaves free above M4, and these join the M6 straps. The grid is cut around
+the keep-out on every layer. Signal routing uses M1 to M7. Outside the
+macros the straps take 4.4% of M5, 10.7% of M6 and 10.1% of M7.
 
-13.2 Power estimate
--------------------
+13.2 Sizing estimate
+--------------------
 
-The strap pitch is derived from the static IR budget of 3% per rail. The
-budget is taken at SS, 3% of 0.63 V or 18.9 mV, with the current of the
-block's power at 0.63 V. This is the harder case, since sign-off's analysis at
-the 0.7 V typical corner allows 21 mV for a smaller current. The block's
-power is estimated below from the planned cell counts and the requirement's
-macro figures. Energies are taken at 0.7 V from the kit's LVT Liberty.
+The strap pitch was derived from the static IR budget of 3% per rail before
+any layout run, from the power estimate below. The estimate is kept only as
+the basis of that sizing, and the measured power and drop of run R08 are
+given in section 13.4. The budget is taken at SS, 3% of 0.63 V or 18.9 mV,
+with the current of the block's power at 0.63 V. This is the harder case,
+since sign-off's analysis at the 0.7 V typical corner allows 21 mV for a
+smaller current. The block's power is estimated below from the planned cell
+counts and the requirement's macro figures. Energies are taken at 0.7 V from
+the kit's LVT Liberty.
 
 ==================  ==========================================================  ========
 Part                Basis                                                       Power
@@ -961,12 +967,6 @@ the macros), 2.49 uA/um2 on average, and the grid is sized for twice that,
 361 um2, 17.6 uA/um2, and a 256x64 macro 9.52 mA over 702 um2, 13.6 uA/um2.
 The 128x64 macro is the densest load and sets the pitch.
 
-The block is fed from the chip's M8 straps, which are taken to cross the M7
-straps every 21.6 um and to join them there, 111 feed points on each rail.
-Sign-off's static analysis of run R05 gave 52.6 mW at the workload, of which
-33.4 mW is the SRAMs' stated power, and a drop of 1.04% (7.3 mV) on the worse
-rail, against the 3% limit.
-
 13.3 Strap pitch
 ----------------
 
@@ -984,7 +984,7 @@ M2       46.2 ohm (0.018 um)   0.83 ohm/sq      rails in parallel)
 M4       20.3 ohm (0.024 um)   0.49 ohm/sq      5.08 ohm/um (0.096 um macro pin)
 M5       19.3 ohm (0.024 um)   0.46 ohm/sq      3.86 ohm/um (0.120 um)
 M6       11.9 ohm (0.032 um)   0.38 ohm/sq      1.32 ohm/um (0.288 um)
-M7       12.5 ohm (0.032 um)   0.40 ohm/sq      1.39 ohm/um (0.288 um)
+M7       12.5 ohm (0.032 um)   0.40 ohm/sq      0.74 ohm/um (0.544 um)
 =======  ====================  ===============  ========================
 
 The M7 straps are the block's pins over their whole length and are taken as
@@ -1020,28 +1020,118 @@ cells, 4.98 uA/um2            0.27    0.67    0.38   0.43   0.52   0.60   2.86
 
 The worst drop, 7.0 mV under a weight SRAM, is 37% of the 18.9 mV budget.
 These figures are an estimate from a planned power and a uniform-current
-model. They are confirmed by sign-off's static IR analysis at the sign-off
-workload, with 4 mW for each 128x64 and 6 mW for each 256x64 macro added to
-the simulated power.
+model. Section 13.4 compares them with sign-off's static IR analysis of run
+R08.
 
-13.4 Cuts and edges
+13.4 Measured power and IR drop
+-------------------------------
+
+Sign-off's static analysis of run R08 takes the power of the testbench's
+sustained workload at TT (0.7 V) and adds 4 mW for each 128x64 and 6 mW for
+each 256x64 macro to what the SRAMs' Liberty views state. The views are
+typical-only, so the SRAM power, and every current and drop below that rests
+on it, is an estimate. The activity comes from a simulation without cell
+delays, so glitch power is left out. The power is listed below beside the
+sizing estimate of section 13.2.
+
+==========================  =========================================  =======  ===============
+Part                        Basis                                      Run R08  Sizing estimate
+==========================  =========================================  =======  ===============
+clock network               sign-off's clock group                     2.7 mW
+registers                   sign-off's sequential group                5.7 mW
+combinational logic         sign-off's combinational group             11.9 mW
+standard cells                                                         20.4 mW  25.0 mW
+weight SRAMs                5 x (4 mW + 0.14 mW from Liberty)          20.7 mW  20.0 mW
+covariance banks            2 x (6 mW + 0.33 mW from Liberty)          12.7 mW  12.0 mW
+block                                                                  53.7 mW  57.0 mW
+==========================  =========================================  =======  ===============
+
+At 0.7 V the block draws 76.7 mA on each rail. The current densities that
+follow from the measured power are listed below. A region's density is its
+power over its area at 52% (section 12.4), which takes every region as
+placed at the mean density.
+
+=============================  ========  ==========  ==========  ============  ===============
+Load                           Power     Current     Area        Density       Sizing basis
+=============================  ========  ==========  ==========  ============  ===============
+standard cells, average        20.4 mW   29.1 mA     18,104 um2  1.61 uA/um2   2.49 uA/um2
+input stage                    1.38 mW   1.97 mA     594 um2     3.31 uA/um2   4.98 uA/um2
+covariance control             1.08 mW   1.54 mA     459 um2     3.36 uA/um2   4.98 uA/um2
+array_q                        4.44 mW   6.34 mA     2,692 um2   2.35 uA/um2   4.98 uA/um2
+128x64 macro                   4.14 mW   5.92 mA     361 um2     16.4 uA/um2   17.6 uA/um2
+256x64 macro                   6.33 mW   9.04 mA     702 um2     12.9 uA/um2   13.6 uA/um2
+=============================  ========  ==========  ==========  ============  ===============
+
+The standard-cell area is the core less the keep-out and the macros. At
+0.7 V every measured density lies below the one that the grid was sized
+for, and the densest cell regions reach about two thirds of it. The sizing
+basis is taken at 0.63 V, where the 128x64 macro would draw 18.2 uA/um2,
+3% above its basis. The block is fed from the chip's M8 straps, which are
+taken to cross the M7 straps every 21.6 um and to join them there.
+signoff/menai_hre.toml lists these feed points, written from the routed
+database by scripts/power_sources.py, with 104 on each rail. Each rail has 18 M7 straps crossed six times, and the four
+straps above the keep-out stop at its north side and miss the lowest
+crossing. The drops that sign-off found are listed below.
+
+======  ==========  ==================  ===============================================
+Rail    Worst drop  Share of 0.7 V      Place of the worst drop
+======  ==========  ==================  ===============================================
+VDD     8.04 mV     1.15%               under weight SRAM 3, at (72.6, 108.2) um
+VSS     7.90 mV     1.13%               under weight SRAM 2, at (49.4, 107.9) um
+======  ==========  ==================  ===============================================
+
+The average drop is 1.08 mV on VDD and 1.07 mV on VSS. As the sizing
+predicted, the worst drop lies under a weight SRAM. The model of section 13.3
+gives 6.5 mV there at the measured 16.4 uA/um2, 19% below sign-off's figure.
+The model takes each M7 strap as fed over its whole length, while sign-off
+feeds it only at the crossings. Its macro rows also take M5 at the core pitch
+of 5.4 um, where the macro grid has 2.7 um. Sign-off's figure is therefore
+the one of record. Its 8.04 mV is 38% of the 21 mV that 3% allows at 0.7 V.
+Taken at SS with the same power at 0.63 V, every current grows by 0.7/0.63,
+and the drop becomes about 8.9 mV, 47% of the 18.9 mV budget. Both figures
+are estimates, since they rest on the SRAMs' stated power.
+
+13.5 Cuts and edges
 -------------------
 
 Where a layer ends, at the keep-out or at the core edge, its last span is fed
 from one side only, and an end of length s drops j r s^2 / 2. The end
 therefore lies within half a pitch of a strap of the feeding layer, so that it
-drops no more than an interior span. An M5 strap pair lies within 2.7 um of
-the keep-out's west and east sides and of the core's west and east edges, an
-M6 strap pair within 2.7 um of the keep-out's north side and of the core's
-north and south edges, and an M7 strap pair within 5.4 um of the keep-out's
-sides and of the core's west and east edges. The M7 straps above the keep-out
-stop at its north side, and the rows inside it are removed.
+drops no more than an interior span. The distances of run R08 are listed
+below, for the farther strap of each pair. Beside the keep-out, M7 is
+counted only from the straps that pass it, because those above it stop at
+its north side.
 
-13.5 Integration
+=====  ====================================  =================  ========
+Layer  Edge                                  Distance           Rule
+=====  ====================================  =================  ========
+M5     keep-out's west and east sides        0.56 um            2.7 um
+M5     core's west and east edges            0.78 um            2.7 um
+M6     keep-out's north side                 1.61 um            2.7 um
+M6     core's south edge                     0.90 um            2.7 um
+M6     core's north edge                     4.08 um            2.7 um
+M7     keep-out's west side                  9.02 um            5.4 um
+M7     keep-out's east side                  7.43 um            5.4 um
+M7     core's west and east edges            4.48 um            5.4 um
+=====  ====================================  =================  ========
+
+Three edges miss the rule. The last M6 pair lies 4.08 um below the core's
+north edge, so the M5 ends there drop up to 2.3 times an interior span. The
+M6 straps beside the keep-out end up to 9.02 um from the nearest M7 strap
+that passes it, and drop up to 2.8 times an interior M6 span. Sign-off's
+drops at these edges stay below those under the weight SRAMs. In run R08 it
+found at most 1.8 mV along the north edge between the macros, 4.5 mV beside
+the keep-out's west side and 1.9 mV beside its east side, and 6.1 mV on VSS
+just above its north side. The M7 straps above the keep-out stop at its
+north side, and the rows inside it are removed.
+
+13.6 Integration
 ----------------
 
 The 3% is the block's own part of the limit, from its M7 pins to its cells.
 The chip's grid adds its own drop to the pins, since the drops of the levels
-add. The chip's grid must reach the M7 pins along their length. Fed from the north and
-south edges alone, the M7 straps would carry the block's 90.5 mA over 112 um
-and drop about 110 mV, six times the block's budget.
+add. The chip's grid must reach the M7 pins along their length. Fed from the
+north and south edges alone, the 18 M7 straps of a rail would carry the
+block's current over the 120.15 um of the die. With the measured 53.7 mW
+taken at 0.63 V (85.3 mA), they would drop about 52 mV, nearly three times
+the block's budget.
