@@ -160,10 +160,10 @@ set channel_x [expr {$keepout_left - 2.16}]
 set corner [clock_buffer BUFx16f_ASAP7_75t_SL [list [get_pins $tap/A]] [list $channel_x [expr {$keepout_top + 3.0}]] clk_trunk]
 lappend tree_buffers $corner
 
-# Trunk and H-tree wires get double width and spacing. M4 keeps its own
-# width, since the deck forbids an even multiple of the minimum there
-# (M4.W.3, four markers on the first routed trunk).
-create_ndr -name clock_trunk -width {M4 *1 M5 *2 M6 *2 M7 *2} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
+# Trunk and H-tree wires get double spacing at the minimum width. The deck
+# forbids a wrong-way width of an even multiple of the minimum on M4 to M7,
+# and double-width jogs broke it on M4 (run R05) and on M5 (run R08).
+create_ndr -name clock_trunk -width {M4 *1 M5 *1 M6 *1 M7 *1} -spacing {M4 *2 M5 *2 M6 *2 M7 *2}
 foreach buffer [concat u_core_clock_mux/u_mux $tree_buffers] {
   set pin [get_pins -of_objects [get_cells $buffer] -filter "direction == output"]
   assign_ndr -ndr clock_trunk -net [get_full_name [get_nets -of_objects $pin]]

@@ -35,7 +35,44 @@ proc worst_of_corners {} {
   return [tcl::mathfunc::min {*}$worst]
 }
 
-if {[worst_of_corners] >= 0} {
+# Signal pins whose slew exceeds 300 ps, a margin below the 320 ps that the
+# SS Liberty allows, name their drivers for upsizing. Clock nets are left
+# to the clock tree stages.
+proc slew_drivers {limit} {
+  set drivers {}
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_* $master] || [string match SDF* $master] || [string match ICG* $master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+          if {$pin ne "" && [get_property $pin slew_max] > $limit} {
+            lappend drivers $inst
+            break
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $drivers]
+}
+set slew_limit 300.0
+
+proc sta_cell {inst} {
+  set iterm [lindex [$inst getITerms] 0]
+  return [get_cells -of_objects [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]]
+}
+
+set slew_failures [llength [slew_drivers $slew_limit]]
+puts "eco mode $mode slew_drivers $slew_failures"
+if {[worst_of_corners] >= 0 && $slew_failures == 0} {
   puts "eco: nothing to fix in $mode mode"
   puts $status clean
   close $status
@@ -152,6 +189,24 @@ for {set pass 1} {$pass <= 12} {incr pass} {
   }
   puts [format "eco_setup pass %d failing_paths %d edits %d worst_ps %.1f" $pass [llength $paths] \
     [dict size $edits] [worst_slack -max]]
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set drivers [slew_drivers $slew_limit]
+  set upsized 0
+  foreach inst $drivers {
+    set larger [larger_cell [[$inst getMaster] getName]]
+    if {$larger ne ""} {
+      set cell [sta_cell $inst]
+      replace_cell $cell $larger
+      lappend edited [get_full_name $cell]
+      incr upsized
+    }
+  }
+  puts "eco_slew pass $pass drivers [llength $drivers] upsized $upsized"
+  if {$upsized == 0} {
+    break
+  }
 }
 
 # Resized cells were locked with the rest, and are freed to be legalized.
