@@ -47,8 +47,10 @@ Utilization                    52% over the core less the keep-out,
                                52.23% routed (run R08)
 SLVT share                     at most 28% of cells, 25.7% routed (run
                                R08)
-Core_clk insertion, skew       at most 350 ps, at most 80 ps
-Static IR drop                 at most 3% per rail
+Core_clk insertion, skew       at most 350 ps, at most 80 ps, 302.7 ps
+                               and 35.1 ps at SS (run R08)
+Static IR drop                 at most 3% per rail, 1.15% (8.04 mV) on
+                               VDD, an estimate (run R08)
 =============================  ==========================================  ===============
 
 2 Function
@@ -499,9 +501,9 @@ counts_off  40-bit sample counts of the off bank      1,280  a dump's count upda
 counts_on   40-bit sample counts of the on bank       1,280  as counts_off
 ==========  ========================================  =====  ==============================================
 
-Synthesis keeps fewer registers than the elaborated RTL. For array_i, a
-synthesis of the RTL with carry-save products keeps 772 flops against the
-820 sinks above, and that synthesis has no run record yet.
+Synthesis keeps fewer registers than the elaborated RTL. The sinks as built
+in run R08 are counted by the clock report (section 10.8), for example 772
+in each array region and 376 in each correlator half.
 
 Each enable comes from its own register, placed beside its gate and computed
 one cycle ahead, so the register is 1 in every cycle whose closing edge writes
@@ -530,7 +532,8 @@ regional gate. At LANES = 8 the elaborated RTL has 5,932 registers in the
 regions (the sinks above less the seven SRAM clock pins), 325 on the ungated
 core_clk branch and 89 on reg_clk. Of all 6,346 registers, 93.5% are behind
 a regional gate, counting the reg_clk registers as ungated, and of the 6,257
-core_clk registers 94.8% are.
+core_clk registers 94.8% are. In run R08 the clock report finds 5,890 of
+the 6,216 core_clk registers as built, 94.76%, behind a regional gate.
 
 10.4 Insertion budget
 ---------------------
@@ -562,7 +565,8 @@ the others at both corners, which leaves 60 ps of the skew target inside a
 region. The port registers (S0, the ten swap-enable copies and S6) lie within
 5% of the period, 47 ps, of the mean arrival. Trunk and H-tree use SLVT
 buffers on M5 to M7 with double width and spacing. Registers are LVT, and SLVT
-stays below 28% of all cells.
+stays below 28% of all cells. The figures of the tree as built in run R08
+are given in section 10.8.
 
 10.5 Region boundaries
 ----------------------
@@ -623,6 +627,63 @@ design are those of the clock report (section 10.8) and of sign-off.
 
 The derivation of the window of reg_clk offsets within which both directions
 of the handshake meet hold in shift mode at SS and FF is to be written here.
+
+10.8 Clock report of run R08
+----------------------------
+
+scripts/clock_report.sh measures the built tree on the final database of
+run R08, with sign-off's extracted parasitics of the SS corner and the
+derates of the func constraints, at SS and at FF. It times every register
+and SRAM clock pin from the rising edge at the core_clk port and assigns it
+to the gate or root above it. Its figures by region are listed below. The
+leaf levels count the buffers from the gate to the sink, and those of the
+ungated branch and of reg_clk count from their root multiplexer.
+
+==========  ==========  =======  =========  ========  =========  ========
+Region      Sinks       Leaf     Mean, SS   Skew, SS  Mean, FF   Skew, FF
+                        levels   (ps)       (ps)      (ps)       (ps)
+==========  ==========  =======  =========  ========  =========  ========
+input       400         3        285.8      7.9       188.2      6.2
+array_i     772         3        276.9      19.6      185.4      19.2
+array_q     772         3        285.5      10.4      189.2      9.1
+format      64          2        293.6      2.1       193.2      2.2
+weights     368 and 5   3        277.0      20.3      183.1      21.3
+            SRAMs
+corr_a      376         3        277.8      8.3       180.7      7.4
+corr_b      376         3        289.5      23.1      190.1      17.9
+dump        209 and 2   3        279.2      7.6       182.5      11.0
+            SRAMs
+counts_off  1,280       3        278.7      9.7       184.8      9.4
+counts_on   1,280       3        283.3      8.1       187.5      8.8
+ungated     326         8 to 10  282.2      26.3      185.9      19.3
+block       6,230                281.6      35.1      186.2      25.6
+reg_clk     89          9        250.7      4.4       157.6      4.5
+==========  ==========  =======  =========  ========  =========  ========
+
+The block row holds the 6,223 core_clk registers and the seven SRAM clock
+pins. Every region has its leaves at one depth, and format, the smallest,
+reaches the same insertion through its pads. The figures are held to the
+targets below, and the report passes at both corners.
+
+===============================  ==============  ===========  ===========
+Figure                           Target          SS           FF
+===============================  ==============  ===========  ===========
+insertion delay, latest pin      at most 350 ps  302.7 ps     200.0 ps
+skew over the block              at most 80 ps   35.1 ps      25.6 ps
+spread of the region means       at most 20 ps   16.8 ps      12.5 ps
+registers behind a gate          at least 90%    94.76%       94.76%
+===============================  ==============  ===========  ===========
+
+In run R07 the spread of the means was 31.2 ps at SS, the block skew
+64.9 ps and the skew of array_i alone 50.3 ps, with leaves at two and three
+levels. On extraction the mean of the reg_clk tree lies 30.9 ps below the
+block's mean at SS and 28.6 ps at FF, less than the 65 ps of the balance
+target, which is set on global-route parasitics. Sign-off's clocks check on
+the same database found the core_clk port registers within 13.2 ps of the
+mean arrival at SS, against the 47 ps window, and a worst clock pin slew of
+35.3 ps at TT, against 60 ps. Every item of that check on the tree passed.
+The check still reports a failure, because its row in signoff/pending,
+written for the slew of run R07, now has no miss under it.
 
 
 11 Scan
