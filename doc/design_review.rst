@@ -125,8 +125,10 @@ are listed below.
        corner, and the lanes fill the south band on both sides of the
        keep-out. Every region is sized from its area in a table
        (Specification 12.3 and 12.4).
-     - the region area table (Specification 12.4) and the placed density
-       picture, detailed placement of run R03
+     - the region area table (Specification 12.4), measured on the final
+       database of run R08, and the lane boxes (Specification 12.3), which
+       in run R08 hold every lane cell but 30 repair buffers on its half's
+       side of the keep-out
    * - R8
      - The root multiplexer (AO22 and inverter) took 30 ps at SS, and the
        dump region had about 2,050 sinks at LANES = 16, needing a fourth
@@ -137,9 +139,11 @@ are listed below.
        and counts, and the counts again per bank into counts_off and
        counts_on, 1,280 sinks each at LANES = 8. No region exceeds about
        1,300 sinks (Specification 10.2 and 10.4).
-     - Not covered yet. The per-region clock report (insertion, skew and
-       gated share at SS and FF) after clock tree synthesis is not built
-       yet.
+     - the per-region clock report of run R08 (scripts/clock_report.sh on
+       the final database with sign-off's SS parasitics), which passed at
+       SS and FF: latest insertion 302.7 and 200.0 ps, block skew 35.1 and
+       25.6 ps, 94.76% of the core registers gated, the largest region
+       1,280 sinks (Specification 10.8)
    * - R9
      - The format region (about 110 sinks) needed one leaf level and a
        counts region of about 1,300 sinks three, a gap of 60 ps, so the
@@ -149,9 +153,12 @@ are listed below.
      - Every region has the same leaf depth, small ones padded. Region means
        lie within 20 ps of each other, and port registers within 5% of the
        period of the mean arrival (Specification 10.4).
-     - Not covered yet. The per-region clock report after clock tree
-       synthesis is not built yet, and sign-off's clocks check needs that
-       tree.
+     - the per-region clock report of run R08 (scripts/clock_report.sh on
+       the final database with sign-off's SS parasitics), which passed with
+       every region's leaves at one depth and region means within 16.8 ps
+       at SS and 12.5 ps at FF, and sign-off's clocks check of run R08,
+       whose items all passed with the port registers within 13.2 ps of the
+       mean arrival (Specification 10.8)
    * - R10
      - A count holds 0x00_FFFF_F800. The host reads the low word, a dump
        adds 4,096, and the high word then reads 0x01, giving a value 2^32
@@ -251,9 +258,10 @@ are listed below.
        enabled again under sustained samples and across gaps)
 
 Sign-off's coverage and mutant checks judge the runs as a whole and belong to
-no single finding. The twelve runs reach 97.7% of the RTL's lines and 97.8%
-of its branches, and catch 28 of 30 drawn mutants and 19 of 20 in control
-logic.
+no single finding. In the sign-off of run R08 the twelve runs reach 97.8% of
+the RTL's lines and 97.9% of its branches. With the second bench build,
+which adds the gate monitors, they catch all 30 drawn mutants and all 20 in
+control logic. The design's own bench alone catches 28 of 30 and 19 of 20.
 
 2 Second-Review Cases
 =====================
