@@ -45,10 +45,10 @@ SRAM macros                    five fakeram7_128x64, two fakeram_256x64
 Outline                        192.240 x 120.150 um, 1.6 by 1 (run R08)    180 x 112 um
 Utilization                    52% over the core less the keep-out,
                                52.23% routed (run R08)
-SLVT share                     at most 28% of cells, 25.7% routed (run
-                               R08)
+SLVT share                     at most 28% of cells, 25.7% routed, taps
+                               excluded (run R08)
 Core_clk insertion, skew       at most 350 ps, at most 80 ps, 302.7 ps
-                               and 35.1 ps at SS (run R08)
+                               and 35.1 ps at SS (clock report, run R08)
 Static IR drop                 at most 3% per rail, 1.15% (8.04 mV) on
                                VDD, an estimate (run R08)
 =============================  ==========================================  ===============
@@ -606,21 +606,26 @@ follows clock tree synthesis, with the shift constraints, propagated clocks
 and a hold margin of 15 ps. The balance and the shift-mode repair of run R08
 are listed below.
 
-=========================================  ===========================================
+=========================================  ==============================================
 Figure                                     Run R08
-=========================================  ===========================================
+=========================================  ==============================================
 balance target, SS                         322.7 ps
 pads added, rounds 1 to 3                  25, 4 and 0
 spread of the region means, rounds 1 to 3  81.4, 31.8 and 19.6 ps
-reg_clk root, pads and mean                7 pads, 254.3 ps against its 257.7 ps
+reg_clk root, pads and mean                7 pads, 254.3 ps against a target of 257.7 ps
 shift hold before the repair, SS and FF    +19.8 ps, -0.4 ps
 hold buffers inserted in shift mode        36, at 34 endpoints below the margin
 shift hold after the repair, SS and FF     +39.1 ps, +15.0 ps
-=========================================  ===========================================
+=========================================  ==============================================
 
 The balance figures are on global-route parasitics and the shift-mode hold
 on placement estimates with propagated clocks. The figures of the routed
-design are those of the clock report (section 10.8) and of sign-off.
+design are those of the clock report (section 10.8) and of sign-off. On
+sign-off's extraction of run R08, hold in shift mode is +37.3 ps at SS and
++5.5 ps at FF. The FF figure is on a path into a data pin of a weight SRAM,
+so it rests on the SRAM's typical-only view and is an estimate. The
+handshake path into u_request_sync, which missed by 2.4 ps in run R07, is
+no longer the worst.
 
 10.7 reg_clk offset window
 --------------------------
@@ -661,8 +666,8 @@ reg_clk     89          9        250.7      4.4       157.6      4.5
 ==========  ==========  =======  =========  ========  =========  ========
 
 The block row holds the 6,223 core_clk registers and the seven SRAM clock
-pins. Every region has its leaves at one depth, and format, the smallest,
-reaches the same insertion through its pads. The figures are held to the
+pins. Every gated region has its leaves at one depth, and format, the
+smallest, reaches the same insertion through its pads. The figures are held to the
 targets below, and the report passes at both corners.
 
 ===============================  ==============  ===========  ===========
@@ -685,7 +690,6 @@ mean arrival at SS, against the 47 ps window, and a worst clock pin slew of
 The check still reports a failure, because its row in signoff/pending,
 written for the slew of run R07, now has no miss under it.
 
-
 11 Scan
 =======
 
@@ -693,9 +697,9 @@ Every register is a scan flop. There are 16 chains, from scan_in[k] to
 scan_out[k]. Chains 0 to 14 hold the core_clk registers, are stitched by
 region and placement, and are balanced. The elaborated RTL at LANES = 8 has
 6,257 core_clk registers, so each chain holds about 420 at most, and one load
-at 100 MHz takes about 4.2 us. Chain 15 holds the 89 reg_clk registers.
-Synthesis keeps fewer flops (5,902 in all at LANES = 8 in run R01), which
-shortens the chains.
+at 100 MHz takes about 4.2 us. Chain 15 holds the 89 reg_clk registers. In
+run R08 the 6,216 core_clk scan flops as built fill chains 0 to 14 with 414
+or 415 each.
 
 No chain ends on the first stage of a synchronizer. That stage samples an
 asynchronous level in functional mode, and a chain output taken from it would
@@ -716,7 +720,8 @@ The die is a rectangle of 1.6 by 1, sized so that the routed design sits at
 52% utilization. Utilization is the area of standard cells (taps included,
 fill and decap excluded) and macros over the core area less the keep-out.
 Sign-off's utilisation_pct divides by the whole core, keep-out included, so it
-reads 0.95 times the figure, 49.4% for 52%, and is not used for this target.
+reads 0.95 times the figure, 49.4% for 52% (49.64% for the 52.23% of run
+R08), and is not used for this target.
 
 The floorplan stage sizes the outline from the synthesized netlist. It takes
 the standard-cell area, adds what the scan flops add over the plain flops
@@ -736,7 +741,7 @@ about ten times the measured growth, on whose outline run R07 routed at
 =============================================  ============  ==========================================
 Quantity                                       Value         Basis
 =============================================  ============  ==========================================
-synthesized standard cells                     7,269.8 um2   netlist of commit c6fb7b8, without scan
+synthesized standard cells                     7,269.8 um2   netlist of runs R07 and R08, before scan
 scan flops over the plain flops they replace   459.6 um2     SDFH against DFFHQN of the same drive
 synthesized and scan area                      7,729.4 um2
 routed standard cells of run R07               7,856.3 um2   taps included, fill and decap excluded
@@ -770,9 +775,10 @@ The utilization counts the keep-out at its nominal size. The placed keep-out
 is snapped outwards to the site and row grid (section 12.2) and covers a
 further 6.4 um2 of the core. The routed cells of run R08 grew by a factor of
 1.0249 over the synthesized and scan area, more than the 1.0164 of run R07,
-so the design reads 52.23% and not 52%. Of that growth, 3.8% came after
-detailed placement, from the clock trees, the hold buffers and the repair
-after clock tree synthesis and global route.
+so the design reads 52.23% and not 52%. Detailed placement ended at
+7,631.1 um2, 1.3% below that area with the taps included, and the clock
+trees, the hold buffers and the repair after clock tree synthesis and global
+route then added 3.8%.
 
 The plan's first estimate, 180 x 112 um, was derived for about 50,000 cells
 and was too small for the measured design. The outline is fixed at RTL
@@ -867,10 +873,18 @@ corr_b  116.34 to 190.16, 2.08 to      1,990.2         5,721        1,304.2
 ======  =============================  ==============  ===========  ============
 
 Each box lies 1 um inside the core and the keep-out, and the west box also
-clears the 4.32 um trunk channel. Each half's cells fill about 35% of its
-box, so both halves fit their sides. On the final database of run R08 every
-lane cell lies on its half's side except 30 wire and slew buffers that
+clears the 4.32 um trunk channel. The lane cells alone fill about 35% of
+each box, so both halves fit their sides. On the final database of run R08
+every lane cell lies on its half's side except 30 wire and slew buffers that
 repair placed on nets leaving the lanes. The banks are kept out of the band.
+
+Apart from the macros and the lane halves, the regions are placed freely by
+the timing-driven placer. In run R08 they follow the sketch only loosely.
+array_i lies mostly in the west half and array_q east of it, rather than one
+above the other, and 80% of the counts_on cells lie in the south band east
+of the keep-out. The cells there, most of them lanes and counts, cover 69%
+of the band's area on that side, against 49% on the west side, where part
+of array_i lies beside the lanes.
 
 12.4 Region areas
 -----------------
