@@ -933,33 +933,42 @@ hold 2,560 at LANES = 8 and need 3,692.5 um2 at 52%.
 --------------
 
 Run R08 placed and routed the design at LANES = 8 on the outline of section
-12.1. Its figures after detailed placement, after global route and on the
-final database are listed below. Slack is setup at SS in func mode, with 5%
-OCV and the setup uncertainty. After placement the clocks are ideal and the
-wires estimated from placement. After global route the clocks are
-propagated on global-route parasitics. The final figures are those of the
-ECO stage, on its own extraction of the routed design.
+12.1. Its figures after detailed placement, after global route, after the
+ECO stage and at sign-off are listed below. Slack is setup at SS in func
+mode, with 5% OCV and the setup uncertainty. After placement the clocks are
+ideal and the wires estimated from placement. After global route the clocks
+are propagated on global-route parasitics. The ECO stage and sign-off each
+time the routed design on their own extraction.
 
-=====================================  =====================  =====================  =====================
-Figure                                 Detailed placement     Global route           Final
-=====================================  =====================  =====================  =====================
-Cells, taps excluded                   56,470                 59,446                 59,446
-Vt share (LVT, RVT, SLVT)              21.0%, 53.0%, 26.0%    20.0%, 54.4%, 25.7%    20.0%, 54.3%, 25.7%
-Utilization, core less keep-out        50.86%                 52.23%                 52.23%
-Setup WNS                              -32.9 ps               +0.1 ps                +18.8 ps
-Setup TNS                              -219.7 ps              0                      0
-Hold WNS, func, SS and FF                                     +39.3 ps, +13.1 ps     +17.9 ps, +5.1 ps
-Hold WNS, shift, SS and FF                                                           +38.3 ps, +13.6 ps
-Global route overflow                                         0
-Detailed route violations                                                            0
-=====================================  =====================  =====================  =====================
+==================================  ===================  ===================  ===================  ===================
+Figure                              Detailed placement   Global route         ECO stage            Sign-off
+==================================  ===================  ===================  ===================  ===================
+Cells, taps excluded                56,470               59,446               59,446               59,446
+Vt share (LVT, RVT, SLVT)           21.0%, 53.0%, 26.0%  20.0%, 54.4%, 25.7%  20.0%, 54.3%, 25.7%
+Utilization, core less keep-out     50.86%               52.23%               52.23%
+Setup WNS                           -32.9 ps             +0.1 ps              +18.8 ps             +18.8 ps
+Setup TNS                           -219.7 ps            0                    0                    0
+Hold WNS, func, SS and FF                                +39.3 ps, +13.1 ps   +17.9 ps, +5.1 ps    +25.6 ps, +5.5 ps
+Hold WNS, shift, SS and FF                                                    +38.3 ps, +13.6 ps   +37.3 ps, +5.5 ps
+Global route overflow                                    0
+Router violations                                                             0                    0
+DRC markers judged                                                                                 2
+==================================  ===================  ===================  ===================  ===================
 
 The setup miss after placement is closed by the repair after clock tree
 synthesis and global route. On the routed design, the worst path was the
 dwell control's s3_first broadcast into the accumulator of lane 6, at
 -19.5 ps on extraction. The ECO stage fixed it with 17 threshold swaps and
-upsizes on the four failing paths, which gave +18.8 ps. The global route
-uses the layers as follows, after its repair.
+upsizes on the four failing paths, which gave +18.8 ps. Sign-off's worst
+setup path at SS is now from the dwell control into the count read register
+(u_covariance/count_read), at the same +18.8 ps. Its worst hold at FF, in
+both modes, is on a path into a data pin of a weight SRAM, so it rests on
+the SRAM's typical-only view and is an estimate. The two DRC markers are of
+rule M5.W.3 (an M5 wire at an even multiple of the minimum width) at
+x = 144.92 um, y = 51.78 and 52.12 um. Sign-off's electrical check also
+found 21 pins above the 320 ps slew limit at SS, the worst 365 ps at
+u_covariance/u_dump/_2373_/A, and none at TT or FF. The global route uses
+the layers as follows, after its repair.
 
 ======  =====
 Layer   Usage
