@@ -687,8 +687,9 @@ target, which is set on global-route parasitics. Sign-off's clocks check on
 the same database found the core_clk port registers within 13.2 ps of the
 mean arrival at SS, against the 47 ps window, and a worst clock pin slew of
 35.3 ps at TT, against 60 ps. Every item of that check on the tree passed.
-The check still reports a failure, because its row in signoff/pending,
-written for the slew of run R07, now has no miss under it.
+The check still reported a failure in that run, because its row in
+signoff/pending, written for the slew of run R07, had no miss under it any
+more. The row has since been removed.
 
 11 Scan
 =======
@@ -964,8 +965,9 @@ setup path at SS is now from the dwell control into the count read register
 (u_covariance/count_read), at the same +18.8 ps. Its worst hold at FF, in
 both modes, is on a path into a data pin of a weight SRAM, so it rests on
 the SRAM's typical-only view and is an estimate. The two DRC markers are of
-rule M5.W.3 (an M5 wire at an even multiple of the minimum width) at
-x = 144.92 um, y = 51.78 and 52.12 um. Sign-off's electrical check also
+rule M5.W.3 (an M5 wire at an even multiple of the minimum width), on a
+double-width jog of the clock trunk at x = 144.92 um, y = 51.78 and
+52.12 um. Sign-off's electrical check also
 found 21 pins above the 320 ps slew limit at SS, the worst 365 ps at
 u_covariance/u_dump/_2373_/A, and none at TT or FF. The global route uses
 the layers as follows, after its repair.
