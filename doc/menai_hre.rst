@@ -967,10 +967,9 @@ both modes, is on a path into a data pin of a weight SRAM, so it rests on
 the SRAM's typical-only view and is an estimate. The two DRC markers are of
 rule M5.W.3 (an M5 wire at an even multiple of the minimum width), on a
 double-width jog of the clock trunk at x = 144.92 um, y = 51.78 and
-52.12 um. Sign-off's electrical check also
-found 21 pins above the 320 ps slew limit at SS, the worst 365 ps at
-u_covariance/u_dump/_2373_/A, and none at TT or FF. The global route uses
-the layers as follows, after its repair.
+52.12 um. Sign-off's electrical check also found 21 pins above the 320 ps
+slew limit at SS, the worst 365 ps at u_covariance/u_dump/_2373_/A, and none
+at TT or FF. The global route uses the layers as follows, after its repair.
 
 ======  =====
 Layer   Usage
@@ -1148,16 +1147,17 @@ array_q                        4.44 mW   6.34 mA     2,692 um2   2.35 uA/um2   4
 256x64 macro                   6.33 mW   9.04 mA     702 um2     12.9 uA/um2   13.6 uA/um2
 =============================  ========  ==========  ==========  ============  ===============
 
-The standard-cell area is the core less the keep-out and the macros. At
-0.7 V every measured density lies below the one that the grid was sized
-for, and the densest cell regions reach about two thirds of it. The sizing
-basis is taken at 0.63 V, where the 128x64 macro would draw 18.2 uA/um2,
-3% above its basis. The block is fed from the chip's M8 straps, which are
-taken to cross the M7 straps every 21.6 um and to join them there.
-signoff/menai_hre.toml lists these feed points, written from the routed
-database by scripts/power_sources.py, with 104 on each rail. Each rail has 18 M7 straps crossed six times, and the four
-straps above the keep-out stop at its north side and miss the lowest
-crossing. The drops that sign-off found are listed below.
+The standard-cell area is the core less the keep-out and the macros. At 0.7
+V every measured density lies below the one that the grid was sized for, and
+the densest cell regions reach about two thirds of it. The sizing basis is
+taken at 0.63 V, where the 128x64 macro would draw 18.2 uA/um2, 3% above its
+basis. The block is fed from the chip's M8 straps, which are taken to cross
+the M7 straps every 21.6 um and to join them there. signoff/menai_hre.toml
+lists these feed points, written from the routed database by
+scripts/power_sources.py, with 104 on each rail. Each rail has 18 M7 straps
+crossed six times, and the four straps above the keep-out stop at its north
+side and miss the lowest crossing. The drops that sign-off found are listed
+below.
 
 ======  ==========  ==================  ===============================================
 Rail    Worst drop  Share of 0.7 V      Place of the worst drop
@@ -1171,8 +1171,8 @@ predicted, the worst drop lies under a weight SRAM. The model of section 13.3
 gives 6.5 mV there at the measured 16.4 uA/um2, 19% below sign-off's figure.
 The model takes each M7 strap as fed over its whole length, while sign-off
 feeds it only at the crossings. Its macro rows also take M5 at the core pitch
-of 5.4 um, where the macro grid has 2.7 um. Sign-off's figure is therefore
-the one of record. Its 8.04 mV is 38% of the 21 mV that 3% allows at 0.7 V.
+of 5.4 um, where the macro grid has 2.7 um. Sign-off's figure is the one
+of record. Its 8.04 mV is 38% of the 21 mV that 3% allows at 0.7 V.
 Taken at SS with the same power at 0.63 V, every current grows by 0.7/0.63,
 and the drop becomes about 8.9 mV, 47% of the 18.9 mV budget. Both figures
 are estimates, since they rest on the SRAMs' stated power.
