@@ -155,10 +155,11 @@ are listed below.
        period of the mean arrival (Specification 10.4).
      - the per-region clock report of run R08 (scripts/clock_report.sh on
        the final database with sign-off's SS parasitics), which passed with
-       every region's leaves at one depth and region means within 16.8 ps
-       at SS and 12.5 ps at FF, and sign-off's clocks check of run R08,
-       whose items all passed with the port registers within 13.2 ps of the
-       mean arrival (Specification 10.8)
+       region means within 16.8 ps at SS and 12.5 ps at FF. format keeps two
+       leaf levels against three elsewhere and is padded ahead of its gate
+       instead. Sign-off's clocks check of run R08 passed every item on the
+       tree, with the port registers within 13.2 ps of the mean arrival
+       (Specification 10.8)
    * - R10
      - A count holds 0x00_FFFF_F800. The host reads the low word, a dump
        adds 4,096, and the high word then reads 0x01, giving a value 2^32
