@@ -425,7 +425,8 @@ multiplexer beside the keep-out on the south edge, runs north along the
 keep-out's west side and reaches a central tap above it. A balanced H-tree
 then reaches one regional clock gate per region. Each gate is a kit ICG cell
 behind a wrapper, with its test enable on test_mode. The clock tree builder
-builds only the leaf trees below each gate, at the same depth in every region.
+builds only the leaf trees below each gate. A small region whose tree is a
+level shallower than the others is padded ahead of its gate (section 10.6).
 
 The tree as built in run R08 is listed below, from the port to the leaves.
 The root multiplexers take the SLVT flavour of their cell, and every trunk,
@@ -559,14 +560,14 @@ A gate's clock pin is reached after 180 ps, and the enable register beside it
 is clocked at full insertion, about 320 ps. The enable path therefore loses
 140 ps, and with the 28 ps uncertainty it still has 773 ps of the 941 ps
 period, which is ample for one register beside the gate. Small regions are
-padded to the same leaf depth as large ones, because a shallow leaf would
-arrive up to 60 ps early. Every region's mean insertion lies within 20 ps of
-the others at both corners, which leaves 60 ps of the skew target inside a
-region. The port registers (S0, the ten swap-enable copies and S6) lie within
-5% of the period, 47 ps, of the mean arrival. Trunk and H-tree use SLVT
-buffers on M5 to M7 with double width and spacing. Registers are LVT, and SLVT
-stays below 28% of all cells. The figures of the tree as built in run R08
-are given in section 10.8.
+padded to the same insertion as large ones, ahead of their gates, because a
+shallow leaf would arrive up to 60 ps early. Every region's mean insertion
+lies within 20 ps of the others at both corners, which leaves 60 ps of the
+skew target inside a region. The port registers (S0, the ten swap-enable
+copies and S6) lie within 5% of the period, 47 ps, of the mean arrival. Trunk
+and H-tree use SLVT buffers on M5 to M7 with double width and spacing.
+Registers are LVT, and SLVT stays below 28% of all cells. The figures of the
+tree as built in run R08 are given in section 10.8.
 
 10.5 Region boundaries
 ----------------------
