@@ -631,8 +631,42 @@ no longer the worst.
 10.7 reg_clk offset window
 --------------------------
 
-The derivation of the window of reg_clk offsets within which both directions
-of the handshake meet hold in shift mode at SS and FF is to be written here.
+In shift mode scan_clk drives the core_clk and the reg_clk tree, so the
+paths of the register port handshake are timed for hold in both directions.
+The request level and the held command go from reg_clk registers to core_clk
+registers, and the acknowledge level and the response go the other way. Each
+path is one register, an inverter or a short mux and the capturing pin, so
+its hold slack follows the difference between the two trees almost one for
+one. If the reg_clk tree arrives later by d, the first direction gains d and
+the second loses it. The two slacks therefore have a fixed sum W, the width
+of the window of offsets that meets hold both ways, and the offset must lie
+inside it at both corners.
+
+The worst hold slack in each direction, measured in shift mode on extracted
+parasitics at each corner, is listed below in ps. Run R07 had no hold repair
+in shift mode, and run R08 repairs that mode in its own stage.
+
+==========  ======  ======================  ======================  ======
+Run         Corner  reg_clk to core_clk     core_clk to reg_clk     W
+==========  ======  ======================  ======================  ======
+R07         SS      +25.1                   +23.9                   49.0
+R07         FF      -2.4                    +8.9                    6.5
+R08         SS      +64.5                   +41.8                   106.3
+R08         FF      +18.7                   +13.6                   32.3
+==========  ======  ======================  ======================  ======
+
+Without repair the window at FF is 6.5 ps wide. Its centre lies 5.7 ps later
+than the R07 tree, about 9 ps at SS, since FF delays are about 0.65 of SS
+ones. The window is narrower than one BUFx4 pad at SS (about 22 ps), so the
+offset alone cannot be set inside it with margin. The reg_clk root is
+therefore padded to 65 ps below the regional target at SS, which puts the
+offset inside the much wider SS window, and the hold repair of the shift
+stage (4_4) pads whichever direction is short at FF. Each pad on one
+direction widens the window by its own delay. In run R08 that stage raised
+the FF miss from -0.4 to +15.0 ps with 36 buffers, and the final database
+keeps at least 13.6 ps in both directions at FF and 41.8 ps at SS. On
+extraction the reg_clk registers of the port sit 30.9 ps (SS) and 28.6 ps
+(FF) ahead of the core_clk mean, well inside both windows.
 
 10.8 Clock report of run R08
 ----------------------------
