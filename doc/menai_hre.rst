@@ -739,8 +739,9 @@ or 415 each.
 
 No chain ends on the first stage of a synchronizer. That stage samples an
 asynchronous level in functional mode, and a chain output taken from it would
-carry a possibly metastable value to a port. scan_out is 0 in functional mode,
-as the Menai-HRE Interface, section 1, states.
+carry a possibly metastable value to a port. In functional mode scan_out
+follows the last register of its chain and carries no information, as the
+Menai-HRE Interface, section 1, states.
 
 The ASAP7 scan flop (SDFH) has only an inverting output, so each stage inverts
 the shifted data. A pattern shifted through a chain of n registers leaves it
