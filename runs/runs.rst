@@ -21,6 +21,7 @@ R05  GDS, whole sign-off          8b3608a+  +30.8   0       -128  0           4 
 R06  GDS, whole sign-off          d62c951   +30.7   0       -39   0           0    7,785 cells  59,346
 R07  GDS, whole sign-off          c1cce0c   +35.4   0       -2.4  0           0    7,783 cells  59,314
 R08  GDS at 52%, sign-off        11450b4   +18.8   0       +5.5  0           2    7,855 cells  59,446
+R09  GDS, SIGNOFF PASS           25660da   +13.2   0       +6.2  0           0    7,855 cells  59,446
 ===  ===========================  ========  ======  ======  ====  ==========  ===  ===========  ======
 
 R01 slack is with ideal clocks and no wires. R03 was run from commit
