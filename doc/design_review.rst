@@ -139,11 +139,12 @@ are listed below.
        and counts, and the counts again per bank into counts_off and
        counts_on, 1,280 sinks each at LANES = 8. No region exceeds about
        1,300 sinks (Specification 10.2 and 10.4).
-     - the per-region clock report of run R08 (scripts/clock_report.sh on
-       the final database with sign-off's SS parasitics), which passed at
-       SS and FF: latest insertion 302.7 and 200.0 ps, block skew 35.1 and
-       25.6 ps, 94.76% of the core registers gated, the largest region
-       1,280 sinks (Specification 10.8)
+     - the per-region clock report of the release run R10
+       (runs/r10_clock_report.txt, scripts/clock_report.sh on the final
+       database with sign-off's SS parasitics), which passed at SS and FF:
+       latest insertion 304.8 and 201.3 ps, block skew 35.4 and 26.0 ps,
+       94.76% of the core registers gated, the largest region 1,280 sinks
+       (Specification 10.8)
    * - R9
      - The format region (about 110 sinks) needed one leaf level and a
        counts region of about 1,300 sinks three, a gap of 60 ps, so the
@@ -153,13 +154,13 @@ are listed below.
      - Every region has the same leaf depth, small ones padded. Region means
        lie within 20 ps of each other, and port registers within 5% of the
        period of the mean arrival (Specification 10.4).
-     - the per-region clock report of run R08 (scripts/clock_report.sh on
-       the final database with sign-off's SS parasitics), which passed with
-       region means within 16.8 ps at SS and 12.5 ps at FF. format keeps two
-       leaf levels against three elsewhere and is padded ahead of its gate
-       instead. Sign-off's clocks check of run R08 passed every item on the
-       tree, with the port registers within 13.2 ps of the mean arrival
-       (Specification 10.8)
+     - the per-region clock report of the release run R10
+       (runs/r10_clock_report.txt), which passed at SS and FF with region
+       means within 17.1 ps at SS and 12.9 ps at FF. format keeps two leaf
+       levels against three elsewhere and is padded ahead of its gate
+       instead. Sign-off's clocks check of run R10 passed, with the port
+       registers within 14.9 ps of the mean arrival and a worst clock pin
+       slew of 36.4 ps at TT (Specification 10.8)
    * - R10
      - A count holds 0x00_FFFF_F800. The host reads the low word, a dump
        adds 4,096, and the high word then reads 0x01, giving a value 2^32
@@ -259,8 +260,8 @@ are listed below.
        enabled again under sustained samples and across gaps)
 
 Sign-off's coverage and mutant checks judge the runs as a whole and belong to
-no single finding. In the sign-off of run R08 the twelve runs reach 97.8% of
-the RTL's lines and 97.9% of its branches. With the second bench build,
+no single finding. In the release sign-off of run R10, as in run R08, the
+twelve runs reach 97.8% of the RTL's lines and 97.9% of its branches. With the second bench build,
 which adds the gate monitors, they catch all 30 drawn mutants and all 20 in
 control logic. The design's own bench alone catches 28 of 30 and 19 of 20.
 
