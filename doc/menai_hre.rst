@@ -24,10 +24,16 @@ Interface (doc/interface.rst), which is authoritative where it is more precise
 than this document.
 
 The key figures are listed below. Each measured figure names the run that
-gave it, R01 for the first synthesis and R08 for the routed design. Run R08
-was built from commit c6fb7b8, and its ECO stage was run again at commit
-11450b4, which lets the placer legalize the resized cells. The plan's
-estimates are kept beside the figures that replaced them.
+gave it, R01 for the first synthesis and R10 for the routed design as
+released. Run R10 is a clean checkout of commit d1f8442 built with ``make
+signoff``, and its sign-off gives SIGNOFF PASS with 29 checks passed. Run R08
+(commit c6fb7b8, with its ECO stage run again at commit 11450b4) fixed the
+floorplan and the placement. Run R10 repeats the stages up to detailed
+placement unchanged, so the outline, placement, cell and region figures of
+run R08 hold for it. From the clock tree on, run R10 differs from run R08 in
+the trunk's routing rule (section 10.4) and in the slew repair of the ECO
+stage (section 12.5). The plan's estimates are kept beside the figures that
+replaced them.
 
 =============================  ==========================================  ===============
 Figure                         Value                                       Plan's estimate
@@ -40,17 +46,21 @@ Latency                        7 cycles, constant (bound 9)
 Correlator lanes               LANES = 8 (8, 16 or 32 legal), the lowest   16
                                legal value (runs R01 and R03)
 Standard cells                 59,446 as routed at LANES = 8, and 2,280    about 50,000
-                               well taps and end caps (run R08)
+                               well taps and end caps (runs R08 and R10)
 SRAM macros                    five fakeram7_128x64, two fakeram_256x64
-Outline                        192.240 x 120.150 um, 1.6 by 1 (run R08)    180 x 112 um
+Outline                        192.240 x 120.150 um, 1.6 by 1 (runs R08    180 x 112 um
+                               and R10)
 Utilization                    52% over the core less the keep-out,
-                               52.23% routed (run R08)
+                               52.23% routed (runs R08 and R10)
 SLVT share                     at most 28% of cells, 25.7% routed, taps
-                               excluded (run R08)
-Core_clk insertion, skew       at most 350 ps, at most 80 ps, 302.7 ps
-                               and 35.1 ps at SS (clock report, run R08)
+                               excluded (run R10)
+Core_clk insertion, skew       at most 350 ps, at most 80 ps, 304.8 ps
+                               and 35.4 ps at SS (clock report, run R10)
+Setup and hold slack           +13.2 ps at SS in func, +6.2 ps at FF in
+                               both modes (sign-off, run R10)
 Static IR drop                 at most 3% per rail, 1.15% (8.04 mV) on
-                               VDD, an estimate (run R08)
+                               VDD and 1.13% (7.90 mV) on VSS, an
+                               estimate (run R10)
 =============================  ==========================================  ===============
 
 2 Function
@@ -81,7 +91,8 @@ Interface, section 2.
 
 The block contains the units listed below. Their cells and cell area are
 measured on the final database of run R08, at LANES = 8, by the instance
-names of each unit. Buffers that repair inserted inside a unit count with
+names of each unit. Run R10 repeats that placement unchanged and routes the
+same 59,446 cells, its ECO stage resizing cells without adding any. Buffers that repair inserted inside a unit count with
 it, and cells at the top level and in the covariance control count in the
 rest of the block. Well taps and end caps are not counted. The plan's
 estimates, which were made for LANES = 16, are kept in their own column.
@@ -148,8 +159,8 @@ cells, so LANES is 8. LANES = 16 was not placed.
 At LANES = 8 there are G = 32 groups, a dump takes D = 22 cycles, and a full
 sweep takes 32 dwells of each diode state. LANES = 8 is the lowest legal
 value, so the sizing parameter cannot bring the block any nearer the planned
-50,000 cells, and the planned size is corrected to the measured one. Run R08
-routed the present RTL, with the carry-save products, in 59,446 cells of
+50,000 cells, and the planned size is corrected to the measured one. Runs R08
+and R10 routed the present RTL, with the carry-save products, in 59,446 cells of
 7,855.2 um2, besides the taps and the macros (7,921.7 um2 with the taps,
 11,131.9 um2 with the macros). The synthesized netlist of that RTL has
 60,586 cells of 7,269.8 um2, before the scan flops and the cells that
