@@ -439,7 +439,8 @@ behind a wrapper, with its test enable on test_mode. The clock tree builder
 builds only the leaf trees below each gate. A small region whose tree is a
 level shallower than the others is padded ahead of its gate (section 10.6).
 
-The tree as built in run R08 is listed below, from the port to the leaves.
+The tree as built in run R10 is listed below, from the port to the leaves.
+The same script placed the trunk, H-tree and gate cells in run R08.
 The root multiplexers take the SLVT flavour of their cell, and every trunk,
 H-tree, pad and leaf buffer is SLVT.
 
@@ -465,8 +466,9 @@ The tree builder would put the SRAMs of a region on a macro tree of their
 own, with one buffer for three clock pins and an extra level ahead of the
 registers, so the SRAM clock pins are joined to the leaf trees by script.
 Before the global route, every clock buffer whose loads see more than 45 ps
-of slew at SS is upsized one step, which in run R08 took 18 buffers, the two
-northern quadrant buffers and five SRAM clock buffers among them.
+of slew at SS is upsized one step. That took 18 buffers in runs R08 and
+R10, and in run R08 the two northern quadrant buffers and five SRAM clock
+buffers were among them.
 
 The lanes of each correlator half are placed on their own side of the
 keep-out (section 12.3), so the leaf trees of corr_a and corr_b each stay on
@@ -479,8 +481,8 @@ which gave array_i leaves at two and three levels and 50.3 ps of skew of its
 own at SS in run R07. After the leaf trees are built, every register that
 sits fewer buffers below its leaf root than the deepest register of that
 tree therefore gets buffers of its driver's size ahead of it, until all are
-at one depth. In run R08 the builder already gave every tree one depth, and
-this step added no buffer.
+at one depth. In runs R08 and R10 the builder already gave every tree one
+depth, and this step added no buffer.
 
 10.2 Regions and gate enables
 -----------------------------
@@ -514,7 +516,7 @@ counts_on   40-bit sample counts of the on bank       1,280  as counts_off
 ==========  ========================================  =====  ==============================================
 
 Synthesis keeps fewer registers than the elaborated RTL. The sinks as built
-in run R08 are counted by the clock report (section 10.8), for example 772
+in run R10 are counted by the clock report (section 10.8), for example 772
 in each array region and 376 in each correlator half.
 
 Each enable comes from its own register, placed beside its gate and computed
@@ -544,7 +546,7 @@ regional gate. At LANES = 8 the elaborated RTL has 5,932 registers in the
 regions (the sinks above less the seven SRAM clock pins), 325 on the ungated
 core_clk branch and 89 on reg_clk. Of all 6,346 registers, 93.5% are behind
 a regional gate, counting the reg_clk registers as ungated, and of the 6,257
-core_clk registers 94.8% are. In run R08 the clock report finds 5,890 of
+core_clk registers 94.8% are. In run R10 the clock report finds 5,890 of
 the 6,216 core_clk registers as built, 94.76%, behind a regional gate.
 
 10.4 Insertion budget
@@ -576,9 +578,12 @@ shallow leaf would arrive up to 60 ps early. Every region's mean insertion
 lies within 20 ps of the others at both corners, which leaves 60 ps of the
 skew target inside a region. The port registers (S0, the ten swap-enable
 copies and S6) lie within 5% of the period, 47 ps, of the mean arrival. Trunk
-and H-tree use SLVT buffers on M5 to M7 with double width and spacing.
+and H-tree use SLVT buffers, and their wires on M4 to M7 keep the minimum
+width with double spacing. A width of an even multiple of the minimum breaks
+rule M5.W.3 and its like on a jog against the layer's direction, which is
+why the double width of run R08 left two markers on M5 (section 12.5).
 Registers are LVT, and SLVT stays below 28% of all cells. The figures of the
-tree as built in run R08 are given in section 10.8.
+tree as built in run R10 are given in section 10.8.
 
 10.5 Region boundaries
 ----------------------
@@ -615,29 +620,31 @@ the core_clk synchronizers missed hold by 128 ps (run R05). With it at the
 full target, the acknowledge paths the other way missed by 39 ps (run R06).
 Shift-mode hold is then repaired in a stage of its own after the repair that
 follows clock tree synthesis, with the shift constraints, propagated clocks
-and a hold margin of 15 ps. The balance and the shift-mode repair of run R08
-are listed below.
+and a hold margin of 15 ps. The balance and the shift-mode repair of runs R08
+and R10 are listed below.
 
-=========================================  ==============================================
-Figure                                     Run R08
-=========================================  ==============================================
-balance target, SS                         322.7 ps
-pads added, rounds 1 to 3                  25, 4 and 0
-spread of the region means, rounds 1 to 3  81.4, 31.8 and 19.6 ps
-reg_clk root, pads and mean                7 pads, 254.3 ps against a target of 257.7 ps
-shift hold before the repair, SS and FF    +19.8 ps, -0.4 ps
-hold buffers inserted in shift mode        36, at 34 endpoints below the margin
-shift hold after the repair, SS and FF     +39.1 ps, +15.0 ps
-=========================================  ==============================================
+=========================================  ==========================  ==========================
+Figure                                     Run R08                     Run R10
+=========================================  ==========================  ==========================
+balance target, SS                         322.7 ps                    326.7 ps
+pads added, rounds 1 to 3                  25, 4 and 0                 24, 5 and 0
+spread of the region means, rounds 1 to 3  81.4, 31.8 and 19.6 ps      81.0, 23.2 and 19.6 ps
+reg_clk root, pads                         7                           7
+reg_clk root, mean and target              254.3 ps, 257.7 ps          254.3 ps, 261.7 ps
+shift hold before the repair, SS and FF    +19.8 ps, -0.4 ps           +19.8 ps, -0.4 ps
+hold buffers inserted in shift mode        36, at 34 endpoints         36, at 34 endpoints
+shift hold after the repair, SS and FF     +39.1 ps, +15.0 ps          +39.1 ps, +15.0 ps
+=========================================  ==========================  ==========================
 
 The balance figures are on global-route parasitics and the shift-mode hold
 on placement estimates with propagated clocks. The figures of the routed
-design are those of the clock report (section 10.8) and of sign-off. On
-sign-off's extraction of run R08, hold in shift mode is +37.3 ps at SS and
-+5.5 ps at FF. The FF figure is on a path into a data pin of a weight SRAM,
-so it rests on the SRAM's typical-only view and is an estimate. The
-handshake path into u_request_sync, which missed by 2.4 ps in run R07, is
-no longer the worst.
+design are those of the clock report (section 10.8) and of sign-off. The
+minimum-width trunk of run R10 raised the balance target by 4.0 ps over run
+R08. On sign-off's extraction of run R10, hold in shift mode is +37.1 ps at
+SS and +6.2 ps at FF (+37.3 ps and +5.5 ps in run R08). The FF figure is on
+a path into a data pin of a weight SRAM, so it rests on the SRAM's
+typical-only view and is an estimate. The handshake path into
+u_request_sync, which missed by 2.4 ps in run R07, is no longer the worst.
 
 10.7 reg_clk offset window
 --------------------------
@@ -673,69 +680,76 @@ offset alone cannot be set inside it with margin. The reg_clk root is
 therefore padded to 65 ps below the regional target at SS, which puts the
 offset inside the much wider SS window, and the hold repair of the shift
 stage (4_4) pads whichever direction is short at FF. Each pad on one
-direction widens the window by its own delay. In run R08 that stage raised
-the FF miss from -0.4 to +15.0 ps with 36 buffers, and the final database
-keeps at least 13.6 ps in both directions at FF and 41.8 ps at SS. On
-extraction the reg_clk registers of the port sit 30.9 ps (SS) and 28.6 ps
-(FF) ahead of the core_clk mean, well inside both windows.
+direction widens the window by its own delay. In runs R08 and R10 that
+stage raised the FF miss from -0.4 to +15.0 ps with 36 buffers. The final
+database of run R08 keeps at least 13.6 ps in both directions at FF and
+41.8 ps at SS. The two directions were not measured apart in run R10, whose
+ECO stage reads +14.1 ps of shift-mode hold at FF over every path on its own
+extraction. On sign-off's extraction of run R10 the reg_clk registers of the
+port sit 32.7 ps (SS) and 29.8 ps (FF) ahead of the core_clk mean (30.9 ps
+and 28.6 ps in run R08), well inside both windows.
 
-10.8 Clock report of run R08
+10.8 Clock report of run R10
 ----------------------------
 
 scripts/clock_report.sh measures the built tree on the final database of
-run R08, with sign-off's extracted parasitics of the SS corner and the
-derates of the func constraints, at SS and at FF. It times every register
-and SRAM clock pin from the rising edge at the core_clk port and assigns it
-to the gate or root above it. Its figures by region are listed below. The
-leaf levels count the buffers from the gate to the sink, and those of the
-ungated branch and of reg_clk count from their root multiplexer.
+the release run R10, with sign-off's extracted parasitics of the SS corner
+and the derates of the func constraints, at SS and at FF. Its output is kept
+in runs/r10_clock_report.txt. It times every register and SRAM clock pin
+from the rising edge at the core_clk port and assigns it to the gate or root
+above it. Its figures by region are listed below. The leaf levels count the
+buffers from the gate to the sink, and those of the ungated branch and of
+reg_clk count from their root multiplexer.
 
 ==========  ==========  =======  =========  ========  =========  ========
 Region      Sinks       Leaf     Mean, SS   Skew, SS  Mean, FF   Skew, FF
                         levels   (ps)       (ps)      (ps)       (ps)
 ==========  ==========  =======  =========  ========  =========  ========
-input       400         3        285.8      7.9       188.2      6.2
-array_i     772         3        276.9      19.6      185.4      19.2
-array_q     772         3        285.5      10.4      189.2      9.1
-format      64          2        293.6      2.1       193.2      2.2
-weights     368 and 5   3        277.0      20.3      183.1      21.3
+input       400         3        288.2      8.2       189.6      6.5
+array_i     772         3        279.1      20.3      186.8      19.9
+array_q     772         3        286.9      12.0      190.0      10.6
+format      64          2        295.9      2.1       194.5      2.1
+weights     368 and 5   3        278.9      21.2      184.0      20.7
             SRAMs
-corr_a      376         3        277.8      8.3       180.7      7.4
-corr_b      376         3        289.5      23.1      190.1      17.9
-dump        209 and 2   3        279.2      7.6       182.5      11.0
+corr_a      376         3        279.4      7.8       181.6      6.9
+corr_b      376         3        290.2      23.9      190.5      18.6
+dump        209 and 2   3        281.5      7.6       183.8      10.9
             SRAMs
-counts_off  1,280       3        278.7      9.7       184.8      9.4
-counts_on   1,280       3        283.3      8.1       187.5      8.8
-ungated     326         8 to 10  282.2      26.3      185.9      19.3
-block       6,230                281.6      35.1      186.2      25.6
-reg_clk     89          9        250.7      4.4       157.6      4.5
+counts_off  1,280       3        280.6      10.7      185.9      10.1
+counts_on   1,280       3        285.2      9.3       188.6      9.9
+ungated     326         8 to 10  284.2      26.4      187.1      19.5
+block       6,230                283.4      35.4      187.3      26.0
+reg_clk     89          9        250.7      4.0       157.5      3.9
 ==========  ==========  =======  =========  ========  =========  ========
 
 The block row holds the 6,223 core_clk registers and the seven SRAM clock
 pins. Every gated region has its leaves at one depth, and format, the
-smallest, reaches the same insertion through its pads. The figures are held to the
-targets below, and the report passes at both corners.
+smallest, reaches the same insertion through its pads. The figures are held
+to the targets below, and the report passes at both corners. The figures of
+run R08 are given beside them.
 
-===============================  ==============  ===========  ===========
-Figure                           Target          SS           FF
-===============================  ==============  ===========  ===========
-insertion delay, latest pin      at most 350 ps  302.7 ps     200.0 ps
-skew over the block              at most 80 ps   35.1 ps      25.6 ps
-spread of the region means       at most 20 ps   16.8 ps      12.5 ps
-registers behind a gate          at least 90%    94.76%       94.76%
-===============================  ==============  ===========  ===========
+===============================  ==============  ===========  ===========  ===============
+Figure                           Target          SS, R10      FF, R10      SS and FF, R08
+===============================  ==============  ===========  ===========  ===============
+insertion delay, latest pin      at most 350 ps  304.8 ps     201.3 ps     302.7, 200.0 ps
+skew over the block              at most 80 ps   35.4 ps      26.0 ps      35.1, 25.6 ps
+spread of the region means       at most 20 ps   17.1 ps      12.9 ps      16.8, 12.5 ps
+registers behind a gate          at least 90%    94.76%       94.76%       94.76%
+===============================  ==============  ===========  ===========  ===============
 
-In run R07 the spread of the means was 31.2 ps at SS, the block skew
-64.9 ps and the skew of array_i alone 50.3 ps, with leaves at two and three
-levels. On extraction the mean of the reg_clk tree lies 30.9 ps below the
-block's mean at SS and 28.6 ps at FF, less than the 65 ps of the balance
-target, which is set on global-route parasitics. Sign-off's clocks check on
-the same database found the core_clk port registers within 13.2 ps of the
-mean arrival at SS, against the 47 ps window, and a worst clock pin slew of
-35.3 ps at TT, against 60 ps. Every item of that check on the tree passed.
-The check still reported a failure in that run, because its row in
-signoff/pending, written for the slew of run R07, had no miss under it any
-more. The row has since been removed.
+The minimum-width trunk of run R10 adds about 2 ps of insertion against the
+double width of run R08. In run R07 the spread of the means was 31.2 ps at
+SS, the block skew 64.9 ps and the skew of array_i alone 50.3 ps, with
+leaves at two and three levels. On extraction the mean of the reg_clk tree
+lies 32.7 ps below the block's mean at SS and 29.8 ps at FF, less than the
+65 ps of the balance target, which is set on global-route parasitics.
+Sign-off's clocks check of run R10 on the same database found the core_clk
+port registers within 14.9 ps of the mean arrival, against the 47 ps
+window, and a worst clock pin slew of 36.4 ps at TT, against 60 ps, and it
+passed. In run R08 the same check found 13.2 ps and 35.3 ps but still
+reported a failure, because its row in signoff/pending, written for the
+slew of run R07, had no miss under it any more. The row has since been
+removed.
 
 11 Scan
 =======
