@@ -759,7 +759,7 @@ scan_out[k]. Chains 0 to 14 hold the core_clk registers, are stitched by
 region and placement, and are balanced. The elaborated RTL at LANES = 8 has
 6,257 core_clk registers, so each chain holds about 420 at most, and one load
 at 100 MHz takes about 4.2 us. Chain 15 holds the 89 reg_clk registers. In
-run R08 the 6,216 core_clk scan flops as built fill chains 0 to 14 with 414
+runs R08 and R10 the 6,216 core_clk scan flops as built fill chains 0 to 14 with 414
 or 415 each.
 
 No chain ends on the first stage of a synchronizer. That stage samples an
@@ -782,8 +782,8 @@ The die is a rectangle of 1.6 by 1, sized so that the routed design sits at
 52% utilization. Utilization is the area of standard cells (taps included,
 fill and decap excluded) and macros over the core area less the keep-out.
 Sign-off's utilisation_pct divides by the whole core, keep-out included, so it
-reads 0.95 times the figure, 49.4% for 52% (49.64% for the 52.23% of run
-R08), and is not used for this target.
+reads 0.95 times the figure, 49.4% for 52% (49.64% for the 52.23% of runs
+R08 and R10), and is not used for this target.
 
 The floorplan stage sizes the outline from the synthesized netlist. It takes
 the standard-cell area, adds what the scan flops add over the plain flops
@@ -815,7 +815,8 @@ core less keep-out needed at 52%               21,281.5 um2  (7,856.2 + 3,210.2)
 
 The smallest die that gives this area is 192.240 x 120.150 um. The die one
 step narrower (192.024 um) gives 21,265.5 um2 of core less keep-out, which
-is too little. The outline of run R08 is listed below.
+is too little. The outline of run R08 is listed below. Run R10 repeats it
+and the placement unchanged and routes to the same 52.23%.
 
 ===================================  =====================  ==========================================
 Item                                 Value                  Basis
@@ -954,7 +955,8 @@ of array_i lies beside the lanes.
 Each region is sized from its cell area at 52%, in the next table. The cells,
 their area and the flops are counted by instance name on the final database
 of run R08, as in section 3, with well taps and end caps in a row of their
-own. The regions follow the hierarchy and not the clock gates, so their flops
+own. Run R10 repeats that placement unchanged. The regions follow the
+hierarchy and not the clock gates, so their flops
 differ somewhat from the sinks of section 10.2. The area at 52% is the cell
 area and the macros divided by 0.52.
 
@@ -994,53 +996,82 @@ hold 2,560 at LANES = 8 and need 3,692.5 um2 at 52%.
 12.5 Placement
 --------------
 
-Run R08 placed and routed the design at LANES = 8 on the outline of section
-12.1. Its figures after detailed placement, after global route, after the
-ECO stage and at sign-off are listed below. Slack is setup at SS in func
-mode, with 5% OCV and the setup uncertainty. After placement the clocks are
-ideal and the wires estimated from placement. After global route the clocks
-are propagated on global-route parasitics. The ECO stage and sign-off each
-time the routed design on their own extraction.
+Run R08 placed the design at LANES = 8 on the outline of section 12.1, and
+the release run R10 repeats its placement unchanged and routes it again. The
+figures after detailed placement (both runs), after global route, after the
+ECO stage and at sign-off of run R10 are listed below, with the sign-off
+figures of run R08 beside them. Slack is setup at SS in func mode, with 5%
+OCV and the setup uncertainty. After placement the clocks are ideal and the
+wires estimated from placement. After global route the clocks are propagated
+on global-route parasitics. The ECO stage and sign-off each time the routed
+design on their own extraction.
 
-==================================  ===================  ===================  ===================  ===================
-Figure                              Detailed placement   Global route         ECO stage            Sign-off
-==================================  ===================  ===================  ===================  ===================
-Cells, taps excluded                56,470               59,446               59,446               59,446
-Vt share (LVT, RVT, SLVT)           21.0%, 53.0%, 26.0%  20.0%, 54.4%, 25.7%  20.0%, 54.3%, 25.7%
-Utilization, core less keep-out     50.86%               52.23%               52.23%
-Setup WNS                           -32.9 ps             +0.1 ps              +18.8 ps             +18.8 ps
-Setup TNS                           -219.7 ps            0                    0                    0
-Hold WNS, func, SS and FF                                +39.3 ps, +13.1 ps   +17.9 ps, +5.1 ps    +25.6 ps, +5.5 ps
-Hold WNS, shift, SS and FF                                                    +38.3 ps, +13.6 ps   +37.3 ps, +5.5 ps
-Global route overflow                                    0
-Router violations                                                             0                    0
-DRC markers judged                                                                                 2
-==================================  ===================  ===================  ===================  ===================
+==================================  ==================  ==================  ==================  ==================  ==================
+Figure                              Detailed            Global route,       ECO stage, R10      Sign-off, R10       Sign-off, R08
+                                    placement, R08      R10
+                                    and R10
+==================================  ==================  ==================  ==================  ==================  ==================
+Cells, taps excluded                56,470              59,446              59,446              59,446              59,446
+SLVT share, taps excluded           26.0%               25.7%
+Utilization, core less keep-out     50.86%              52.23%                                  52.23%              52.23%
+Setup WNS                           -32.9 ps            +0.4 ps             +13.2 ps            +13.2 ps            +18.8 ps
+Setup TNS                           -219.7 ps           0                   0                   0                   0
+Hold WNS, func, SS and FF                               +39.3, +15.0 ps     +18.2, +5.2 ps      +25.1, +6.2 ps      +25.6, +5.5 ps
+Hold WNS, shift, SS and FF                                                  +39.1, +14.1 ps     +37.1, +6.2 ps      +37.3, +5.5 ps
+Global route overflow                                   0
+Router violations                                                           0                   0                   0
+Signal pins above 320 ps, SS                                                                    0                   21
+DRC markers judged                                                                              0                   2
+==================================  ==================  ==================  ==================  ==================  ==================
 
 The setup miss after placement is closed by the repair after clock tree
-synthesis and global route. On the routed design, the worst path was the
-dwell control's s3_first broadcast into the accumulator of lane 6, at
--19.5 ps on extraction. The ECO stage fixed it with 17 threshold swaps and
-upsizes on the four failing paths, which gave +18.8 ps. Sign-off's worst
-setup path at SS is now from the dwell control into the count read register
-(u_covariance/count_read), at the same +18.8 ps. Its worst hold at FF, in
-both modes, is on a path into a data pin of a weight SRAM, so it rests on
-the SRAM's typical-only view and is an estimate. The two DRC markers are of
-rule M5.W.3 (an M5 wire at an even multiple of the minimum width), on a
-double-width jog of the clock trunk at x = 144.92 um, y = 51.78 and
-52.12 um. Sign-off's electrical check also found 21 pins above the 320 ps
-slew limit at SS, the worst 365 ps at u_covariance/u_dump/_2373_/A, and none
-at TT or FF. The global route uses the layers as follows, after its repair.
+synthesis and global route. In run R10 the ECO stage's extraction read
+-11.8 ps at SS on the dwell control broadcast into the lanes, and 7 drivers
+of signal pins above 300 ps. Its log gives the round.
+
+.. code-block:: text
+
+   eco mode func corner ss setup_wns_ps -11.8 hold_wns_ps 18.2 hold_tns_ps 0.0
+   eco_setup pass 1 failing_paths 2 edits 16 worst_ps 13.2
+   eco_slew pass 1 drivers 7 upsized 7
+   eco_slew pass 2 drivers 0 upsized 0
+   eco mode func cells_changed 23 nets_rerouted 55
+
+The 16 threshold swaps and upsizes on the two failing paths gave +13.2 ps,
+and the 7 slew drivers were upsized one step each. Together the round
+changed 23 cells and rerouted 55 nets. A second extraction found nothing to
+fix in either mode, and the stage ended with "both modes clean after cycle
+2". Sign-off's worst setup path at SS runs from the dwell control
+(u_covariance/u_dwell_control/dump_cycle) into the count read register
+(u_covariance/count_read), at the same +13.2 ps. Its worst hold at FF, in
+both modes, is on a path from the register port into a data pin of weight
+SRAM 4, so it rests on the SRAM's typical-only view and is an estimate.
+Sign-off found no DRC marker and no pin above the 320 ps slew limit.
+
+Run R08 differed in two points, and each left a miss at its sign-off. Its
+trunk was routed at double width on M5 to M7, and two DRC markers of rule
+M5.W.3 (an M5 wire at an even multiple of the minimum width) lay on a
+double-width jog of the trunk at x = 144.92 um, y = 51.78 and 52.12 um. Its
+ECO stage repaired setup alone, and sign-off's electrical check found 21
+pins above the 320 ps slew limit at SS, the worst 365 ps at
+u_covariance/u_dump/_2373_/A, and none at TT or FF. Run R10 keeps the trunk
+at the minimum width (section 10.4), and its ECO stage upsizes the driver of
+every signal pin above 300 ps on its extraction, a margin below the limit.
+Setup is 5.6 ps lower than in run R08, on the same broadcast. Placing
+u_dwell_control between the two halves of the correlator would shorten that
+path, and this was not tried.
+
+The global route of run R10 uses the layers as follows, after its repair.
 
 ======  =====
 Layer   Usage
 ======  =====
-M2      56.0%
+M2      56.1%
 M3      42.1%
-M4      34.1%
-M5      11.4%
+M4      34.0%
+M5      11.3%
 M6      16.7%
-M7      1.9%
+M7      2.0%
 ======  =====
 
 Earlier runs placed the design on larger outlines. Run R03 placed the RTL
