@@ -92,10 +92,11 @@ Interface, section 2.
 The block contains the units listed below. Their cells and cell area are
 measured on the final database of run R08, at LANES = 8, by the instance
 names of each unit. Run R10 repeats that placement unchanged and routes the
-same 59,446 cells, its ECO stage resizing cells without adding any. Buffers that repair inserted inside a unit count with
-it, and cells at the top level and in the covariance control count in the
-rest of the block. Well taps and end caps are not counted. The plan's
-estimates, which were made for LANES = 16, are kept in their own column.
+same 59,446 cells, its ECO stage resizing cells without adding any. Buffers
+that repair inserted inside a unit count with it, and cells at the top level
+and in the covariance control count in the rest of the block. Well taps and
+end caps are not counted. The plan's estimates, which were made for LANES =
+16, are kept in their own column.
 
 ======================  ==============================================  ==========  ==========  ==========
 Unit                    Content                                         Plan's      Cells,      Area, R08
@@ -159,10 +160,10 @@ cells, so LANES is 8. LANES = 16 was not placed.
 At LANES = 8 there are G = 32 groups, a dump takes D = 22 cycles, and a full
 sweep takes 32 dwells of each diode state. LANES = 8 is the lowest legal
 value, so the sizing parameter cannot bring the block any nearer the planned
-50,000 cells, and the planned size is corrected to the measured one. Runs R08
-and R10 routed the present RTL, with the carry-save products, in 59,446 cells of
-7,855.2 um2, besides the taps and the macros (7,921.7 um2 with the taps,
-11,131.9 um2 with the macros). The synthesized netlist of that RTL has
+50,000 cells, and the planned size is corrected to the measured one. Runs
+R08 and R10 routed the present RTL, with the carry-save products, in 59,446
+cells of 7,855.2 um2, besides the taps and the macros (7,921.7 um2 with the
+taps, 11,131.9 um2 with the macros). The synthesized netlist of that RTL has
 60,586 cells of 7,269.8 um2, before the scan flops and the cells that
 placement, clock tree synthesis and repair add and remove.
 
@@ -261,11 +262,11 @@ There is one group pointer for each diode state. A dwell takes its group and
 diode state at its first sample, and both travel with its snapshot. Every
 dwell end is decided in one cycle, the decision cycle: a length end when its
 last sample is in S1, a diode end when the ending sample is in S0. The dump
-engine is busy for D = 2 x LANES + 6 = 22 cycles per accepted dwell. A dwell is
-accepted when its decision cycle is at least D cycles after that of the
-previous accepted dwell. Its pointer then advances in the decision cycle, so a
-dwell that starts in that cycle already takes the next group. Otherwise the
-dwell is discarded, OVERRUN counts it, and the pointer stays. With valid
+engine is busy for D = 2 x LANES + 6 = 22 cycles per accepted dwell. A dwell
+is accepted when its decision cycle is at least D cycles after that of the
+previous accepted dwell. Its pointer then advances in the decision cycle, so
+a dwell that starts in that cycle already takes the next group. Otherwise
+the dwell is discarded, OVERRUN counts it, and the pointer stays. With valid
 samples in every cycle, length-ended decisions are L cycles apart, so every
 dwell is accepted when L is at least 22.
 
@@ -388,13 +389,13 @@ Edge        Event
             now 1: every gated register resets, the S1 to S6 data included
 ==========  ==================================================================
 
-Edges 4 and 5 need rst_core high at two successive edges, so a core reset of 3
-cycles is enough. The other terms add nothing. The pipeline is cleared at edge
-4 through its ungated flags, and no stage needs to be drained by clocking. The
-register port's view of the core reset needs no crossing, because its core_clk
-half reads rst_core on the same clock, and the reg_clk side learns of the reset
-only through reg_error. The specified 8 cycles give rst_core high at 7 edges,
-5 more than needed.
+Edges 4 and 5 need rst_core high at two successive edges, so a core reset of
+3 cycles is enough. The other terms add nothing. The pipeline is cleared at
+edge 4 through its ungated flags, and no stage needs to be drained by
+clocking. The register port's view of the core reset needs no crossing,
+because its core_clk half reads rst_core on the same clock, and the reg_clk
+side learns of the reset only through reg_error. The specified 8 cycles give
+rst_core high at 7 edges, 5 more than needed.
 
 9.3 Register reset length
 -------------------------
@@ -757,10 +758,10 @@ removed.
 Every register is a scan flop. There are 16 chains, from scan_in[k] to
 scan_out[k]. Chains 0 to 14 hold the core_clk registers, are stitched by
 region and placement, and are balanced. The elaborated RTL at LANES = 8 has
-6,257 core_clk registers, so each chain holds about 420 at most, and one load
-at 100 MHz takes about 4.2 us. Chain 15 holds the 89 reg_clk registers. In
-runs R08 and R10 the 6,216 core_clk scan flops as built fill chains 0 to 14 with 414
-or 415 each.
+6,257 core_clk registers, so each chain holds about 420 at most, and one
+load at 100 MHz takes about 4.2 us. Chain 15 holds the 89 reg_clk registers.
+In runs R08 and R10 the 6,216 core_clk scan flops as built fill chains 0 to
+14 with 414 or 415 each.
 
 No chain ends on the first stage of a synchronizer. That stage samples an
 asynchronous level in functional mode, and a chain output taken from it would
@@ -1037,8 +1038,8 @@ of signal pins above 300 ps. Its log gives the round.
    eco_slew pass 2 drivers 0 upsized 0
    eco mode func cells_changed 23 nets_rerouted 55
 
-The 16 threshold swaps and upsizes on the two failing paths gave +13.2 ps,
-and the 7 slew drivers were upsized one step each. Together the round
+The 16 edits (threshold swaps and upsizes) on the two failing paths gave
++13.2 ps, and the 7 slew drivers were upsized. Together the round
 changed 23 cells and rerouted 55 nets. A second extraction found nothing to
 fix in either mode, and the stage ended with "both modes clean after cycle
 2". Sign-off's worst setup path at SS runs from the dwell control
@@ -1084,8 +1085,8 @@ the present RTL at about 47%, which led to the outline of section 12.1.
 13.1 Structure
 --------------
 
-The grid uses the layers listed below, as built in run R08. Every strap is
-a VDD and VSS pair, and the pitch is that of the pairs.
+The grid uses the layers listed below, as built in runs R08 and R10. Every
+strap is a VDD and VSS pair, and the pitch is that of the pairs.
 
 =====  ===========  =========  =========  ==================================================
 Layer  Direction    Width      Pitch      Role
@@ -1110,13 +1111,13 @@ macros the straps take 4.4% of M5, 10.7% of M6 and 10.1% of M7.
 
 The strap pitch was derived from the static IR budget of 3% per rail before
 any layout run, from the power estimate below. The estimate is kept only as
-the basis of that sizing, and the measured power and drop of run R08 are
-given in section 13.4. The budget is taken at SS, 3% of 0.63 V or 18.9 mV,
-with the current of the block's power at 0.63 V. This is the harder case,
-since sign-off's analysis at the 0.7 V typical corner allows 21 mV for a
-smaller current. The block's power is estimated below from the planned cell
-counts and the requirement's macro figures. Energies are taken at 0.7 V from
-the kit's LVT Liberty.
+the basis of that sizing, and the measured power and drop of the release run
+R10 are given in section 13.4. The budget is taken at SS, 3% of 0.63 V or
+18.9 mV, with the current of the block's power at 0.63 V. This is the harder
+case, since sign-off's analysis at the 0.7 V typical corner allows 21 mV for
+a smaller current. The block's power is estimated below from the planned
+cell counts and the requirement's macro figures. Energies are taken at 0.7 V
+from the kit's LVT Liberty.
 
 ==================  ==========================================================  ========
 Part                Basis                                                       Power
@@ -1198,21 +1199,21 @@ cells, 4.98 uA/um2            0.27    0.67    0.38   0.43   0.52   0.60   2.86
 The worst drop, 7.0 mV under a weight SRAM, is 37% of the 18.9 mV budget.
 These figures are an estimate from a planned power and a uniform-current
 model. Section 13.4 compares them with sign-off's static IR analysis of run
-R08.
+R10.
 
 13.4 Measured power and IR drop
 -------------------------------
 
-Sign-off's static analysis of run R08 takes the power of the testbench's
-sustained workload at TT (0.7 V) and adds 4 mW for each 128x64 and 6 mW for
-each 256x64 macro to what the SRAMs' Liberty views state. The views are
-typical-only, so the SRAM power, and every current and drop below that rests
-on it, is an estimate. The activity comes from a simulation without cell
-delays, so glitch power is left out. The power is listed below beside the
-sizing estimate of section 13.2.
+Sign-off's static analysis of the release run R10 takes the power of the
+testbench's sustained workload at TT (0.7 V) and adds 4 mW for each 128x64
+and 6 mW for each 256x64 macro to what the SRAMs' Liberty views state. The
+views are typical-only, so the SRAM power, and every current and drop below
+that rests on it, is an estimate. The activity comes from a simulation
+without cell delays, so glitch power is left out. The power is listed below
+beside the sizing estimate of section 13.2.
 
 ==========================  =========================================  =======  ===============
-Part                        Basis                                      Run R08  Sizing estimate
+Part                        Basis                                      Run R10  Sizing estimate
 ==========================  =========================================  =======  ===============
 clock network               sign-off's clock group                     2.7 mW
 registers                   sign-off's sequential group                5.7 mW
@@ -1223,10 +1224,13 @@ covariance banks            2 x (6 mW + 0.33 mW from Liberty)          12.7 mW  
 block                                                                  53.7 mW  57.0 mW
 ==========================  =========================================  =======  ===============
 
+Run R08 gave the same figures to 0.1 mW.
+
 At 0.7 V the block draws 76.7 mA on each rail. The current densities that
 follow from the measured power are listed below. A region's density is its
 power over its area at 52% (section 12.4), which takes every region as
-placed at the mean density.
+placed at the mean density. The region powers are those of run R08, whose
+total equals that of run R10.
 
 =============================  ========  ==========  ==========  ============  ===============
 Load                           Power     Current     Area        Density       Sizing basis
@@ -1246,10 +1250,11 @@ taken at 0.63 V, where the 128x64 macro would draw 18.2 uA/um2, 3% above its
 basis. The block is fed from the chip's M8 straps, which are taken to cross
 the M7 straps every 21.6 um and to join them there. signoff/menai_hre.toml
 lists these feed points, written from the routed database by
-scripts/power_sources.py, with 104 on each rail. Each rail has 18 M7 straps
-crossed six times, and the four straps above the keep-out stop at its north
-side and miss the lowest crossing. The drops that sign-off found are listed
-below.
+scripts/power_sources.py, with 104 on each rail in runs R08 and R10. Each
+rail has 18 M7 straps crossed six times, and the four straps above the
+keep-out stop at its north side and miss the lowest crossing. The drops that
+sign-off found in run R10 are listed below. Run R08 gave the same worst
+drops at the same places.
 
 ======  ==========  ==================  ===============================================
 Rail    Worst drop  Share of 0.7 V      Place of the worst drop
@@ -1272,13 +1277,13 @@ are estimates, since they rest on the SRAMs' stated power.
 13.5 Cuts and edges
 -------------------
 
-Where a layer ends, at the keep-out or at the core edge, its last span is fed
-from one side only, and an end of length s drops j r s^2 / 2. The end
-therefore lies within half a pitch of a strap of the feeding layer, so that it
-drops no more than an interior span. The distances of run R08 are listed
-below, for the farther strap of each pair. Beside the keep-out, M7 is
-counted only from the straps that pass it, because those above it stop at
-its north side.
+Where a layer ends, at the keep-out or at the core edge, its last span is
+fed from one side only, and an end of length s drops j r s^2 / 2. The end
+therefore lies within half a pitch of a strap of the feeding layer, so that
+it drops no more than an interior span. The distances of runs R08 and R10
+are listed below, for the farther strap of each pair. Beside the keep-out,
+M7 is counted only from the straps that pass it, because those above it stop
+at its north side.
 
 =====  ====================================  =================  ========
 Layer  Edge                                  Distance           Rule
@@ -1297,11 +1302,12 @@ Three edges miss the rule. The last M6 pair lies 4.08 um below the core's
 north edge, so the M5 ends there drop up to 2.3 times an interior span. The
 M6 straps beside the keep-out end up to 9.02 um from the nearest M7 strap
 that passes it, and drop up to 2.8 times an interior M6 span. Sign-off's
-drops at these edges stay below those under the weight SRAMs. In run R08 it
-found at most 1.8 mV along the north edge between the macros, 4.5 mV beside
-the keep-out's west side and 1.9 mV beside its east side, and 6.1 mV on VSS
-just above its north side. The M7 straps above the keep-out stop at its
-north side, and the rows inside it are removed.
+drops at these edges stay below those under the weight SRAMs. In run R08,
+whose worst drops run R10 repeats, it found at most 1.8 mV along the north
+edge between the macros, 4.5 mV beside the keep-out's west side and 1.9 mV
+beside its east side, and 6.1 mV on VSS just above its north side. The M7
+straps above the keep-out stop at its north side, and the rows inside it are
+removed.
 
 13.6 Integration
 ----------------
