@@ -14,12 +14,10 @@ registers are specified in the Menai-HRE Specification and the Menai-HRE
 Interface. This document gives what the chip needs to place, feed, clock,
 reset and test the block, and the views that it receives.
 
-The measured figures come from the final database of commit 11450b4,
-through ``make views`` and its read-back (section 8), run on a copy of that
-database. Figures that rest on
-the SRAM views are estimates, because those views are typical only. Power
-and IR drop are marked "from the release run" until the sign-off run of the
-release gives them.
+The measured figures come from the release run R10, ``make signoff`` on a
+clean checkout of commit d1f8442, which built the views with ``make views``
+and read each one back (section 8). Figures that rest on the SRAM views are
+estimates, because those views are typical only.
 
 The key figures are listed below.
 
@@ -164,10 +162,10 @@ the specification's, so the block's total is an estimate.
 ===================================  =========================  ======================
 Figure                               Value                      Basis
 ===================================  =========================  ======================
-Power, func mode, workload           from the release run       estimate (SRAMs)
+Power, func mode, workload           53.7 mW                    estimate (SRAMs), R10
 SRAM part of the power               32 mW (5 x 4 and 2 x 6)    specification
 Power, shift mode                    not analysed
-Static IR drop, worse rail           from the release run       estimate (SRAMs)
+Static IR drop, worse rail           1.15% (8.0 mV, VDD)        estimate (SRAMs), R10
 Static IR drop limit                 3% per rail                specification
 ===================================  =========================  ======================
 
@@ -207,10 +205,10 @@ resting on the SRAM views are estimates.
 ==========  ======  =====================  ================
 Clock       Corner  Insertion, min to max  Model
 ==========  ======  =====================  ================
-core_clk    SS      237.3 to 285.0 ps      menai_hre_ss.lib
-core_clk    FF      157.7 to 189.1 ps      menai_hre_ff.lib
-reg_clk     SS      227.7 to 238.4 ps      menai_hre_ss.lib
-reg_clk     FF      143.6 to 151.3 ps      menai_hre_ff.lib
+core_clk    SS      239.1 to 286.9 ps      menai_hre_ss.lib
+core_clk    FF      158.6 to 190.3 ps      menai_hre_ff.lib
+reg_clk     SS      227.8 to 238.1 ps      menai_hre_ss.lib
+reg_clk     FF      143.7 to 150.9 ps      menai_hre_ff.lib
 ==========  ======  =====================  ================
 
 3.3 Port Budgets

@@ -3,16 +3,16 @@ menai_hre,bench_band_per_kcycle,1000
 menai_hre,bench_latency_cycles,7
 menai_hre,bench_sustained_end_ns,7694
 menai_hre,bench_sustained_start_ns,3840
-menai_hre,cell_area_um2,7782.64
-menai_hre,core_area_um2,24707.7
-menai_hre,die_area_um2,25410.7
+menai_hre,cell_area_um2,7855.38
+menai_hre,core_area_um2,22427.5
+menai_hre,die_area_um2,23097.6
 menai_hre,excepted_endpoints,172
 menai_hre,exceptions,16
-menai_hre,hold_slack_ns,-0.002423
+menai_hre,hold_slack_ns,0.006185
 menai_hre,max_delays_ns,7.106
 menai_hre,period_ns,0.941
-menai_hre,power_mw,52.7222
-menai_hre,setup_slack_ns,0.03538
+menai_hre,power_mw,53.7218
+menai_hre,setup_slack_ns,0.013224
 menai_hre,synth_cells,60586
 menai_hre,timed_endpoints,26434
-menai_hre,wire_length_um,357319
+menai_hre,wire_length_um,406402
