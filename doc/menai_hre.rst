@@ -26,7 +26,9 @@ than this document.
 The key figures are listed below. Each measured figure names the run that
 gave it, R01 for the first synthesis and R10 for the routed design as
 released. Run R10 is a clean checkout of commit d1f8442 built with ``make
-signoff``, and its sign-off gives SIGNOFF PASS with 29 checks passed. Run R08
+signoff``, and its sign-off at the release commit e230f12, which adds only
+records and documents, gives SIGNOFF PASS with 28 checks passed (the lock
+check does not apply in that checkout). Run R08
 (commit c6fb7b8, with its ECO stage run again at commit 11450b4) fixed the
 floorplan and the placement. Run R10 repeats the stages up to detailed
 placement unchanged, so the outline, placement, cell and region figures of

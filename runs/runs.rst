@@ -20,8 +20,9 @@ R04  detailed placement, LANES 8  7b8f03f   -0.4    -0.4          0, GR est.    
 R05  GDS, whole sign-off          8b3608a+  +30.8   0       -128  0           4    7,750 cells  58,959
 R06  GDS, whole sign-off          d62c951   +30.7   0       -39   0           0    7,785 cells  59,346
 R07  GDS, whole sign-off          c1cce0c   +35.4   0       -2.4  0           0    7,783 cells  59,314
-R08  GDS at 52%, sign-off        11450b4   +18.8   0       +5.5  0           2    7,855 cells  59,446
-R09  GDS, SIGNOFF PASS           25660da   +13.2   0       +6.2  0           0    7,855 cells  59,446
+R08  GDS at 52%, sign-off         11450b4   +18.8   0       +5.5  0           2    7,855 cells  59,446
+R09  GDS, SIGNOFF PASS            25660da   +13.2   0       +6.2  0           0    7,855 cells  59,446
+R10  release, clean checkout      e230f12   +13.2   0       +6.2  0           0    7,855 cells  59,446
 ===  ===========================  ========  ======  ======  ====  ==========  ===  ===========  ======
 
 R01 slack is with ideal clocks and no wires. R03 was run from commit
@@ -30,4 +31,5 @@ R03's overflow is the global placer's estimate, and R04's a global route of
 the legal placement that is not kept. Every placed figure has ideal clocks.
 From R05 on, slack and hold are sign-off's, the worst over both modes and the
 SS, TT and FF corners on extracted parasitics, and DRC counts the markers
-that sign-off judges.
+that sign-off judges. R10 was built from a clean checkout of d1f8442 and
+signed off at e230f12, which adds only records and documents.
