@@ -80,8 +80,8 @@ Closed at release 1.0:
   back by the tool that consumes it (`make views`).
 - The whole sign-off: SIGNOFF PASS with 28 checks passed in run R10 (29 in
   run R09 before it, with the lock check), in both modes at SS, TT and FF,
-  and `signoff run --release` (SIGNOFF PASS, 28 checks). runs/signoff.csv records the figures of run
-  R10.
+  and `signoff run --release` (SIGNOFF PASS, 28 checks). runs/signoff.csv
+  records the figures of run R10.
 - The project's own checks on the final database of run R10: the scan shift
   simulation of every chain, the floorplan check (utilization 51% to 53%,
   keep-out, pins, macros, supplies, SLVT share, layers and chains), the
@@ -92,8 +92,8 @@ empty):
 
 - The SRAM views are typical only, so slack through the SRAMs, their power
   and the IR drop are estimates.
-- The ECO stage repairs about 12 ps of setup on the dwell control's
-  first-sample broadcast into the lanes in every run (R08, R09). Placing
+- The ECO stage repairs 12 to 20 ps of setup on the dwell control's
+  first-sample broadcast into the lanes in every run (R08 to R10). Placing
   the dwell control between the correlator halves would shorten that path;
   it has not been tried.
 - Sign-off's DRC judges a sample of the die's windows (52 of 260 in run
