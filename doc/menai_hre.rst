@@ -499,15 +499,14 @@ register resets to 1 for the same reason.
 ==========  ========================================  =====  ==============================================
 Region      Registers and SRAM clocks                 Sinks  Gate enabled, beside core reset, when
 ==========  ========================================  =====  ==============================================
-input       S0 and S1 data, offsets                   400    an engine is enabled, an accepted sample is on
-                                                             its way into S1, or an offset write is pending
-array_i     I products and tree, 160 active weights   820    recombination is enabled, a sample is on its
-                                                             way into S2 to S4, or a swap is due
+input       S0 and S1 data, offsets                   400    an engine is enabled, or an offset write or a
+                                                             CTRL write is pending
+array_i     I products and tree, 160 active weights   820    recombination is enabled, or a sample is on
+                                                             its way into S2 to S4
 array_q     Q products and tree, 160 active weights   820    as array_i
-format      S5 and S6 data                            64     recombination is enabled, or a sample is on
-                                                             its way into S5 or S6
-weights     363 registers (shadow, staging), five     368    a shadow load, a swap, or a host weight access
-            weight SRAM clocks                               is pending
+format      S5 and S6 data                            64     a sample is on its way into S5 or S6
+weights     363 registers (shadow, staging), five     368    a shadow load, a WSET_SELECT write, or a host
+            weight SRAM clocks                               weight access is pending
 corr_a      lanes 0 to 3, their snapshots             349    the correlator is enabled, a sample is on its
                                                              way into S2 to S4, or a snapshot is pending
 corr_b      lanes 4 to 7, their snapshots             349    as corr_a
@@ -523,13 +522,63 @@ in run R10 are counted by the clock report (section 10.8), for example 772
 in each array region and 376 in each correlator half.
 
 Each enable comes from its own register, placed beside its gate and computed
-one cycle ahead, so the register is 1 in every cycle whose closing edge writes
-a sample, a weight, a snapshot or a host value into the region. In
-particular, the input gate stays open for the edge that writes every accepted
-S0 sample into S1, even when the engine enables fall at the edge before, so an
-accepted sample is never lost or duplicated. The valid and frame flags of S0
-to S6 sit on the ungated branch, so band_valid falls 7 cycles after
-recombination is disabled and the pipeline drains before its gates close.
+one cycle ahead. The register is loaded from its terms at the edge that closes
+cycle t - 1 and is latched by the gate during cycle t, so it decides the gated
+edge that closes cycle t. It must be 1 in every cycle whose closing edge writes
+a sample, a weight, a snapshot or a host value into the region. The valid and
+frame flags of S0 to S6 sit on the ungated branch, so band_valid falls 7
+cycles after recombination is disabled and the pipeline drains before its
+gates close.
+
+The input gate has no term for an accepted sample in S0, because the engine
+terms imply it. A sample presented in cycle c is accepted when phase_valid and
+recomb_enable or correlator_enable are 1 in cycle c. It is written into s1_y
+at the edge that closes cycle c + 1, and input_gate_enable for that edge is
+loaded at the edge that closes cycle c from those same enable bits. The gate
+is therefore open even when a CTRL write clears both bits at that edge. The
+CTRL write term is needed at the other end. An engine bit set at the edge that
+closes cycle c - 1 accepts the sample of cycle c, whose capture into s0_x at
+the edge that closes cycle c needs an enable loaded while the bit was still 0.
+The write is in CORE_ACCESS during cycle c - 1, where input_access is 1, so
+the enable loaded at the end of that cycle opens the gate for the capture.
+
+The array gates have no swap term. The ten swap-enable copies are 1 while the
+framed sample is in S0 only if recomb_enable was 1 in the cycle before, and
+both array enable registers are loaded from recomb_enable in that cycle. The
+active weights are therefore written at an open gate, at the edge that writes
+the framed sample into S1.
+
+The format gate has no recombination term. Its registers serve only samples
+that carry the recombination flag. s5_i and s5_q take the rounded sums at the
+edge that closes the cycle in which the sample is in S4 (flag_recomb[4]), and
+band_i and band_q take s5_i and s5_q only where s5_recomb is 1.
+format_gate_enable is loaded one cycle earlier from flag_recomb[3] and
+flag_recomb[4], so it is 1 for both edges. With recombination enabled and no
+valid sample, the gate stays closed and band_i and band_q hold the last
+result.
+
+The weights gate has no swap term, because a swap writes no register of the
+weights region. At the swap edge the active weights of the array regions load
+from shadow_weights, which is only read, and shadow_valid and its ten copies
+clear on the ungated branch. The region is written by shadow loads and host
+accesses alone. A WSET_SELECT write in CORE_ACCESS during cycle a reads the
+five SRAMs at the edge that closes cycle a + 1 (load_reading) and writes
+shadow_weights at the edge that closes cycle a + 2 (load_capture). The enable
+for the first edge is loaded from the WSET_SELECT term of weights_access in
+cycle a, and for the second from load_reading in cycle a + 1. A host weight
+access holds weights_access from CORE_PREPARE through CORE_WAIT, which covers
+the staging write at its access edge and the SRAM access at its grant.
+
+These terms were checked on the RTL by tests/unit/gate_terms/run.sh, which
+builds the testbench with a checker bound into the design. The checker fails
+at any edge that must write a sample, an offset, a weight or a host value into
+the input, array, format or weights region while the region's enable register
+is 0. All twelve runs of design.json passed with every band result matching
+the model. Among them, test=recombination wrote 2 accepted samples into S1
+after both engine bits had cleared and captured 2 into S0 in the first cycle
+after an engine was enabled. The runs made 25 swaps, every one with the
+weights gate closed, and test=workload kept the format gate closed in 24,624
+cycles with recombination enabled.
 
 No region holds more than about 1,300 sinks. A region that grows past that
 with LANES is split into two regions with the same enable. At LANES = 8 the

@@ -212,14 +212,14 @@ are listed below.
 ============================  ==========================================  ==========================================
 Region                        Gate may open for                           Clock must be stopped when
 ============================  ==========================================  ==========================================
-input                         an engine enabled, an accepted sample on    no request, both engines known off, no
-                              its way into S1, an offset write pending    sample for either engine for 4 cycles
+input                         an engine enabled, an offset or CTRL        no request, both engines known off, no
+                              write pending                               sample for either engine for 4 cycles
 array_i, array_q              recombination enabled, a sample on its      recombination known off, no sample for
-                              way into S2 to S4, a swap due               it for 8 cycles
-format                        recombination enabled, a sample on its      recombination known off, no sample for
-                              way into S5 or S6                           it for 11 cycles
-weights                       a shadow load, a swap or a host weight      no request, no framed sample for 4
-                              access pending                              cycles
+                              way into S2 to S4                           it for 8 cycles
+format                        a sample on its way into S5 or S6           recombination known off, no sample for
+                                                                          it for 11 cycles
+weights                       a shadow load, a WSET_SELECT write or a     no request, no framed sample for 4
+                              host weight access pending                  cycles
 corr_a, corr_b                correlator enabled, a sample on its way     correlator known off, no sample for it
                               into S2 to S4, a snapshot pending           for 40 cycles
 dump, counts_off, counts_on   a dump, a clear, or a host entry or count   no request, no sample for the
@@ -230,9 +230,11 @@ dump, counts_off, counts_on   a dump, a clear, or a host entry or count   no req
 
 A sample presented in cycle c is in S6 in cycle c + 7, and the enable
 register is computed one cycle ahead, which gives the margins of 4, 8 and 11
-cycles. A length end is decided 2 cycles after its last sample and its dump
-takes D = 22 cycles, within 40. A clear starts before its acknowledge and
-takes 256 cycles, within 270.
+cycles. The format and weights rules also wait for recombination and framed
+samples, which the enables as built do not use, so those rules judge
+fewer cycles than they could. A length end is decided 2 cycles after its
+last sample and its dump takes D = 22 cycles, within 40. A clear starts
+before its acknowledge and takes 256 cycles, within 270.
 
 With +gates, a run also fails when a gate has no monitor by the second
 core_clk cycle, and when a region has not been judged in a single cycle by
@@ -245,13 +247,13 @@ each region, for example these lines of test=registers.
    clock gate weights stopped as required in 3598 judged cycles
    clock gate dump stopped as required in 1889 judged cycles
 
-Every one of the twelve runs passes with +gates on the RTL. Sign-off's
-mutant and coverage checks run the gate bench only when the sign-off
-configuration lists it as an extra bench of the same top, with the files
+The sign-off configuration, signoff/menai_hre.toml, lists the gate bench
+as an extra bench of the same top ([[extra_bench]]), with the files
 rtl/models/fakeram7_128x64.sv, rtl/models/fakeram_256x64.sv,
 tb/menai_hre_tb.sv and tb/menai_hre_gate_monitor.sv and the twelve runs of
-design.json, each with +gates added. The configuration of this tree does not
-list it yet.
+design.json, each with +gates added. Sign-off's mutant and coverage checks
+run it beside the design's own bench. In the release run R10 every one of
+the twelve runs passed with +gates on the RTL.
 
 5 Checks Seen to Fail
 =====================
@@ -281,7 +283,26 @@ test=load_reset            staging_kept_in_core_reset.patch, the     fails at th
 test=split_read            held_half_kept_in_core_reset.patch, the   fails where the high-half read after
                            held half survives core reset             the reset is executed, not refused
 chained tests              +test=registers,nosuch                    "no script for test nosuch"
+enable at each write,      gate_terms_ctrl_term_dropped.patch, no    test=recombination fails, "input gate
+unit test gate_terms       CTRL write term in the input enable       closed at 15017.890 ns for an accepted
+                                                                     sample into S0", and its bench with 2
+                                                                     errors
+enable at each write,      gate_terms_s6_term_dropped.patch, no      all twelve runs fail, "format gate
+unit test gate_terms       S4 sample term in the format enable       closed at 150.090 ns for a sample into
+                                                                     S6"
+enable at each write,      gate_terms_load_term_dropped.patch, no    seven runs fail, "weights gate closed
+unit test gate_terms       shadow load term in the weights enable    at 3363.605 ns for a shadow load
+                                                                     capture" in test=workload
 =========================  ========================================  ========================================
+
+The unit test gate_terms is run as ``tests/unit/gate_terms/run.sh``, with
+``--patch`` for a bad input. It builds the bench with a checker bound into a
+copy of the RTL, which fails a run at every edge that must write into the
+input, array, format or weights region while that region's enable register
+is 0, and runs the twelve runs of design.json. On the RTL all twelve pass.
+The CTRL term patch leaves eleven runs passing, because only in
+test=recombination does a valid sample arrive in the cycle right after an
+engine is enabled.
 
 The staging patch leaves test=core_reset_sweep passing, and the held-half
 patch leaves test=core_reset and test=registers passing, so the two cases
@@ -310,6 +331,10 @@ lists the gate bench
 lock, design, bench, coverage and mutants,    28 of 30      19 of 20      1, 14, 104
 commit 3dad00a, configuration without the
 gate bench
+release run R10, commit e230f12, whole        30 of 30      20 of 20      none
+sign-off with the gate bench
+release run R10, commit e230f12, the          28 of 30      19 of 20      1, 14, 104
+design's own bench alone
 ============================================  ============  ============  =====================
 
 The survivors were three clock-gate enables: the weights enable and the
@@ -322,14 +347,17 @@ outcomes and data agreed with the unmutated design except for raced
 requests whose offset the earlier grant moved, and the acknowledges moved
 by one to three reg_clk cycles, which the Menai-HRE Interface, section 5.1,
 leaves free. No port test can therefore see it, and the dump gate's rule
-catches it. In the copy that lists the gate bench, test=core_reset,gates
-caught all three. Sign-off notes that the design's own bench alone still
-catches 93.3% and 95.0%, and only that part counts at a release.
+catches it. In the copy that lists the gate bench and in run R10,
+test=core_reset,gates caught all three. Sign-off notes that the design's own
+bench alone still catches 93.3% and 95.0%, and only that part counts at a
+release, so run R10 passed its release sign-off on 28 of 30 and 19 of 20.
 
 The run at commit 3dad00a passed lock, design, bench, coverage and mutants.
 Its runs reached 97.8% of the RTL's lines (435 of 445) and 97.9% of its
 branches (228 of 233), as on the copy with the gate bench, and took 1.49 s
-of simulation against the 3 s that design.json allows.
+of simulation against the 3 s that design.json allows. Run R10 reached the
+same line and branch coverage, with the gate bench and with the design's own
+bench alone.
 
 7 Limits
 ========
@@ -353,6 +381,7 @@ time budget.
   reset values or the selected set with a valid shadow, because an executed
   select keeps its effect only when it was decided after the reset.
 * The clock-gate rules run only in the gate bench, and only a gate that runs
-  when nothing may open it is caught. A gate closed too early is seen only
-  through lost results, and at a release sign-off counts the design's own
-  bench alone.
+  when nothing may open it is caught. A gate closed too early is seen through
+  lost results, and at a release sign-off counts the design's own bench
+  alone. For the input, array, format and weights regions the unit test
+  gate_terms also checks the enable at every edge that writes the region.

@@ -12,6 +12,24 @@ spef=${2:-}
 reports_dir=${REPORTS_DIR:-build/flow/reports}
 mkdir -p "$reports_dir" || exit 1
 
+# A path inside the project is printed from its root, any other path by its
+# file name, so that no output names a folder of the machine.
+root=$(pwd -P)
+shown_path() {
+  absolute=$(realpath -m "$1")
+  for link in *; do
+    [ -L "$link" ] || continue
+    target=$(realpath -m "$link")
+    case $absolute in
+      "$target"/*) echo "$link/${absolute#"$target"/}"; return ;;
+    esac
+  done
+  case $absolute in
+    "$root"/*) echo "${absolute#"$root"/}" ;;
+    *)         basename "$absolute" ;;
+  esac
+}
+
 status=0
 for corner in ss ff; do
   report=$reports_dir/clock_report_$corner.rpt
@@ -24,7 +42,7 @@ for corner in ss ff; do
   if [ -f "$report" ]; then
     cat "$report"
   else
-    echo "clock report at $corner: no report written, see $log"
+    echo "clock report at $corner: no report written, see $(shown_path "$log")"
     status=1
   fi
   echo

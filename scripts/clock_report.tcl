@@ -57,15 +57,36 @@ foreach name {CORNER ODB} {
 set corner [string tolower $::env(CORNER)]
 set database [file normalize $::env(ODB)]
 set spef [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne "" ? [file normalize $::env(SPEF)] : ""}]
-cd [file dirname [file normalize [info script]]]/..
+set root [file dirname [file dirname [file normalize [info script]]]]
+cd $root
 set sdc_file constraints/func.sdc
+
+# Project folders reached through a link, such as build/, are matched by their
+# target, because file normalize resolves the link.
+set project_prefixes {}
+foreach link [glob -nocomplain -types l -directory $root *] {
+  lappend project_prefixes [file dirname [file normalize [file join $link .anchor]]] "[file tail $link]/"
+}
+lappend project_prefixes $root ""
+
+# A path inside the project is printed from its root, any other path by its
+# file name, so that the report names no folder of the machine that made it.
+proc shown_path {path} {
+  set absolute [file normalize $path]
+  foreach {prefix shown} $::project_prefixes {
+    if {[string first "$prefix/" $absolute] == 0} {
+      return $shown[string range $absolute [string length "$prefix/"] end]
+    }
+  }
+  return [file tail $absolute]
+}
 
 say "Clock report of menai_hre at the $corner corner"
 say ""
-say [format "%-12s %s" database $::env(ODB)]
+say [format "%-12s %s" database [shown_path $database]]
 foreach file [list $database $sdc_file {*}[expr {$spef ne "" ? [list $spef] : {}}]] {
   if {![file isfile $file]} {
-    stop inputs "$file does not exist"
+    stop inputs "[shown_path $file] does not exist"
   }
 }
 
@@ -85,7 +106,7 @@ foreach vt {LVT RVT SLVT} {
       }
     }
     if {[llength $found] != 1} {
-      stop libraries "[llength $found] files for $group $vt at corner $corner in $lib_dir"
+      stop libraries "[llength $found] files for $group $vt at corner $corner in the platform's lib/NLDM"
     }
     lappend lib_files {*}$found
   }
@@ -93,7 +114,7 @@ foreach vt {LVT RVT SLVT} {
 lappend lib_files $lib_dir/fakeram7_128x64.lib $lib_dir/fakeram_256x64.lib
 foreach file $lib_files {
   if {![file isfile $file] || [catch {read_liberty $file} message]} {
-    stop libraries "cannot read $file"
+    stop libraries "cannot read [shown_path $file]"
   }
 }
 if {[llength [get_libs *]] != [llength $lib_files]} {
@@ -106,7 +127,8 @@ say [format "%-12s %d files, %s" liberty [llength $lib_files] "LVT RVT SLVT [str
 # ============================================================================
 
 if {[catch {read_db $database} message]} {
-  stop database "cannot read $database: $message"
+  puts stderr $message
+  stop database "cannot read [shown_path $database], see the session log"
 }
 
 # Every cell that is not physical only must have a timing view.
@@ -127,14 +149,16 @@ if {[llength $unresolved]} {
 # With clock_tree_built set, func.sdc propagates every clock.
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc_file} message]} {
-  stop constraints "cannot read $sdc_file: $message"
+  puts stderr $message
+  stop constraints "cannot read $sdc_file, see the session log"
 }
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 if {$spef ne ""} {
   if {[catch {read_spef $spef} message]} {
-    stop parasitics "cannot read $spef: $message"
+    puts stderr $message
+    stop parasitics "cannot read [shown_path $spef], see the session log"
   }
-  say [format "%-12s %s" parasitics "extracted, $spef"]
+  say [format "%-12s %s" parasitics "extracted, [shown_path $spef]"]
 } else {
   estimate_parasitics -placement
   say [format "%-12s %s" parasitics "estimated from placement with the layer RC of the platform setRC.tcl, no SPEF given"]
