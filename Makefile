@@ -22,9 +22,10 @@ TOOLS       = $(shell yosys -V) $(shell openroad -version)
 
 .PHONY: all synth floorplan power_grid scan gates global_place scan_chains repair detail_place place
 .PHONY: cts balance cts_repair shift_hold global_route detail_route eco final gds views
+.PHONY: lp gds_lp views_lp
 .PHONY: check ci check-bench check-flow check-floorplan check-early signoff clean FORCE
 
-all: gds views
+all: gds views views_lp
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -154,6 +155,57 @@ $(VIEWS) &: $(VIEWS_DIR)/6_views.key
 	done
 	$(VIEW_ENV) flow/scripts/views_check.sh $(VIEWS_DIR) $(VIEW_SOURCE) | tee $(VIEW_LOGS)/6_views_check.log
 
+# ----------------------------------------------------------------------------
+# Release 1.1: leakage recovery ECO
+# ----------------------------------------------------------------------------
+
+# The ECO starts from the frozen flow's final database and swaps threshold
+# flavours only, so the frozen stages above stay as released. The setup floor
+# is release 1.0's worst slack of 13.2 ps plus the 5.1 ps guard band derived
+# in section 14.3 of the specification.
+LP_START    ?= $(FLOW)/6_final.odb
+LP           = build/lp
+LP_FLOOR_PS  = 18.3
+LP_SCRIPTS   = eco/leakage_recovery.sh eco/leakage_table.py eco/lp_session.tcl eco/lp_procs.tcl \
+               eco/lp_recover.tcl eco/lp_check.tcl eco/lp_apply.tcl scripts/clock_network.tcl \
+               flow/scripts/eco_extract.tcl
+LP_ENV       = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FUNC_SDC=constraints/func.sdc \
+               SHIFT_SDC=constraints/shift.sdc NUM_THREADS=$(THREADS) LP_START=$(LP_START) \
+               LP_DIR=$(LP) LP_FLOOR_PS=$(LP_FLOOR_PS)
+
+$(STAMPS)/lp.key: FORCE | $(LP_START)
+	@$(STAMP) $@ $(LP_START) $(LP_SCRIPTS) $(HELPERS) $(SDC_FILES) --setting '$(LP_ENV)' --setting "$(TOOLS)"
+
+$(LP)/6_final.odb $(LP)/6_final.def $(LP)/6_final.v &: $(STAMPS)/lp.key
+	rm -f $(LP)/6_final.odb $(LP)/6_final.def $(LP)/6_final.v
+	mkdir -p $(LP)/logs
+	$(LP_ENV) eco/leakage_recovery.sh | tee $(LP)/logs/leakage_recovery.log
+
+$(LP)/6_final.gds: $(LP)/6_final.def flow/scripts/stream_gds.sh
+	rm -f $@
+	flow/scripts/stream_gds.sh $(LP)/6_final.def $@ > $(LP)/logs/6_gds.log 2>&1 || { tail -n 40 $(LP)/logs/6_gds.log; exit 1; }
+
+# The views of 1.1 come from the same rules as 1.0's. write_timing_model
+# gives no leakage, so each Liberty view gets the block's leakage at its
+# corner, and the abstract must equal release 1.0's.
+LP_LEAKAGE_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FUNC_SDC=constraints/func.sdc NUM_THREADS=$(THREADS)
+
+lp:      $(LP)/6_final.odb
+gds_lp:  $(LP)/6_final.gds
+views_lp: $(LP)/6_final.gds views
+	$(MAKE) --no-print-directory views VIEW_SOURCE=$(LP) VIEWS_DIR=$(LP)
+	for corner in $(VIEW_CORNERS); do \
+	    lib=$(LP)/menai_hre_$$corner.lib; \
+	    if grep -q cell_leakage_power $$lib; then continue; fi; \
+	    report=$(LP)/reports/leakage_$$corner.txt; \
+	    log=$(LP)/logs/6_views_leakage_$$corner.log; \
+	    $(LP_LEAKAGE_ENV) VIEW_CORNER=$$corner LEAKAGE_DATABASE=$(LP)/6_final.odb \
+	        LEAKAGE_SPEF=$(LP)/menai_hre.spef LEAKAGE_REPORT=$$report \
+	        $(OPENROAD) eco/liberty_leakage.tcl > $$log 2>&1 || { tail -n 40 $$log; exit 1; }; \
+	    $(PYTHON) eco/liberty_leakage.py --report $$report $$lib || exit 1; \
+	done
+	$(PYTHON) eco/compare_lef.py $(FLOW)/menai_hre.lef $(LP)/menai_hre.lef | tee $(LP)/logs/6_views_lef.log
+
 floorplan:    $(FLOW)/2_1_floorplan.odb
 power_grid:   $(FLOW)/2_2_power_grid.odb
 scan:         $(FLOW)/2_3_scan.odb
@@ -195,6 +247,7 @@ check-bench:
 check-own:
 	tests/fourstate/run.sh
 	tests/unit/count_hold/run.sh
+	tests/unit/gate_terms/run.sh
 
 # The flow runs through detailed placement, so that the floorplan check sees
 # legal cells with their supplies connected and the early check sees the
@@ -220,13 +273,20 @@ check-early: $(FLOW)/3_5_detail_place.odb
 # at the end if any of them failed.
 SIGNOFF_OUT = build/signoff/menai_hre
 
+SIGNOFF_LP  = build/signoff/menai_hre_lp
+
 signoff: all
 	@failed=""; \
 	signoff run signoff/menai_hre.toml || failed="$$failed signoff"; \
 	tests/scan_shift/run.sh $(FLOW)/6_final.odb || failed="$$failed scan_shift"; \
 	tests/fourstate/run.sh || failed="$$failed fourstate"; \
+	tests/unit/gate_terms/run.sh || failed="$$failed gate_terms"; \
 	scripts/clock_report.sh $(FLOW)/6_final.odb $(SIGNOFF_OUT)/parasitics/SS.spef || failed="$$failed clock_report"; \
 	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(FLOW)/6_final.odb || failed="$$failed floorplan"; \
+	signoff run signoff/menai_hre_lp.toml || failed="$$failed signoff_lp"; \
+	tests/scan_shift/run.sh $(LP)/6_final.odb || failed="$$failed scan_shift_lp"; \
+	REPORTS_DIR=$(LP)/reports scripts/clock_report.sh $(LP)/6_final.odb $(SIGNOFF_LP)/parasitics/SS.spef || failed="$$failed clock_report_lp"; \
+	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(LP)/6_final.odb || failed="$$failed floorplan_lp"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 clean:

@@ -1,0 +1,303 @@
+# ============================================================================
+# lp_procs.tcl   Helpers of the leakage recovery ECO
+# ============================================================================
+
+# ============================================================================
+# Names and flavours
+# ============================================================================
+
+proc flavour_of {master} {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour]} {
+    return $flavour
+  }
+  return ""
+}
+
+proc with_flavour {master flavour} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master "_ASAP7_75t_$flavour" twin
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+# Regions of the specification's section 10.2, taken from the unit that
+# holds the cell. Cells of the top level and of the small units count as
+# "other".
+proc region_of {name} {
+  foreach {pattern region} {
+    u_array_i/*                   array_i
+    u_array_q/*                   array_q
+    u_covariance/u_counts_on/*    counts_on
+    u_covariance/u_counts_off/*   counts_off
+    u_covariance/g_lane\[0\]*     corr_a
+    u_covariance/g_lane\[1\]*     corr_a
+    u_covariance/g_lane\[2\]*     corr_a
+    u_covariance/g_lane\[3\]*     corr_a
+    u_covariance/g_lane\[4\]*     corr_b
+    u_covariance/g_lane\[5\]*     corr_b
+    u_covariance/g_lane\[6\]*     corr_b
+    u_covariance/g_lane\[7\]*     corr_b
+    u_covariance/u_dump/*         dump
+    u_covariance/u_bank_*         dump
+    u_input_stage/*               input
+    u_weight_store/*              weights
+    u_output_formatter/*          format
+  } {
+    if {[string match $pattern $name]} {
+      return $region
+    }
+  }
+  return other
+}
+
+# ============================================================================
+# Swap lists
+# ============================================================================
+
+# A swap list holds one line per changed cell: instance, new master.
+proc read_swaps {path} {
+  set swaps [dict create]
+  if {![file exists $path]} {
+    return $swaps
+  }
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] == 2} {
+      dict set swaps [lindex $line 0] [lindex $line 1]
+    } elseif {[string trim $line] ne ""} {
+      error "unparsed swap line: $line"
+    }
+  }
+  close $channel
+  return $swaps
+}
+
+proc write_swaps {path swaps} {
+  set channel [open $path w]
+  dict for {name master} $swaps {
+    puts $channel [list $name $master]
+  }
+  close $channel
+}
+
+# Names are the timer's, without the database's escapes, and are looked up
+# exactly, since their brackets would read as patterns.
+proc cell_of {name} {
+  set cell [sta::find_instance $name]
+  if {$cell eq "NULL" || $cell eq ""} {
+    error "instance $name not found"
+  }
+  return $cell
+}
+
+proc plain_name {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
+proc swap_cell {name master} {
+  set cell [cell_of $name]
+  set old [[ord::get_db] findMaster [get_property $cell ref_name]]
+  set new [[ord::get_db] findMaster $master]
+  if {$new eq "NULL"} {
+    error "no master $master"
+  }
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    error "$master differs in size from [$old getName]"
+  }
+  replace_cell $cell $master
+}
+
+# ============================================================================
+# Cells the ECO keeps
+# ============================================================================
+
+# The clock network, and the port registers with every cell between them and
+# their ports. scan_en and test_mode reach every scan flop and select the
+# mode, so their cones are left out.
+proc kept_cells {} {
+  lassign [clock_network] clock_cells register_pins macro_pins
+  set kept $clock_cells
+  set ports 0
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {core_clk reg_clk scan_clk scan_en test_mode VDD VSS}} {
+      continue
+    }
+    foreach cell [get_fanout -from $port -flat -only_cells] {
+      dict set kept [get_full_name $cell] port
+    }
+    incr ports
+  }
+  foreach port [all_outputs] {
+    foreach cell [get_fanin -to $port -flat -only_cells] {
+      set name [get_full_name $cell]
+      if {![dict exists $clock_cells $name]} {
+        dict set kept $name port
+      }
+    }
+    incr ports
+  }
+  # Input delays taken from a register's clock pin move with that pin's
+  # leaf, so every flop on such a leaf keeps its cell.
+  set channel [file tempfile sdc_file]
+  close $channel
+  write_sdc $sdc_file
+  set channel [open $sdc_file]
+  set text [read $channel]
+  close $channel
+  file delete $sdc_file
+  set leaves 0
+  foreach {match reference} [regexp -all -inline -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    set net [get_nets -quiet -of_objects [endpoint_object $reference]]
+    if {$net eq ""} {
+      continue
+    }
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      dict set kept [get_full_name [get_cells -of_objects $load]] reference
+    }
+    incr leaves
+  }
+  puts [format "lp kept reference_pin_leaves %d" $leaves]
+  puts [format "lp kept clock_cells %d register_clock_pins %d sram_clock_pins %d port_cells %d ports %d" \
+    [dict size $clock_cells] $register_pins $macro_pins [expr {[dict size $kept] - [dict size $clock_cells]}] $ports]
+  return [list $kept $register_pins $macro_pins]
+}
+
+# ============================================================================
+# Timing
+# ============================================================================
+
+proc cell_slack {name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [cell_of $name]] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc cell_delay {name} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [cell_of $name] -filter "direction == output"] {
+    foreach edge [get_timing_edges -to $pin] {
+      foreach property {delay_max_rise delay_max_fall} {
+        set delay [get_property $edge $property]
+        if {[string is double -strict $delay] && $delay > $worst} {
+          set worst $delay
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+proc output_slew {name} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [cell_of $name] -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Endpoints are register and SRAM data pins and output ports.
+proc endpoint_pins {} {
+  set pins [all_registers -data_pins]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [cell_of [plain_name $inst]] -filter "direction == input"] {
+        if {![get_property $pin is_register_clock]} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  return [concat $pins [all_outputs]]
+}
+
+proc endpoint_slacks {kind} {
+  set slacks [dict create]
+  foreach pin [endpoint_pins] {
+    set slack [get_property $pin [expr {$kind eq "setup" ? "slack_max" : "slack_min"}]]
+    if {[string is double -strict $slack]} {
+      dict set slacks [get_full_name $pin] $slack
+    }
+  }
+  return $slacks
+}
+
+# Swapped cells on the worst path to an endpoint, and on its nets as loads,
+# since a load's pin capacitance changes with its flavour.
+proc endpoint_object {name} {
+  # Brackets of an instance name are escaped, those of a bus bit are not.
+  set escaped [string map {[ \\[ ] \\]} $name]
+  set object [get_pins -quiet $escaped]
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  if {$object eq ""} {
+    regexp {^(.*)/([^/]+)$} $name -> cell pin
+    set object [get_pins -quiet "[string map {[ \\[ ] \\]} $cell]/$pin"]
+  }
+  if {[llength $object] != 1} {
+    error "endpoint $name matches [llength $object] objects"
+  }
+  return $object
+}
+
+proc swapped_on_path {endpoint kind swaps} {
+  set found {}
+  set delay [expr {$kind eq "setup" ? "max" : "min"}]
+  set object [endpoint_object $endpoint]
+  set path [lindex [find_timing_paths -path_delay $delay -to $object -group_path_count 1] 0]
+  if {$path eq ""} {
+    return $found
+  }
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {![string match *_p_Pin $pin]} {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $swaps $cell]} {
+      lappend found $cell
+    }
+    if {[get_property $pin direction] eq "output" && [get_nets -quiet -of_objects $pin] ne ""} {
+      foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        set other [get_full_name [get_cells -of_objects $load]]
+        if {[dict exists $swaps $other]} {
+          lappend found $other
+        }
+      }
+    }
+  }
+  # The clock nets of the launch and capture registers carry the flops
+  # swapped beside them.
+  set registers {}
+  if {[string match *_p_Pin $object]} {
+    lappend registers [get_cells -of_objects $object]
+  }
+  set start [get_property $path startpoint]
+  if {[string match *_p_Pin $start]} {
+    lappend registers [get_cells -of_objects $start]
+  }
+  foreach cell $registers {
+    if {[dict exists $swaps [get_full_name $cell]]} {
+      lappend found [get_full_name $cell]
+    }
+    foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+      foreach load [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == input"] {
+        set other [get_full_name [get_cells -of_objects $load]]
+        if {[dict exists $swaps $other]} {
+          lappend found $other
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
