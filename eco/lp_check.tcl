@@ -24,10 +24,14 @@ dict for {name master} $swaps {
   swap_cell $name $master
 }
 
+# A fall of up to 5 fs counts as none. After the incremental updates of a
+# round, one endpoint read 2 fs low with every swap of its unit undone.
+set tolerance_ps 0.005
+
 proc failures {} {
   set failing {}
   dict for {endpoint slack} [endpoint_slacks $::kind] {
-    if {$slack < [dict get $::bounds $endpoint] - 0.0005} {
+    if {$slack < [dict get $::bounds $endpoint] - $::tolerance_ps} {
       lappend failing [list $endpoint [expr {$slack - [dict get $::bounds $endpoint]}]]
     }
   }
