@@ -285,3 +285,65 @@ S3      fixed             test=core_reset, test=registers
 S4      fixed             test=dwells
 S5      already handled   test=recombination
 ======  ================  ==============================================
+
+3 Release 1.1 Plan Cases
+========================
+
+The plan of the leakage recovery ECO (release 1.1) was read against the
+released design of run R10 before the ECO was written. Each case below was
+fixed in the plan, and the last column names the run or check that covers
+it. The figures are those of the release run R11 (runs/r11_release.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix and coverage
+   * - P1
+     - A recovery stage placed ahead of the fill stage, which opens the ECO
+       stage's database by file name, is read by nothing, so GDS, views and
+       sign-off carry release 1.0's cells.
+     - high
+     - The ECO has its own target (make lp) and folder (build/lp), its start
+       is the variable LP_START, and GDS, views and the ECO's sign-off read
+       build/lp. Covered by the flavour counts of the power report on the
+       signed-off database of run R11 against the ECO's log.
+   * - P2
+     - A rule of "every path a guard above zero" rejects every swap, since
+       release 1.0's hold is +6.2 ps, and a recovery that pushes many paths
+       to exactly +13.2 ps in its own timing leaves some below it at
+       sign-off.
+     - high
+     - Setup floor at release 1.0's worst plus a guard band derived endpoint
+       by endpoint (Specification 14.3), and hold at FF held at each
+       endpoint's start value. Covered by sign-off's slack on
+       signoff/menai_hre_lp.toml in run R11.
+   * - P3
+     - The SRAM views are typical only and state one leakage at every
+       corner, so a 40% cut of the total would need most cells at RVT, and
+       the SS and FF rows would show a typical figure.
+     - medium
+     - The target and the comparison are on standard-cell leakage, and the
+       SRAMs stand on a line of their own, marked estimate. Covered by the
+       power report's layout and its baseline on release 1.0 (run R11).
+   * - P4
+     - Clock pins carry no data slack, so a slack-ordered swap takes the
+       large SLVT clock buffers first and moves region insertion by tens of
+       ps.
+     - high
+     - The untouchable set is every cell from core_clk, reg_clk and scan_clk
+       to the register and SRAM clock pins (scripts/clock_network.tcl), with
+       its 6,305 register and 7 SRAM clock pins equal to the clock report's
+       count. Covered by [frozen] clock_tree and the clock report at SS and
+       FF of run R11.
+   * - P5
+     - With [frozen] started from the same build's own ECO stage, a change
+       that rebuilds everything would still pass.
+     - medium
+     - The frozen flow's scripts stay as released, [frozen] starts from its
+       final database, and the LEF is compared with release 1.0's in make
+       views_lp. Covered by [frozen] on the ECO configuration, sign-off's
+       record on the frozen configuration and the LEF comparison of run R11.

@@ -1370,3 +1370,95 @@ north and south edges alone, the 18 M7 straps of a rail would carry the
 block's current over the 120.15 um of the die. With the measured 53.7 mW
 taken at 0.63 V (85.3 mA), they would drop about 52 mV, nearly three times
 the block's budget.
+
+14 Leakage Recovery ECO
+=======================
+
+14.1 What the ECO changes and keeps
+-----------------------------------
+
+Release 1.1 is release 1.0 with cells moved to higher-threshold flavours of
+the same footprint. The frozen flow's RTL, constraints and scripts are
+unchanged, so make still builds the release 1.0 database
+(build/flow/6_final.odb), and eco/leakage_recovery.sh (make lp) starts from
+it, named by the variable LP_START, and writes build/lp. The LVT, RVT and
+SLVT versions of an ASAP7 cell share size and pin shapes, so a swap moves no
+cell and no wire, and only the GDS changes below M1. Outline, pins, clock
+tree and the LEF abstract stay as released, which makes 1.1 a drop-in
+replacement. signoff/menai_hre_lp.toml judges build/lp with the same locked
+limits and a [frozen] table started from the release 1.0 database, which
+keeps logic, placement, pins, pin order, outline, the clock tree and the
+wires and vias of M1 to M7.
+
+The ECO keeps the cells of three groups:
+
+- the clock network, every cell from core_clk, reg_clk and scan_clk through
+  buffers, inverters, the root multiplexers and the regional gates to the
+  register and SRAM clock pins, traced on the database by
+  scripts/clock_network.tcl (500 cells, 6,305 register and 7 SRAM clock
+  pins, which equals the clock report's 6,223 core_clk sinks with the seven
+  SRAMs plus 89 reg_clk registers);
+- the port cones, every cell from a data, reset or scan input to its first
+  registers and from the last registers to each output, those registers
+  included, so the block's port arcs stay as released (1,327 cells over 281
+  ports; scan_en and test_mode are left out because they reach every scan
+  flop);
+- the flops on a clock leaf that serves as the reference pin of an input
+  delay, since their clock pin load moves that reference.
+
+Every other standard cell with an RVT twin is a candidate.
+
+14.2 Threshold plan
+-------------------
+
+At SS an SLVT cell leaks about 6 times its LVT twin and 40 times its RVT
+twin (section 14.5 gives the measured split), so the ECO takes each
+candidate to RVT where timing allows and to LVT where only that fits. A
+candidate's margin is its worst setup slack at SS in func mode less the
+floor of section 14.3. Its cost is its slowest arc delay times the ratio of
+the twins' table delays at 40 ps input slew and 11.52 fF less one, from the
+kit's SS Liberty (eco/leakage_table.py). Each round takes the 5,000
+candidates with the highest leakage saved per ps of cost whose cost fits the
+margin, re-times on the extracted parasitics, and undoes, lowest ratio
+first, the swaps on every path that has fallen below its bound. A swap
+whose driver then exceeds 300 ps of slew goes back too. Rounds repeat until
+one keeps fewer than 100 swaps.
+
+Each mode and corner then judges the result in a session of its own (func
+and shift, SS for setup and FF for hold): setup may not fall below the floor
+or below the start value where that is lower, and hold at FF may not fall
+below each endpoint's value on the release 1.0 database, to within 5 fs. A
+higher threshold only slows a data path, so a hold fall comes from a load,
+slew or clock-pin capacitance change beside the path. The check reverts the
+swaps on the failing path, on its nets as loads and on the clock leaves of
+its launch and capture registers, then those in its fan-in, then those of
+its unit, and runs again until no endpoint fails. Slew and capacitance
+violations may not grow.
+
+14.3 Guard band
+---------------
+
+The floor is release 1.0's worst setup slack of 13.2 ps plus a guard band
+for the difference between the ECO's own timing and sign-off's. The band was
+measured on the release 1.0 database of run R10 by eco/guard_band.tcl and
+eco/guard_band.py, endpoint by endpoint. The ECO's side is its own session
+(flow libraries, flow constraints, the flow's extraction of the database).
+Sign-off's side reads sign-off's Liberty copies, its SS extraction and the
+effective constraints that it wrote for the mode. The worst endpoint reads
+13.224 ps on both sides. The differences are listed below.
+
+=====  ===================  ==============  ============================  ================
+Mode   Endpoints timed      Differing       ECO above sign-off, at most   ECO below, at most
+=====  ===================  ==============  ============================  ================
+func   13,207 of 19,512     295             5.095 ps                      5.095 ps
+shift  867 of 19,512        14              0.000 ps                      0.001 ps
+=====  ===================  ==============  ============================  ================
+
+Every difference in func mode is 5.095 ps on a path from or to a port whose
+input or output delay refers to a register clock pin (84 ports and 211
+registers behind them), which the ECO does not touch. The band is the
+largest amount by which the ECO's timing is optimistic anywhere, 5.1 ps, so
+the floor is 18.3 ps (LP_FLOOR_PS in the Makefile). In shift mode sign-off
+also times 12,340 functional endpoints that the flow's shift constraints
+leave untimed. Their setup slack is over 6 ns, and their hold paths are the
+functional ones that the func-mode check judges.

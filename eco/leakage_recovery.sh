@@ -50,7 +50,7 @@ for cycle in 1 2 3; do
         break
     fi
     echo "lp: cycle $cycle reverts $(wc -l < "$LP_DIR/reverts.txt") swaps"
-    awk 'NR == FNR { reverted[$1] = 1; next } !($1 in reverted)' "$LP_DIR/reverts.txt" "$LP_SWAPS" > "$LP_SWAPS.new"
+    awk -F '\t' 'NR == FNR { reverted[$1] = 1; next } !($1 in reverted)' "$LP_DIR/reverts.txt" "$LP_SWAPS" > "$LP_SWAPS.new"
     mv "$LP_SWAPS.new" "$LP_SWAPS"
     if [[ $cycle == 3 ]]; then
         echo "lp: the checks did not settle in three cycles"

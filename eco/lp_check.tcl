@@ -40,31 +40,39 @@ proc failures {} {
 
 set first [failures]
 set reverts {}
-for {set pass 1} {$pass <= 20} {incr pass} {
+set level [dict create]
+for {set pass 1} {$pass <= 40} {incr pass} {
   set failing [failures]
   if {[llength $failing] == 0} {
     break
   }
-  set reverted 0
-  foreach entry $failing {
-    if {[catch {swapped_on_path [lindex $entry 0] $kind $swaps} names]} {
-      puts "lp check no path attribution at [lindex $entry 0]: $names"
-      set names {}
-    }
 
-    # A fall that nothing near the path explains sends back the swaps in
-    # the endpoint's fan-in.
-    if {[llength $names] == 0} {
-      foreach cell [get_fanin -to [endpoint_object [lindex $entry 0]] -flat -only_cells] {
+  # Each failing endpoint widens its search by one step a pass: the
+  # suspects of lp_procs.tcl, then its fan-in, then its unit.
+  set reverted 0
+  set open 0
+  foreach entry $failing {
+    set endpoint [lindex $entry 0]
+    set step [expr {[dict exists $level $endpoint] ? [dict get $level $endpoint] : 0}]
+    dict set level $endpoint [expr {$step + 1}]
+    if {$step > 5} {
+      continue
+    }
+    incr open
+    set names {}
+    if {$step <= 3} {
+      if {[catch {suspects $endpoint $kind $swaps $step} names]} {
+        puts "lp check no path attribution at $endpoint: $names"
+        set names {}
+      }
+    } elseif {$step == 4} {
+      foreach cell [get_fanin -to [endpoint_object $endpoint] -flat -only_cells] {
         if {[dict exists $swaps [get_full_name $cell]]} {
           lappend names [get_full_name $cell]
         }
       }
-    }
-
-    # Then the swaps of the endpoint's own unit go back.
-    if {[llength $names] == 0} {
-      set unit [file dirname [file dirname [lindex $entry 0]]]
+    } else {
+      set unit [file dirname [file dirname $endpoint]]
       foreach name [dict keys $swaps] {
         if {[string first "$unit/" $name] == 0} {
           lappend names $name
@@ -72,14 +80,16 @@ for {set pass 1} {$pass <= 20} {incr pass} {
       }
     }
     foreach name $names {
-      swap_cell $name [dict get $original $name]
-      dict unset swaps $name
-      lappend reverts $name
-      incr reverted
+      if {[dict exists $swaps $name]} {
+        swap_cell $name [dict get $original $name]
+        dict unset swaps $name
+        lappend reverts $name
+        incr reverted
+      }
     }
   }
   puts [format "lp check pass %d failing %d reverted %d" $pass [llength $failing] $reverted]
-  if {$reverted == 0} {
+  if {$open == 0} {
     foreach entry [lrange $failing 0 9] {
       puts [format "lp check unrepaired %s by %.3f ps" {*}$entry]
     }

@@ -55,7 +55,8 @@ proc region_of {name} {
 # Swap lists
 # ============================================================================
 
-# A swap list holds one line per changed cell: instance, new master.
+# A swap list holds one line per changed cell, instance and new master
+# apart by a tab.
 proc read_swaps {path} {
   set swaps [dict create]
   if {![file exists $path]} {
@@ -63,8 +64,9 @@ proc read_swaps {path} {
   }
   set channel [open $path]
   while {[gets $channel line] >= 0} {
-    if {[llength $line] == 2} {
-      dict set swaps [lindex $line 0] [lindex $line 1]
+    set fields [split $line \t]
+    if {[llength $fields] == 2} {
+      dict set swaps [lindex $fields 0] [lindex $fields 1]
     } elseif {[string trim $line] ne ""} {
       error "unparsed swap line: $line"
     }
@@ -76,7 +78,7 @@ proc read_swaps {path} {
 proc write_swaps {path swaps} {
   set channel [open $path w]
   dict for {name master} $swaps {
-    puts $channel [list $name $master]
+    puts $channel "$name\t$master"
   }
   close $channel
 }
@@ -231,32 +233,33 @@ proc endpoint_slacks {kind} {
   return $slacks
 }
 
-# Swapped cells on the worst path to an endpoint, and on its nets as loads,
-# since a load's pin capacitance changes with its flavour.
-proc endpoint_object {name} {
-  # Brackets of an instance name are escaped, those of a bus bit are not.
-  set escaped [string map {[ \\[ ] \\]} $name]
-  set object [get_pins -quiet $escaped]
-  if {$object eq ""} {
-    set object [get_ports -quiet $name]
-  }
-  if {$object eq ""} {
-    regexp {^(.*)/([^/]+)$} $name -> cell pin
-    set object [get_pins -quiet "[string map {[ \\[ ] \\]} $cell]/$pin"]
-  }
-  if {[llength $object] != 1} {
-    error "endpoint $name matches [llength $object] objects"
-  }
-  return $object
-}
-
-proc swapped_on_path {endpoint kind swaps} {
+# Swapped cells that can move an endpoint's slack, nearest first: the
+# capture register, the cells of the worst path, the other loads of its nets
+# (a load's pin capacitance changes with its flavour), and the flops on the
+# clock leaves of its launch and capture registers.
+proc suspects {endpoint kind swaps level} {
   set found {}
-  set delay [expr {$kind eq "setup" ? "max" : "min"}]
   set object [endpoint_object $endpoint]
+  set capture {}
+  if {[string match *_p_Pin $object]} {
+    set capture [get_cells -of_objects $object]
+  }
+  if {$level == 0} {
+    if {$capture ne "" && [dict exists $swaps [get_full_name $capture]]} {
+      lappend found [get_full_name $capture]
+    }
+    return $found
+  }
+
+  set delay [expr {$kind eq "setup" ? "max" : "min"}]
   set path [lindex [find_timing_paths -path_delay $delay -to $object -group_path_count 1] 0]
   if {$path eq ""} {
     return $found
+  }
+  set registers [list $capture]
+  set start [get_property $path startpoint]
+  if {[string match *_p_Pin $start]} {
+    lappend registers [get_cells -of_objects $start]
   }
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -264,10 +267,10 @@ proc swapped_on_path {endpoint kind swaps} {
       continue
     }
     set cell [get_full_name [get_cells -of_objects $pin]]
-    if {[dict exists $swaps $cell]} {
+    if {$level == 1 && [dict exists $swaps $cell]} {
       lappend found $cell
     }
-    if {[get_property $pin direction] eq "output" && [get_nets -quiet -of_objects $pin] ne ""} {
+    if {$level == 2 && [get_property $pin direction] eq "output" && [get_nets -quiet -of_objects $pin] ne ""} {
       foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
         set other [get_full_name [get_cells -of_objects $load]]
         if {[dict exists $swaps $other]} {
@@ -276,28 +279,28 @@ proc swapped_on_path {endpoint kind swaps} {
       }
     }
   }
-  # The clock nets of the launch and capture registers carry the flops
-  # swapped beside them.
-  set registers {}
-  if {[string match *_p_Pin $object]} {
-    lappend registers [get_cells -of_objects $object]
-  }
-  set start [get_property $path startpoint]
-  if {[string match *_p_Pin $start]} {
-    lappend registers [get_cells -of_objects $start]
-  }
-  foreach cell $registers {
-    if {[dict exists $swaps [get_full_name $cell]]} {
-      lappend found [get_full_name $cell]
-    }
-    foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
-      foreach load [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == input"] {
-        set other [get_full_name [get_cells -of_objects $load]]
-        if {[dict exists $swaps $other]} {
-          lappend found $other
+  if {$level == 3} {
+    foreach cell $registers {
+      if {$cell eq ""} {
+        continue
+      }
+      foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
+        foreach load [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == input"] {
+          set other [get_full_name [get_cells -of_objects $load]]
+          if {[dict exists $swaps $other]} {
+            lappend found $other
+          }
         }
       }
     }
+  }
+  return [lsort -unique $found]
+}
+
+proc swapped_on_path {endpoint kind swaps} {
+  set found {}
+  foreach level {0 1 2 3} {
+    set found [concat $found [suspects $endpoint $kind $swaps $level]]
   }
   return [lsort -unique $found]
 }
