@@ -233,6 +233,23 @@ proc endpoint_slacks {kind} {
   return $slacks
 }
 
+proc endpoint_object {name} {
+  # Brackets of an instance name are escaped, those of a bus bit are not.
+  set escaped [string map {[ \\[ ] \\]} $name]
+  set object [get_pins -quiet $escaped]
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  if {$object eq ""} {
+    regexp {^(.*)/([^/]+)$} $name -> cell pin
+    set object [get_pins -quiet "[string map {[ \\[ ] \\]} $cell]/$pin"]
+  }
+  if {[llength $object] != 1} {
+    error "endpoint $name matches [llength $object] objects"
+  }
+  return $object
+}
+
 # Swapped cells that can move an endpoint's slack, nearest first: the
 # capture register, the cells of the worst path, the other loads of its nets
 # (a load's pin capacitance changes with its flavour), and the flops on the
