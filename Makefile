@@ -287,6 +287,10 @@ signoff: all
 	tests/scan_shift/run.sh $(LP)/6_final.odb || failed="$$failed scan_shift_lp"; \
 	REPORTS_DIR=$(LP)/reports scripts/clock_report.sh $(LP)/6_final.odb $(SIGNOFF_LP)/parasitics/SS.spef || failed="$$failed clock_report_lp"; \
 	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(LP)/6_final.odb || failed="$$failed floorplan_lp"; \
+	scripts/power_report --odb $(FLOW)/6_final.odb --parasitics $(SIGNOFF_OUT)/parasitics \
+	    --out build/power/menai_hre.txt --build build/power/menai_hre || failed="$$failed power"; \
+	scripts/power_report --odb $(LP)/6_final.odb --parasitics $(SIGNOFF_LP)/parasitics \
+	    --out build/power/menai_hre_lp.txt --build build/power/menai_hre_lp || failed="$$failed power_lp"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 clean:
