@@ -61,6 +61,14 @@ foreach inst [$block getInsts] {
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
     continue
   }
+
+  # Registers keep their cells. A flop's clock pin load changes with its
+  # flavour (SDFHx1: 0.476, 0.462 and 0.448 fF), which moves its leaf's
+  # arrival and the hold of every endpoint on that leaf, and its hold time
+  # rises with the threshold.
+  if {[clock_network_is_register $master]} {
+    continue
+  }
   if {[with_flavour $master R] eq ""} {
     continue
   }
