@@ -1406,7 +1406,13 @@ The ECO keeps the cells of three groups:
 - the flops on a clock leaf that serves as the reference pin of an input
   delay, since their clock pin load moves that reference.
 
-Every other standard cell with an RVT twin is a candidate.
+Registers keep their cells as well. A flop's clock pin load changes with
+its flavour (SDFHx1: 0.476, 0.462 and 0.448 fF for SLVT, LVT and RVT), which
+moves its leaf's arrival and the hold of every endpoint on that leaf, and
+its hold time rises with the threshold. A first run that swapped flops
+found 1,702 hold endpoints at FF below their start values and chased them
+for several passes. Every other standard cell with an RVT twin is a
+candidate.
 
 14.2 Threshold plan
 -------------------
@@ -1454,9 +1460,10 @@ func   13,207 of 19,512     295             5.095 ps                      5.095 
 shift  867 of 19,512        14              0.000 ps                      0.001 ps
 =====  ===================  ==============  ============================  ================
 
-Every difference in func mode is 5.095 ps on a path from or to a port whose
-input or output delay refers to a register clock pin (84 ports and 211
-registers behind them), which the ECO does not touch. The band is the
+Every difference in func mode is exactly 5.095 ps, at 84 ports and at 211
+registers that the ports feed, whose cells the ECO keeps. The constant
+points at the latency of the reference pin that the port delays are set
+against, which was not traced further. The band is the
 largest amount by which the ECO's timing is optimistic anywhere, 5.1 ps, so
 the floor is 18.3 ps (LP_FLOOR_PS in the Makefile). In shift mode sign-off
 also times 12,340 functional endpoints that the flow's shift constraints

@@ -22,6 +22,11 @@ does not apply in a release checkout) and the project's own checks passed,
 and `signoff run --release` gave SIGNOFF PASS under the release bars. The
 design is signed off. runs/r10_release.rst records the run.
 
+Release 1.1, a leakage recovery ECO on the release 1.0 database (make lp,
+signoff/menai_hre_lp.toml, specification section 14), is being built and
+judged; until its release run is recorded in runs/, release 1.0 is the
+signed-off design and its figures below are those of record.
+
 ![Routed layout of the release run](runs/r10_final.png)
 
 The picture is the routed layout of run R10: weight SRAMs along the north
