@@ -1469,3 +1469,32 @@ the floor is 18.3 ps (LP_FLOOR_PS in the Makefile). In shift mode sign-off
 also times 12,340 functional endpoints that the flow's shift constraints
 leave untimed. Their setup slack is over 6 ns, and their hold paths are the
 functional ones that the func-mode check judges.
+
+14.4 Recovery by region
+-----------------------
+
+The release run R11 swapped 4,130 cells. The swaps that the recovery kept
+and the checks left standing are listed below by region, taken from the unit
+that holds each cell, and by flavour change (build/lp/logs/apply.log).
+
+==========  ======  ======  ======  =====
+Region      SL>R    SL>L    L>R     Total
+==========  ======  ======  ======  =====
+array_i     1,751   1       373     2,125
+weights     499     23      139     661
+input       309     21      51      381
+format      204     29      52      285
+other       52      0       626     678
+==========  ======  ======  ======  =====
+
+The recovery itself kept 17,211 swaps with setup at SS no lower than the
+floor in either mode. The hold check at FF in func mode then found 3,532
+endpoints below their start values, by up to 2.06 ps, and reverted 13,077
+swaps before every endpoint was back, and a second cycle reverted 4 more.
+Most falls come from loads. An RVT input has less capacitance than its SLVT
+twin, so a swapped load speeds its driver on another cell's hold path, and
+2 of the 3,532 endpoints had a swapped cell on the worst path itself. In
+the correlator, the counts and the dump unit, every swap went back at the
+last step of the check, which reverts the swaps of the endpoint's unit.
+array_q kept none for the same reason. The search order of the check, and
+not timing at SS, therefore sets how much of the leakage is recovered.

@@ -29,7 +29,7 @@ grep '^lp ' "$logs/recover.log"
 
 # Every mode and corner judges the swaps; a swap that breaks a bound there
 # goes back, and the checks run again until none does.
-for cycle in 1 2 3; do
+for cycle in 1 2 3 4 5; do
     pids=()
     for check in func:ss shift:ss func:ff shift:ff; do
         mode=${check%:*}
@@ -52,8 +52,8 @@ for cycle in 1 2 3; do
     echo "lp: cycle $cycle reverts $(wc -l < "$LP_DIR/reverts.txt") swaps"
     awk -F '\t' 'NR == FNR { reverted[$1] = 1; next } !($1 in reverted)' "$LP_DIR/reverts.txt" "$LP_SWAPS" > "$LP_SWAPS.new"
     mv "$LP_SWAPS.new" "$LP_SWAPS"
-    if [[ $cycle == 3 ]]; then
-        echo "lp: the checks did not settle in three cycles"
+    if [[ $cycle == 5 ]]; then
+        echo "lp: the checks did not settle in five cycles"
         exit 1
     fi
 done

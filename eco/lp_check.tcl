@@ -48,7 +48,9 @@ for {set pass 1} {$pass <= 40} {incr pass} {
   }
 
   # Each failing endpoint widens its search by one step a pass: the
-  # suspects of lp_procs.tcl, then its fan-in, then its unit.
+  # suspects of lp_procs.tcl, then its fan-in, then the loads of every net
+  # in its fan-in. Reverting whole units instead kept 4,130 of 17,211 swaps
+  # in run R11, this order 10,906.
   set reverted 0
   set open 0
   foreach entry $failing {
@@ -72,10 +74,19 @@ for {set pass 1} {$pass <= 40} {incr pass} {
         }
       }
     } else {
-      set unit [file dirname [file dirname $endpoint]]
-      foreach name [dict keys $swaps] {
-        if {[string first "$unit/" $name] == 0} {
-          lappend names $name
+      # Loads of every net in the fan-in, on paths other than the worst
+      foreach cell [get_fanin -to [endpoint_object $endpoint] -flat -only_cells] {
+        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+          set net [get_nets -quiet -of_objects $pin]
+          if {$net eq ""} {
+            continue
+          }
+          foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set other [get_full_name [get_cells -of_objects $load]]
+            if {[dict exists $swaps $other]} {
+              lappend names $other
+            }
+          }
         }
       }
     }
