@@ -1473,28 +1473,45 @@ functional ones that the func-mode check judges.
 14.4 Recovery by region
 -----------------------
 
-The release run R11 swapped 4,130 cells. The swaps that the recovery kept
+The release run R11 swapped 10,906 cells. The swaps that the recovery kept
 and the checks left standing are listed below by region, taken from the unit
 that holds each cell, and by flavour change (build/lp/logs/apply.log).
+"other" holds the register port, the control sequencer, the dwell control
+and the top level.
 
-==========  ======  ======  ======  =====
+==========  ======  ======  ======  ======
 Region      SL>R    SL>L    L>R     Total
-==========  ======  ======  ======  =====
-array_i     1,751   1       373     2,125
-weights     499     23      139     661
+==========  ======  ======  ======  ======
+array_i     1,749   1       380     2,130
+array_q     1,700   0       396     2,096
+counts_off  1,230   49      185     1,464
+counts_on   1,109   70      113     1,292
+weights     492     22      129     643
 input       309     21      51      381
-format      204     29      52      285
-other       52      0       626     678
-==========  ======  ======  ======  =====
+format      203     29      52      284
+dump        129     2       113     244
+corr_a      0       0       0       0
+corr_b      0       0       0       0
+other       1,183   181     1,008   2,372
+total       8,104   375     2,427   10,906
+==========  ======  ======  ======  ======
+
+SLVT cells fell from 15,266 to 6,787 and RVT cells rose from 32,307 to
+42,838. The lanes of both correlator halves keep every cell. Many of their
+paths start at the dwell control's first-sample broadcast, the worst path of
+the block (section 12.5), but whether their swaps never qualified or went
+back in the hold checks was not traced.
 
 The recovery itself kept 17,211 swaps with setup at SS no lower than the
 floor in either mode. The hold check at FF in func mode then found 3,532
-endpoints below their start values, by up to 2.06 ps, and reverted 13,077
-swaps before every endpoint was back, and a second cycle reverted 4 more.
-Most falls come from loads. An RVT input has less capacitance than its SLVT
-twin, so a swapped load speeds its driver on another cell's hold path, and
-2 of the 3,532 endpoints had a swapped cell on the worst path itself. In
-the correlator, the counts and the dump unit, every swap went back at the
-last step of the check, which reverts the swaps of the endpoint's unit.
-array_q kept none for the same reason. The search order of the check, and
-not timing at SS, therefore sets how much of the leakage is recovered.
+endpoints below their start values, by up to 2.06 ps, and reverted 6,279
+swaps, and in shift mode 192 endpoints and 309 swaps. Most falls come from
+loads. An RVT input has less capacitance than its SLVT twin, so a swapped
+load speeds its driver on another cell's hold path. Only 2 of the 3,532
+endpoints had a swapped cell on the worst path itself. Three more cycles
+reverted 21 swaps whose return to a faster cell had pushed setup paths
+below the floor, and then 1, and the fourth cycle found every mode and
+corner within its bounds. An earlier order of the check, which reverted the
+swaps of an endpoint's whole unit after its fan-in, kept only 4,130 swaps,
+and a first run that also swapped flops found 1,702 hold endpoints falling
+(runs/r11_release.rst).

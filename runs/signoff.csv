@@ -16,3 +16,20 @@ menai_hre,setup_slack_ns,0.013224
 menai_hre,synth_cells,60586
 menai_hre,timed_endpoints,26434
 menai_hre,wire_length_um,406402
+menai_hre_lp,bench_band_per_kcycle,1000
+menai_hre_lp,bench_latency_cycles,7
+menai_hre_lp,bench_sustained_end_ns,7694
+menai_hre_lp,bench_sustained_start_ns,3840
+menai_hre_lp,cell_area_um2,7855.38
+menai_hre_lp,core_area_um2,22427.5
+menai_hre_lp,die_area_um2,23097.6
+menai_hre_lp,excepted_endpoints,172
+menai_hre_lp,exceptions,16
+menai_hre_lp,hold_slack_ns,0.006185
+menai_hre_lp,max_delays_ns,7.106
+menai_hre_lp,period_ns,0.941
+menai_hre_lp,power_mw,53.1159
+menai_hre_lp,setup_slack_ns,0.013224
+menai_hre_lp,synth_cells,60586
+menai_hre_lp,timed_endpoints,26434
+menai_hre_lp,wire_length_um,406402
