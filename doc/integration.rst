@@ -154,20 +154,50 @@ measured drop.
 2.3 Power and IR Drop
 ---------------------
 
-The power and drop of the block are listed below. Power is sign-off's static
-analysis at TT with the activity of the sustained-workload testbench run,
-with 4 mW for each 128x64 and 6 mW for each 256x64 SRAM. The SRAM figures are
-the specification's, so the block's total is an estimate.
+Release 1.1 is release 1.0 with 10,906 cells moved to higher-threshold
+flavours, so its outline, pins and abstract are unchanged and only its power
+differs. The power of one instance of release 1.1 by mode and corner, from
+scripts/power_report on the final database of the release run R11 with
+sign-off's parasitics, is listed below in mW, with the chip's four instances
+beside it. Activity comes from zero-delay simulations of the final netlist:
+the testbench's sustained workload, idle (both engines disabled, register
+port quiet) and scan shift at 10 ns with every regional gate open. The SRAM
+column rests on typical-only views, which give one figure at every corner,
+so it and every block total are estimates. Leakage is part of the
+standard-cell power and is also given on its own.
+
+========  ======  ===============  ==================  ============  ===========  ==========
+Mode      Corner  Standard cells   of it, leakage      SRAMs, est.   Block, est.  Four, est.
+========  ======  ===============  ==================  ============  ===========  ==========
+workload  SS      19.04            0.81                2.96          22.00        88.0
+workload  TT      22.47            0.11                2.96          25.42        101.7
+workload  FF      29.67            0.07                2.96          32.63        130.5
+idle      SS      1.92             0.99                0.90          2.82         11.3
+idle      TT      1.22             0.14                0.90          2.12         8.5
+idle      FF      1.53             0.08                0.90          2.43         9.7
+shift     SS      4.29             0.64                2.79          7.08         28.3
+shift     TT      4.55             0.09                2.79          7.34         29.4
+shift     FF      5.93             0.06                2.79          8.72         34.9
+========  ======  ===============  ==================  ============  ===========  ==========
+
+The worst case of one instance is the workload at FF, 32.6 mW, and 130.5 mW
+for four. The SRAM figures above are those of the kit's views alone.
+Sign-off's analysis adds 4 mW for each 128x64 and 6 mW for each 256x64 SRAM,
+from the specification, and its figures and drop are listed below.
 
 ===================================  =========================  ======================
 Figure                               Value                      Basis
 ===================================  =========================  ======================
-Power, func mode, workload           53.7 mW                    estimate (SRAMs), R10
+Power, func mode, workload, TT       53.1 mW (1.0: 53.7 mW)     estimate (SRAMs), R11
 SRAM part of the power               32 mW (5 x 4 and 2 x 6)    specification
-Power, shift mode                    not analysed
-Static IR drop, worse rail           1.15% (8.0 mV, VDD)        estimate (SRAMs), R10
+Static IR drop, worse rail           1.15% (8.0 mV, VDD)        estimate (SRAMs), R11
 Static IR drop limit                 3% per rail                specification
 ===================================  =========================  ======================
+
+The Liberty models of release 1.1 carry the block's leakage at their corner
+as cell_leakage_power: 1.949 mW at SS and 0.996 mW at FF, of which 0.902 mW
+is the SRAMs' typical-only figure (eco/liberty_leakage.tcl, default input
+states). Release 1.0's models carry none.
 
 3 Clocks
 ========
@@ -391,5 +421,11 @@ among others, the lines below, and the check failed.
      port phase_valid not found in cell menai_hre_ss/menai_hre.
    views_check liberty: 7 failures
    views_check: failed: liberty
+
+``make views_lp`` builds the same views of release 1.1 from build/lp into
+build/lp with the same rules and read-back, then writes the block's leakage
+into both Liberty models and compares the LEF abstract with release 1.0's
+(eco/compare_lef.py: outline, 288 pins and 33 obstruction shapes equal in
+run R11).
 
 The views are built files and are not committed.

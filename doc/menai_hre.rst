@@ -1515,3 +1515,33 @@ corner within its bounds. An earlier order of the check, which reverted the
 swaps of an endpoint's whole unit after its fan-in, kept only 4,130 swaps,
 and a first run that also swapped flops found 1,702 hold endpoints falling
 (runs/r11_release.rst).
+
+14.5 Power by mode and corner
+-----------------------------
+
+The power of both releases, from scripts/power_report on the final
+databases of the release run R11 with sign-off's parasitics of each, is
+listed below in mW. Standard-cell leakage at SS at the workload fell from
+1.447 mW to 0.811 mW, 56.0% of release 1.0's, and the flavour counts of the
+report (RVT 42,838, LVT 9,821, SLVT 6,787) equal the ECO's log. The clock
+network (0.108 mW) and the registers (0.152 mW) keep release 1.0's leakage,
+and the combinational cells fell from 1.187 mW to 0.551 mW. The SRAM
+figures are estimates and are left out of the standard-cell columns.
+
+========  ======  ==========  ==========  ============  ============  ==========
+Mode      Corner  Cells, 1.0  Cells, 1.1  Leakage, 1.0  Leakage, 1.1  SRAMs
+========  ======  ==========  ==========  ============  ============  ==========
+workload  SS      20.635      19.042      1.447         0.811         2.955
+workload  TT      23.153      22.468      0.214         0.112         2.955
+workload  FF      30.451      29.674      0.134         0.070         2.955
+idle      SS      2.836       1.920       1.903         0.988         0.902
+idle      TT      1.365       1.217       0.285         0.137         0.902
+idle      FF      1.622       1.528       0.178         0.084         0.902
+shift     SS      5.007       4.290       1.188         0.641         2.792
+shift     TT      4.741       4.546       0.175         0.088         2.792
+shift     FF      6.130       5.931       0.110         0.055         2.792
+========  ======  ==========  ==========  ============  ============  ==========
+
+Sign-off's own analysis of section 13.4 gives 53.12 mW for release 1.1
+against 53.72 mW for release 1.0, at TT with the SRAM additions, and the
+same drop of 1.15% (8.04 mV) on VDD.

@@ -23,6 +23,7 @@ R07  GDS, whole sign-off          c1cce0c   +35.4   0       -2.4  0           0 
 R08  GDS at 52%, sign-off         11450b4   +18.8   0       +5.5  0           2    7,855 cells  59,446
 R09  GDS, SIGNOFF PASS            25660da   +13.2   0       +6.2  0           0    7,855 cells  59,446
 R10  release, clean checkout      e230f12   +13.2   0       +6.2  0           0    7,855 cells  59,446
+R11  release 1.1, leakage ECO      49c7b58   +13.2   0       +6.2  0           0    7,855 cells  59,446
 ===  ===========================  ========  ======  ======  ====  ==========  ===  ===========  ======
 
 R01 slack is with ideal clocks and no wires. R03 was run from commit
@@ -32,4 +33,6 @@ the legal placement that is not kept. Every placed figure has ideal clocks.
 From R05 on, slack and hold are sign-off's, the worst over both modes and the
 SS, TT and FF corners on extracted parasitics, and DRC counts the markers
 that sign-off judges. R10 was built from a clean checkout of d1f8442 and
-signed off at e230f12, which adds only records and documents.
+signed off at e230f12, which adds only records and documents. R11 rebuilt the frozen flow from a clean checkout of a32a676, with a
+database identical to R10's, and ran the leakage recovery ECO at 5fda7a3;
+its figures are those of the ECO's database (runs/r11_release.rst).
