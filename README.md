@@ -164,7 +164,7 @@ Open at release 1.1:
   femtoseconds to 2 ps. A finer attribution would keep more of the 17,211
   swaps that setup allows. Falls up to 5 fs count as none.
 - The correlator lanes keep every cell (section 14.4), and so do all
-  registers, 160 uW of the SS leakage at release 1.0.
+  registers, 0.152 mW of the SS leakage at the workload (power report).
 - In shift mode sign-off times 12,340 functional endpoints that the flow's
   shift constraints leave untimed, so the ECO's shift checks do not see
   them; their setup slack is over 6 ns and their hold paths are the
