@@ -197,9 +197,9 @@ lock,design,bench,coverage,mutants`, the project's own reset and count-hold
 checks, the flow through detailed placement, the floorplan check and the
 scan shift simulation on that database and `signoff run --early` on it, and
 fails if any piece fails. `.ci/run` installs what it needs and calls it; on
-a clean clone with an empty HOME it took 26 minutes at four threads
-(commit 3192e1e), above the 20-minute aim, mostly in synthesis and the
-two global placement passes.
+a clean clone with an empty HOME it passed in 28.7 minutes at four threads
+(commit 49c7b58, beside a sign-off run), above the 20-minute aim, mostly in
+synthesis and the two global placement passes.
 
 `make` rebuilds every stage from the committed files into build/, through
 the ECO stage, GDS and the hand-off views of release 1.0 (build/flow), in
