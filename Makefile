@@ -12,8 +12,19 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
 THREADS    = 4
 
-FLOW   = build/flow
-STAMPS = build/stamps
+# A speed grade builds in a folder of its own with the settings of its file
+# in flow/, so that neither build reruns or overwrites the other's stages.
+GRADE ?=
+ifneq ($(GRADE),)
+include flow/$(GRADE).mk
+BUILD = build/$(GRADE)
+else
+BUILD = build
+endif
+
+RELEASE_FLOW = build/flow
+FLOW   = $(BUILD)/flow
+STAMPS = $(BUILD)/stamps
 STAMP  = $(PYTHON) flow/stamp.py
 
 RTL_FILES   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -34,25 +45,26 @@ all: gds views views_lp
 # The platform sets DONT_USE_CELLS itself, so the list is given on the command
 # line. DFFHQx4 has no scan twin, so flops map to DFFHQN for the scan swap.
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-ORFS_WORK      = $(CURDIR)/build/orfs
+ORFS_WORK      = $(CURDIR)/$(BUILD)/orfs
 ORFS_RESULTS   = $(ORFS_WORK)/results/asap7/menai_hre/base
 ORFS_REPORTS   = $(ORFS_WORK)/reports/asap7/menai_hre/base
 ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
-                 NUM_CORES=$(THREADS) "DONT_USE_CELLS=$(SYNTH_DONT_USE)"
+                 NUM_CORES=$(THREADS) "DONT_USE_CELLS=$(SYNTH_DONT_USE)" $(GRADE_SYNTH)
 
 synth: $(FLOW)/1_synth.v
 
 $(STAMPS)/1_synth.key: FORCE
 	@$(STAMP) $@ design.json $(RTL_FILES) flow/config.mk $(wildcard flow/synth/*) \
-	    --setting "$(SYNTH_DONT_USE) threads=$(THREADS) flow=$(FLOW_HOME)" --setting "$(TOOLS)"
+	    --setting "$(SYNTH_DONT_USE) threads=$(THREADS) flow=$(FLOW_HOME)$(if $(GRADE), $(GRADE_SYNTH))" \
+	    --setting "$(TOOLS)"
 
 # Yosys's abc can hang with a long TMPDIR, so the run takes /tmp.
 $(FLOW)/1_synth.v $(FLOW)/1_synth.odb &: $(STAMPS)/1_synth.key
 	rm -f $(FLOW)/1_synth.v $(FLOW)/1_synth.odb
 	mkdir -p $(FLOW)/logs $(FLOW)/reports
 	$(ORFS) clean_synth > $(FLOW)/logs/1_synth.log 2>&1
-	TMPDIR=/tmp $(ORFS) synth >> $(FLOW)/logs/1_synth.log 2>&1 || { tail -n 40 $(FLOW)/logs/1_synth.log; exit 1; }
+	TMPDIR=/tmp $(GRADE_ENV) $(ORFS) synth >> $(FLOW)/logs/1_synth.log 2>&1 || { tail -n 40 $(FLOW)/logs/1_synth.log; exit 1; }
 	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW)/reports/synth_stat.txt
 	cp $(ORFS_RESULTS)/1_synth.odb $(FLOW)/1_synth.odb
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW)/1_synth.v
@@ -65,6 +77,9 @@ STAGE_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(FLOW) \
             REPORTS_DIR=$(FLOW)/reports LOG_DIR=$(FLOW)/logs SYNTH_NETLIST=$(FLOW)/1_synth.v \
             FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
             NUM_THREADS=$(THREADS) ASAP7_USE_VT="LVT RVT SLVT"
+ifneq ($(GRADE),)
+STAGE_ENV += $(GRADE_ENV)
+endif
 OPENROAD  = openroad -exit -no_init -threads $(THREADS)
 
 # Detailed routing is half of the run and scales with threads, so it takes
@@ -79,7 +94,7 @@ HELPERS = flow/scripts/load_design.tcl
 # stage name, input result, script, command
 define stage
 $(STAMPS)/$(1).key: FORCE | $(2)
-	@$(STAMP) $$@ $(2) $(3) $(HELPERS) $(SDC_FILES) flow/config.mk \
+	@$(STAMP) $$@ $(2) $(3) $(HELPERS) $(SDC_FILES) flow/config.mk $(GRADE_FILES) \
 	    --setting '$(STAGE_ENV) $(4)' --setting "$(TOOLS)"
 
 $(FLOW)/$(1).odb: $(STAMPS)/$(1).key
@@ -133,6 +148,9 @@ VIEW_INPUTS   = $(VIEW_SOURCE)/6_final.odb $(VIEW_SOURCE)/6_final.gds $(VIEW_SCR
 VIEW_ENV      = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(VIEW_SOURCE) \
                 REPORTS_DIR=$(VIEWS_DIR)/reports VIEWS_DIR=$(VIEWS_DIR) NUM_THREADS=$(THREADS) \
                 FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc VIEW_CORNERS="$(VIEW_CORNERS)"
+ifneq ($(GRADE),)
+VIEW_ENV     += $(GRADE_ENV)
+endif
 VIEWS         = $(addprefix $(VIEWS_DIR)/menai_hre,.gds .lef .v _power.v .spef) \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/menai_hre_$(corner).lib) \
                 $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/menai_hre_$(mode).sdc)
@@ -164,14 +182,17 @@ $(VIEWS) &: $(VIEWS_DIR)/6_views.key
 # is release 1.0's worst slack of 13.2 ps plus the 5.1 ps guard band derived
 # in section 14.3 of the specification.
 LP_START    ?= $(FLOW)/6_final.odb
-LP           = build/lp
-LP_FLOOR_PS  = 18.3
+LP           = $(BUILD)/lp
+LP_FLOOR_PS ?= 18.3
 LP_SCRIPTS   = eco/leakage_recovery.sh eco/leakage_table.py eco/lp_session.tcl eco/lp_procs.tcl \
                eco/lp_recover.tcl eco/lp_check.tcl eco/lp_apply.tcl scripts/clock_network.tcl \
                flow/scripts/eco_extract.tcl
 LP_ENV       = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FUNC_SDC=constraints/func.sdc \
                SHIFT_SDC=constraints/shift.sdc NUM_THREADS=$(THREADS) LP_START=$(LP_START) \
                LP_DIR=$(LP) LP_FLOOR_PS=$(LP_FLOOR_PS)
+ifneq ($(GRADE),)
+LP_ENV      += $(GRADE_ENV)
+endif
 
 $(STAMPS)/lp.key: FORCE | $(LP_START)
 	@$(STAMP) $@ $(LP_START) $(LP_SCRIPTS) $(HELPERS) $(SDC_FILES) --setting '$(LP_ENV)' --setting "$(TOOLS)"
@@ -188,7 +209,8 @@ $(LP)/6_final.gds: $(LP)/6_final.def flow/scripts/stream_gds.sh
 # The views of 1.1 come from the same rules as 1.0's. write_timing_model
 # gives no leakage, so each Liberty view gets the block's leakage at its
 # corner, and the abstract must equal release 1.0's.
-LP_LEAKAGE_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FUNC_SDC=constraints/func.sdc NUM_THREADS=$(THREADS)
+LP_LEAKAGE_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FUNC_SDC=constraints/func.sdc NUM_THREADS=$(THREADS) \
+                 $(GRADE_ENV)
 
 lp:      $(LP)/6_final.odb
 gds_lp:  $(LP)/6_final.gds
@@ -204,7 +226,33 @@ views_lp: $(LP)/6_final.gds views
 	        $(OPENROAD) eco/liberty_leakage.tcl > $$log 2>&1 || { tail -n 40 $$log; exit 1; }; \
 	    $(PYTHON) eco/liberty_leakage.py --report $$report $$lib || exit 1; \
 	done
-	$(PYTHON) eco/compare_lef.py $(FLOW)/menai_hre.lef $(LP)/menai_hre.lef | tee $(LP)/logs/6_views_lef.log
+	$(PYTHON) eco/compare_lef.py $(RELEASE_FLOW)/menai_hre.lef $(LP)/menai_hre.lef | tee $(LP)/logs/6_views_lef.log
+
+# ----------------------------------------------------------------------------
+# Speed grade 1125 MHz (release 1.2)
+# ----------------------------------------------------------------------------
+
+# The grade's floorplan must equal release 1.0's in outline, keep-out, pins
+# and M7 straps before anything is placed, since the chip places all its
+# instances in one footprint and feeds them at the same points.
+ifneq ($(GRADE),)
+$(FLOW)/2_2_floorplan_check.txt: $(FLOW)/2_2_power_grid.odb flow/scripts/compare_floorplan.py
+	rm -f $@
+	$(OPENROAD) -python flow/scripts/compare_floorplan.py $< $(RELEASE_FLOW)/2_2_power_grid.odb > $@.log 2>&1 \
+	    || { cat $@.log; exit 1; }
+	mv $@.log $@
+
+$(STAMPS)/2_3_scan.key: | $(FLOW)/2_2_floorplan_check.txt
+endif
+
+.PHONY: g1125 g1125_lp
+g1125: power_grid views
+	$(MAKE) --no-print-directory GRADE=g1125 gds views
+	$(PYTHON) eco/compare_lef.py $(RELEASE_FLOW)/menai_hre.lef build/g1125/flow/menai_hre.lef \
+	    | tee build/g1125/flow/logs/6_views_lef.log
+
+g1125_lp: g1125
+	$(MAKE) --no-print-directory GRADE=g1125 views_lp
 
 floorplan:    $(FLOW)/2_1_floorplan.odb
 power_grid:   $(FLOW)/2_2_power_grid.odb

@@ -3,7 +3,13 @@
 # ============================================================================
 
 # Clocks
-create_clock -name core_clk -period 941   [get_ports core_clk]
+
+# The speed grade sets the core_clk period through the environment. Release
+# 1.0 and 1.1 run at 941 ps.
+set core_period [expr {[info exists ::env(CORE_CLK_PERIOD_PS)] ? $::env(CORE_CLK_PERIOD_PS) : 941}]
+set core_budget [expr {int(ceil(0.3 * $core_period))}]
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name reg_clk  -period 8000  [get_ports reg_clk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 

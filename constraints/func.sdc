@@ -38,7 +38,7 @@ set_output_delay {*}$core_outside -max 425 [get_ports band_*]
 set_output_delay {*}$core_outside -min 0   [get_ports band_*]
 
 # Reset and test pins, 30% of the period
-set_input_delay {*}$core_outside -max 283 [get_ports {core_rst_n test_mode scan_en}]
+set_input_delay {*}$core_outside -max $core_budget [get_ports {core_rst_n test_mode scan_en}]
 set_input_delay {*}$core_outside -min 0   [get_ports {core_rst_n test_mode scan_en}]
 
 # Chains 0 to 14 hold the core_clk registers, 30% of the period
@@ -46,9 +46,9 @@ set core_scan_in  [get_ports {scan_in[0]  scan_in[1]  scan_in[2]  scan_in[3]  sc
                               scan_in[8]  scan_in[9]  scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2]  scan_out[3]  scan_out[4]  scan_out[5]  scan_out[6]  scan_out[7]
                               scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay  {*}$core_outside -max 283 $core_scan_in
+set_input_delay  {*}$core_outside -max $core_budget $core_scan_in
 set_input_delay  {*}$core_outside -min 0   $core_scan_in
-set_output_delay {*}$core_outside -max 283 $core_scan_out
+set_output_delay {*}$core_outside -max $core_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0   $core_scan_out
 
 # ----------------------------------------------------------------------------
@@ -77,28 +77,28 @@ set_output_delay {*}$reg_outside -min 0    [get_ports {scan_out[15]}]
 # their reset synchronizers, which have no hold requirement. A bound from a port
 # counts from the outside edge, so each is the pin's budget plus one core_clk
 # period.
-set_max_delay 1224 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay [expr {$core_budget + $core_period}] -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold                     -from [get_ports core_rst_n]
-set_max_delay 4941 -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay [expr {4000 + $core_period}] -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold                     -from [get_ports reg_rst_n]
 
 # The request and acknowledge levels cross into the first stage of a
 # two-flop synchronizer. Each is bounded to one core_clk period and has no
 # hold requirement.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks reg_clk]  -to [get_pins */u_request_sync/stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk]  -to [get_pins */u_request_sync/stage1*/D]
 set_false_path -hold                    -from [get_clocks reg_clk]  -to [get_pins */u_request_sync/stage1*/D]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins */u_acknowledge_sync/stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins */u_acknowledge_sync/stage1*/D]
 set_false_path -hold                    -from [get_clocks core_clk] -to [get_pins */u_acknowledge_sync/stage1*/D]
 
 # Address, direction and write data are loaded into reg_clk registers with the
 # rising request level and held until after the acknowledge, so core_clk uses
 # them only while they are stable. They are bounded to one core_clk period,
 # half the time that the request takes through its synchronizer.
-set_max_delay 941 -ignore_clock_latency -from [get_cells u_register_port_reg/held_*] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_register_port_reg/held_*] -to [get_clocks core_clk]
 set_false_path -hold                    -from [get_cells u_register_port_reg/held_*] -to [get_clocks core_clk]
 
 # Read data and the error flag are held in core_clk registers from before the
 # acknowledge level rises until the request falls, and reg_clk captures them
 # only after the synchronized acknowledge. They take the same bound.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_register_port_reg/reg_rdata* u_register_port_reg/reg_error*}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_register_port_reg/reg_rdata* u_register_port_reg/reg_error*}]
 set_false_path -hold                    -from [get_clocks core_clk] -to [get_cells {u_register_port_reg/reg_rdata* u_register_port_reg/reg_error*}]

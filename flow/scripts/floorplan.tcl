@@ -50,18 +50,25 @@ set aspect 1.6
 set margin 1.08
 set row_height 0.27
 set site_width 0.054
-set die_width 100.0
-while {1} {
-  set die_height [expr {$die_width / $aspect}]
-  set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
-  set keepout_area [expr {$die_width / 5.0 * ($die_height / 4.0 - $margin)}]
-  if {$core_area - $keepout_area >= $placeable_area} {
-    break
+
+# A speed grade keeps the released outline, since its own synthesized area
+# would move the die by a row or more.
+if {[info exists ::env(FLOORPLAN_DIE)]} {
+  lassign $::env(FLOORPLAN_DIE) die_width die_height
+} else {
+  set die_width 100.0
+  while {1} {
+    set die_height [expr {$die_width / $aspect}]
+    set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+    set keepout_area [expr {$die_width / 5.0 * ($die_height / 4.0 - $margin)}]
+    if {$core_area - $keepout_area >= $placeable_area} {
+      break
+    }
+    set die_width [expr {$die_width + 4 * $site_width}]
   }
-  set die_width [expr {$die_width + 4 * $site_width}]
+  set die_height [expr {2 * $margin + ceil(($die_width / $aspect - 2 * $margin) / $row_height) * $row_height}]
+  set die_width [expr {2 * $margin + round(($die_width - 2 * $margin) / $site_width) * $site_width}]
 }
-set die_height [expr {2 * $margin + ceil(($die_width / $aspect - 2 * $margin) / $row_height) * $row_height}]
-set die_width [expr {2 * $margin + round(($die_width - 2 * $margin) / $site_width) * $site_width}]
 puts [format "synth_cell_area_um2 %.1f scan_area_um2 %.1f macro_area_um2 %.1f" $cell_area $scan_area $macro_area]
 puts [format "die_um %.3f x %.3f" $die_width $die_height]
 
