@@ -15,6 +15,14 @@ set_case_analysis 1 [get_ports test_mode]
 # scan_en high selects the scan input of every scan flop.
 set_case_analysis 1 [get_ports scan_en]
 
+# With TIME_AS_SIGNOFF set, the test enable of every regional clock gate is
+# left unknown. Held at 1 by test_mode, it leaves OpenSTA only the gate's
+# conditional fall arc, so no rising edge of scan_clk reaches the gated
+# registers, and their shift paths, which sign-off times, go untimed.
+if {[info exists ::env(TIME_AS_SIGNOFF)]} {
+  set_logic_dc [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+}
+
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------

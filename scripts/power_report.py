@@ -181,6 +181,25 @@ def workload_inputs(stimulus, response, stimulus_out, response_out):
     return window["window_start"], end, steps
 
 
+def clock_period(stimulus, start, end):
+    """Mean core_clk period in ps between the rising edges of the window."""
+    edges = []
+    previous = 0
+    with open(stimulus) as file:
+        for line in file:
+            fields = line.split()
+            time = int(fields[0])
+            if time > end:
+                break
+            level = int(fields[1], 16) >> 3 & 1
+            if level and not previous and time >= start:
+                edges.append(time)
+            previous = level
+    if len(edges) < 2:
+        raise Failure(f"fewer than two core_clk edges in the window of {stimulus}")
+    return (edges[-1] - edges[0]) / (len(edges) - 1)
+
+
 # ============================================================================
 # Activity file
 # ============================================================================

@@ -291,6 +291,21 @@ set ::clock_tree_built 1
 if {[catch {read_sdc $sdc_file} message]} {
   stop "cannot read $sdc_file: $message"
 }
+
+# The report's period reaches the SDC through CORE_CLK_PERIOD_PS, so an SDC
+# that is read at another period fails the session.
+if {![info exists ::env(POWER_PERIOD_PS)] || ![string is double -strict $::env(POWER_PERIOD_PS)]} {
+  stop "POWER_PERIOD_PS is not set"
+}
+if {[get_clocks -quiet core_clk] eq ""} {
+  stop "no core_clk in $sdc_file"
+}
+set sdc_period [format %.1f [get_property [get_clocks core_clk] period]]
+if {abs($sdc_period - $::env(POWER_PERIOD_PS)) > 0.5} {
+  stop "core_clk period $sdc_period ps in $sdc_file, the report's is $::env(POWER_PERIOD_PS) ps"
+}
+puts "POWER session core_clk period $sdc_period ps"
+
 set_propagated_clock [all_clocks]
 if {[catch {read_spef $spef} message]} {
   stop "cannot read $spef: $message"

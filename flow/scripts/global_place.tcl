@@ -62,6 +62,12 @@ set dbu [$block getDbUnitsPerMicron]
 set keepout_left [expr {round(0.4 * [$die xMax])}]
 set keepout_right [expr {round(0.6 * [$die xMax])}]
 set band_top [expr {round(0.25 * [$die yMax]) - 1000}]
+
+# A speed grade may let the lanes rise into the rows above the keep-out,
+# which otherwise stay nearly empty between the halves.
+if {[info exists ::env(LANE_BAND_RAISE_UM)]} {
+  set band_top [expr {$band_top + round($::env(LANE_BAND_RAISE_UM) * $dbu)}]
+}
 set trunk_width [expr {round(4.32 * $dbu)}]
 set edge [expr {round(1.0 * $dbu)}]
 set halves [dict create \
@@ -105,6 +111,25 @@ dict for {name half} $halves {
   lappend held {*}$members
   puts [format "half %s lanes %d-%d cells %d box_um %.2f %.2f %.2f %.2f" $name $first $last [llength $members] \
     {*}[lmap value $box { expr {double($value) / $dbu} }]]
+}
+
+# The dwell control's first-sample and count registers drive every lane of
+# both halves. A speed grade may hold them above the keep-out's centre,
+# between the halves, so that each half is reached over the same distance.
+if {[info exists ::env(BROADCAST_REGISTERS)]} {
+  set broadcast_x [expr {($keepout_left + $keepout_right) / 2}]
+  set broadcast_y [expr {round(0.25 * [$die yMax]) + round($::env(BROADCAST_ABOVE_UM) * $dbu)}]
+  foreach name $::env(BROADCAST_REGISTERS) {
+    foreach inst [$block getInsts] {
+      if {[string match "u_covariance/u_dwell_control/$name*" [$inst getName]]} {
+        $inst setLocation $broadcast_x $broadcast_y
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        puts [format "broadcast %s at %.2f %.2f" [$inst getName] [expr {double($broadcast_x) / $dbu}] \
+          [expr {double($broadcast_y) / $dbu}]]
+      }
+    }
+  }
 }
 
 global_placement \

@@ -59,7 +59,23 @@ set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "const
 # A session reads one mode's constraints, since a second SDC cannot replace
 # the input delays that the first one ties to reference pins.
 proc read_constraints {{mode func}} {
-  global func_sdc shift_sdc platform_dir
+  global func_sdc shift_sdc platform_dir corners
+
+  # With TIME_AS_SIGNOFF set, a session on the routed tree reads its
+  # parasitics ahead of the SDC, as sign-off does, so that at_mean_arrival
+  # ranks the registers on the extracted clock tree. Read after the SDC, the
+  # parasitics come too late and the reference pin is picked on pin loads
+  # alone, 5.1 ps of late latency from sign-off's at SS.
+  if {[info exists ::env(TIME_AS_SIGNOFF)] && [info exists ::clock_tree_built]} {
+    foreach name {ECO_SPEF LP_SPEF} {
+      if {[info exists ::env($name)]} {
+        foreach corner $corners {
+          read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $::env($name)
+        }
+        break
+      }
+    }
+  }
   read_sdc [expr {$mode eq "shift" ? $shift_sdc : $func_sdc}]
   source $platform_dir/setRC.tcl
 

@@ -6,8 +6,6 @@
 
 module power_bench;
 
-  localparam longint CORE_PERIOD = 941;
-  localparam longint CORE_HIGH   = 470;
   localparam longint REG_PERIOD  = 8000;
   localparam longint SCAN_PERIOD = 10000;
   localparam int     CHAINS      = 16;
@@ -70,6 +68,8 @@ module power_bench;
 
   string  mode;
   string  vcd_name;
+  longint core_period = 941;
+  longint core_high = 470;
   int     errors = 0;
   int     compared = 0;
   longint window_start;
@@ -210,8 +210,8 @@ module power_bench;
     void'($value$plusargs("cycles=%d", cycles));
     fork
       forever begin
-        #(CORE_PERIOD - CORE_HIGH) core_clk = 1'b1;
-        #(CORE_HIGH) core_clk = 1'b0;
+        #(core_period - core_high) core_clk = 1'b1;
+        #(core_high) core_clk = 1'b0;
       end
       forever begin
         #(REG_PERIOD / 2) reg_clk = 1'b1;
@@ -283,6 +283,13 @@ module power_bench;
       $display("POWER FAIL: +mode= and +vcd= are required");
       $finish;
     end
+
+    // The speed grade gives its core_clk period in ps. The high phase is
+    // rounded down, as the main testbench does.
+    void'($value$plusargs("core_period_ps=%d", core_period));
+    core_high = core_period / 2;
+    $display("POWER core_clk period %0d ps", core_period);
+
     if (mode == "workload")
       replay();
     else if (mode == "idle")
