@@ -34,7 +34,7 @@ TOOLS       = $(shell yosys -V) $(shell openroad -version)
 .PHONY: all synth floorplan power_grid scan gates global_place scan_chains repair detail_place place
 .PHONY: cts balance cts_repair shift_hold global_route detail_route eco final gds views
 .PHONY: lp gds_lp views_lp
-.PHONY: check ci check-bench check-flow check-floorplan check-early signoff clean FORCE
+.PHONY: check ci check-bench check-flow check-floorplan check-early check-grade signoff clean FORCE
 
 all: gds views views_lp
 
@@ -245,7 +245,7 @@ $(FLOW)/2_2_floorplan_check.txt: $(FLOW)/2_2_power_grid.odb flow/scripts/compare
 $(STAMPS)/2_3_scan.key: | $(FLOW)/2_2_floorplan_check.txt
 endif
 
-.PHONY: g1125 g1125_lp
+.PHONY: g1125 g1125_lp signoff_release signoff_g1125
 g1125: power_grid views
 	$(MAKE) --no-print-directory GRADE=g1125 gds views
 	$(PYTHON) eco/compare_lef.py $(RELEASE_FLOW)/menai_hre.lef build/g1125/flow/menai_hre.lef \
@@ -281,7 +281,7 @@ views:        $(VIEWS)
 # Every piece runs, and the check fails at the end if any of them failed.
 check:
 	@failed=""; \
-	for piece in check-bench check-own check-flow check-floorplan check-scan check-early; do \
+	for piece in check-bench check-own check-flow check-floorplan check-scan check-early check-grade; do \
 	    $(MAKE) --no-print-directory $$piece || failed="$$failed $$piece"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -311,6 +311,10 @@ check-scan: $(FLOW)/3_5_detail_place.odb
 check-early: $(FLOW)/3_5_detail_place.odb
 	signoff run signoff/menai_hre.toml --early $(FLOW)/3_5_detail_place.odb
 
+# The grade's configurations and constraints, read on release 1.0's placement
+check-grade: $(FLOW)/3_5_detail_place.odb
+	scripts/check_grade_constraints.sh $(FLOW)/3_5_detail_place.odb
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -323,7 +327,39 @@ SIGNOFF_OUT = build/signoff/menai_hre
 
 SIGNOFF_LP  = build/signoff/menai_hre_lp
 
-signoff: all
+# The grade's checks run in their own recipe, with core_clk at its period in
+# every session that reads the constraints.
+G1125           = build/g1125
+G1125_PERIOD_PS = 888
+SIGNOFF_G1125    = build/signoff/menai_hre_g1125
+SIGNOFF_G1125_LP = build/signoff/menai_hre_g1125_lp
+
+signoff: all g1125_lp
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff_release || failed="$$failed release"; \
+	$(MAKE) --no-print-directory signoff_g1125 || failed="$$failed g1125"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+signoff_g1125:
+	@failed=""; \
+	export CORE_CLK_PERIOD_PS=$(G1125_PERIOD_PS); \
+	signoff run signoff/menai_hre_g1125.toml || failed="$$failed signoff_g1125"; \
+	tests/scan_shift/run.sh $(G1125)/flow/6_final.odb || failed="$$failed scan_shift_g1125"; \
+	REPORTS_DIR=$(G1125)/flow/reports scripts/clock_report.sh $(G1125)/flow/6_final.odb $(SIGNOFF_G1125)/parasitics/SS.spef \
+	    || failed="$$failed clock_report_g1125"; \
+	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(G1125)/flow/6_final.odb || failed="$$failed floorplan_g1125"; \
+	signoff run signoff/menai_hre_g1125_lp.toml || failed="$$failed signoff_g1125_lp"; \
+	tests/scan_shift/run.sh $(G1125)/lp/6_final.odb || failed="$$failed scan_shift_g1125_lp"; \
+	REPORTS_DIR=$(G1125)/lp/reports scripts/clock_report.sh $(G1125)/lp/6_final.odb $(SIGNOFF_G1125_LP)/parasitics/SS.spef \
+	    || failed="$$failed clock_report_g1125_lp"; \
+	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(G1125)/lp/6_final.odb || failed="$$failed floorplan_g1125_lp"; \
+	scripts/power_report --period-ps $(G1125_PERIOD_PS) --odb $(G1125)/flow/6_final.odb --parasitics $(SIGNOFF_G1125)/parasitics \
+	    --out build/power/menai_hre_g1125.txt --build build/power/menai_hre_g1125 || failed="$$failed power_g1125"; \
+	scripts/power_report --period-ps $(G1125_PERIOD_PS) --odb $(G1125)/lp/6_final.odb --parasitics $(SIGNOFF_G1125_LP)/parasitics \
+	    --out build/power/menai_hre_g1125_lp.txt --build build/power/menai_hre_g1125_lp || failed="$$failed power_g1125_lp"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+signoff_release:
 	@failed=""; \
 	signoff run signoff/menai_hre.toml || failed="$$failed signoff"; \
 	tests/scan_shift/run.sh $(FLOW)/6_final.odb || failed="$$failed scan_shift"; \

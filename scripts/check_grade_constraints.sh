@@ -75,6 +75,7 @@ done
 # Constraints on the placed database
 if [ ! -f "$database" ]; then
     echo "GRADE FAIL: database $database does not exist"
+    rm -rf "$logs"
     exit 1
 fi
 for sdc in "${sdc_files[@]}"; do

@@ -14,6 +14,7 @@ foreach name {ODB SDC GRADE_PERIOD_PS CORE_CLK_PERIOD_PS} {
 }
 set database [file normalize $::env(ODB)]
 set sdc_file $::env(SDC)
+set given $::env(CORE_CLK_PERIOD_PS)
 
 # The SDC sources its neighbours by relative path.
 cd [file dirname [file normalize [info script]]]/..
@@ -57,7 +58,7 @@ if {[get_clocks -quiet core_clk] eq ""} {
 }
 set period [format %.1f [get_property [get_clocks core_clk] period]]
 if {abs($period - $::env(GRADE_PERIOD_PS)) > 0.05} {
-  stop "core_clk period $period ps in $sdc_file with CORE_CLK_PERIOD_PS=$::env(CORE_CLK_PERIOD_PS), the grade's is $::env(GRADE_PERIOD_PS) ps"
+  stop "core_clk period $period ps in $sdc_file with CORE_CLK_PERIOD_PS=$given, the grade's is $::env(GRADE_PERIOD_PS) ps"
 }
 puts "GRADE core_clk period $period ps in $sdc_file"
 exit 0
