@@ -36,7 +36,7 @@ TOOLS       = $(shell yosys -V) $(shell openroad -version)
 .PHONY: lp gds_lp views_lp
 .PHONY: check ci check-bench check-flow check-floorplan check-early check-grade signoff clean FORCE
 
-all: gds views views_lp
+all: gds views views_lp g1125_views
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -78,7 +78,7 @@ STAGE_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(FLOW) \
             FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc \
             NUM_THREADS=$(THREADS) ASAP7_USE_VT="LVT RVT SLVT"
 ifneq ($(GRADE),)
-STAGE_ENV += $(GRADE_ENV)
+STAGE_ENV += $(GRADE_ENV) $(GRADE_FLOW_ENV)
 endif
 OPENROAD  = openroad -exit -no_init -threads $(THREADS)
 
@@ -185,13 +185,13 @@ LP_START    ?= $(FLOW)/6_final.odb
 LP           = $(BUILD)/lp
 LP_FLOOR_PS ?= 18.3
 LP_SCRIPTS   = eco/leakage_recovery.sh eco/leakage_table.py eco/lp_session.tcl eco/lp_procs.tcl \
-               eco/lp_recover.tcl eco/lp_check.tcl eco/lp_apply.tcl scripts/clock_network.tcl \
+               eco/lp_recover.tcl eco/lp_check.tcl eco/lp_apply.tcl eco/lp_floor.tcl scripts/clock_network.tcl \
                flow/scripts/eco_extract.tcl
 LP_ENV       = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FUNC_SDC=constraints/func.sdc \
                SHIFT_SDC=constraints/shift.sdc NUM_THREADS=$(THREADS) LP_START=$(LP_START) \
                LP_DIR=$(LP) LP_FLOOR_PS=$(LP_FLOOR_PS)
 ifneq ($(GRADE),)
-LP_ENV      += $(GRADE_ENV)
+LP_ENV      += $(GRADE_ENV) $(GRADE_FLOW_ENV)
 endif
 
 $(STAMPS)/lp.key: FORCE | $(LP_START)
@@ -245,14 +245,21 @@ $(FLOW)/2_2_floorplan_check.txt: $(FLOW)/2_2_power_grid.odb flow/scripts/compare
 $(STAMPS)/2_3_scan.key: | $(FLOW)/2_2_floorplan_check.txt
 endif
 
-.PHONY: g1125 g1125_lp signoff_release signoff_g1125
-g1125: power_grid views
+.PHONY: g1125 g1125_lp g1125_views signoff_1_0 signoff_1_1 signoff_g1125 signoff_g1125_lp
+
+# The grade needs only release 1.0's grid before it starts, so both flows can
+# run side by side. Its abstracts are compared with release 1.0's once both
+# exist.
+g1125: power_grid
 	$(MAKE) --no-print-directory GRADE=g1125 gds views
-	$(PYTHON) eco/compare_lef.py $(RELEASE_FLOW)/menai_hre.lef build/g1125/flow/menai_hre.lef \
-	    | tee build/g1125/flow/logs/6_views_lef.log
 
 g1125_lp: g1125
+	$(MAKE) --no-print-directory GRADE=g1125 gds_lp
+
+g1125_views: g1125_lp views
 	$(MAKE) --no-print-directory GRADE=g1125 views_lp
+	$(PYTHON) eco/compare_lef.py $(RELEASE_FLOW)/menai_hre.lef build/g1125/flow/menai_hre.lef \
+	    | tee build/g1125/flow/logs/6_views_lef.log
 
 floorplan:    $(FLOW)/2_1_floorplan.odb
 power_grid:   $(FLOW)/2_2_power_grid.odb
@@ -319,47 +326,24 @@ check-grade: $(FLOW)/3_5_detail_place.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Rebuilds every stage to GDS, runs the whole sign-off and then the project's
-# own scripts on the final views. The clock report reads the slow-corner
-# parasitics that sign-off extracted. Every piece runs, and the target fails
-# at the end if any of them failed.
-SIGNOFF_OUT = build/signoff/menai_hre
-
-SIGNOFF_LP  = build/signoff/menai_hre_lp
-
-# The grade's checks run in their own recipe, with core_clk at its period in
-# every session that reads the constraints.
-G1125           = build/g1125
-G1125_PERIOD_PS = 888
+# Rebuilds every release to GDS, runs the whole sign-off of each and then the
+# project's own scripts on its final database.
+# Each configuration is signed off as soon as its database exists, so that
+# 'make -j4 -k signoff' runs them side by side. Every piece of a recipe runs,
+# and the recipe fails at the end if any of them failed. The clock report
+# reads the slow-corner parasitics that sign-off extracted. The grade's first
+# release run records its figures with G1125_SIGNOFF_FLAGS=--record.
+G1125_SIGNOFF_FLAGS ?=
+G1125            = build/g1125
+G1125_PERIOD_PS  = 888
+SIGNOFF_OUT      = build/signoff/menai_hre
+SIGNOFF_LP       = build/signoff/menai_hre_lp
 SIGNOFF_G1125    = build/signoff/menai_hre_g1125
 SIGNOFF_G1125_LP = build/signoff/menai_hre_g1125_lp
 
-signoff: all g1125_lp
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff_release || failed="$$failed release"; \
-	$(MAKE) --no-print-directory signoff_g1125 || failed="$$failed g1125"; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+signoff: signoff_1_0 signoff_1_1 signoff_g1125 signoff_g1125_lp
 
-signoff_g1125:
-	@failed=""; \
-	export CORE_CLK_PERIOD_PS=$(G1125_PERIOD_PS); \
-	signoff run signoff/menai_hre_g1125.toml || failed="$$failed signoff_g1125"; \
-	tests/scan_shift/run.sh $(G1125)/flow/6_final.odb || failed="$$failed scan_shift_g1125"; \
-	REPORTS_DIR=$(G1125)/flow/reports scripts/clock_report.sh $(G1125)/flow/6_final.odb $(SIGNOFF_G1125)/parasitics/SS.spef \
-	    || failed="$$failed clock_report_g1125"; \
-	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(G1125)/flow/6_final.odb || failed="$$failed floorplan_g1125"; \
-	signoff run signoff/menai_hre_g1125_lp.toml || failed="$$failed signoff_g1125_lp"; \
-	tests/scan_shift/run.sh $(G1125)/lp/6_final.odb || failed="$$failed scan_shift_g1125_lp"; \
-	REPORTS_DIR=$(G1125)/lp/reports scripts/clock_report.sh $(G1125)/lp/6_final.odb $(SIGNOFF_G1125_LP)/parasitics/SS.spef \
-	    || failed="$$failed clock_report_g1125_lp"; \
-	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(G1125)/lp/6_final.odb || failed="$$failed floorplan_g1125_lp"; \
-	scripts/power_report --period-ps $(G1125_PERIOD_PS) --odb $(G1125)/flow/6_final.odb --parasitics $(SIGNOFF_G1125)/parasitics \
-	    --out build/power/menai_hre_g1125.txt --build build/power/menai_hre_g1125 || failed="$$failed power_g1125"; \
-	scripts/power_report --period-ps $(G1125_PERIOD_PS) --odb $(G1125)/lp/6_final.odb --parasitics $(SIGNOFF_G1125_LP)/parasitics \
-	    --out build/power/menai_hre_g1125_lp.txt --build build/power/menai_hre_g1125_lp || failed="$$failed power_g1125_lp"; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
-
-signoff_release:
+signoff_1_0: gds views
 	@failed=""; \
 	signoff run signoff/menai_hre.toml || failed="$$failed signoff"; \
 	tests/scan_shift/run.sh $(FLOW)/6_final.odb || failed="$$failed scan_shift"; \
@@ -367,14 +351,44 @@ signoff_release:
 	tests/unit/gate_terms/run.sh || failed="$$failed gate_terms"; \
 	scripts/clock_report.sh $(FLOW)/6_final.odb $(SIGNOFF_OUT)/parasitics/SS.spef || failed="$$failed clock_report"; \
 	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(FLOW)/6_final.odb || failed="$$failed floorplan"; \
+	scripts/power_report --odb $(FLOW)/6_final.odb --parasitics $(SIGNOFF_OUT)/parasitics \
+	    --out build/power/menai_hre.txt --build build/power/menai_hre || failed="$$failed power"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+signoff_1_1: views_lp
+	@failed=""; \
 	signoff run signoff/menai_hre_lp.toml || failed="$$failed signoff_lp"; \
 	tests/scan_shift/run.sh $(LP)/6_final.odb || failed="$$failed scan_shift_lp"; \
 	REPORTS_DIR=$(LP)/reports scripts/clock_report.sh $(LP)/6_final.odb $(SIGNOFF_LP)/parasitics/SS.spef || failed="$$failed clock_report_lp"; \
 	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(LP)/6_final.odb || failed="$$failed floorplan_lp"; \
-	scripts/power_report --odb $(FLOW)/6_final.odb --parasitics $(SIGNOFF_OUT)/parasitics \
-	    --out build/power/menai_hre.txt --build build/power/menai_hre || failed="$$failed power"; \
 	scripts/power_report --odb $(LP)/6_final.odb --parasitics $(SIGNOFF_LP)/parasitics \
 	    --out build/power/menai_hre_lp.txt --build build/power/menai_hre_lp || failed="$$failed power_lp"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# The grade's sessions take core_clk at its period.
+signoff_g1125: g1125 views
+	@failed=""; \
+	export CORE_CLK_PERIOD_PS=$(G1125_PERIOD_PS); \
+	$(PYTHON) eco/compare_lef.py $(RELEASE_FLOW)/menai_hre.lef $(G1125)/flow/menai_hre.lef || failed="$$failed lef_g1125"; \
+	signoff run signoff/menai_hre_g1125.toml $(G1125_SIGNOFF_FLAGS) || failed="$$failed signoff_g1125"; \
+	tests/scan_shift/run.sh $(G1125)/flow/6_final.odb || failed="$$failed scan_shift_g1125"; \
+	REPORTS_DIR=$(G1125)/flow/reports scripts/clock_report.sh $(G1125)/flow/6_final.odb $(SIGNOFF_G1125)/parasitics/SS.spef \
+	    || failed="$$failed clock_report_g1125"; \
+	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(G1125)/flow/6_final.odb || failed="$$failed floorplan_g1125"; \
+	scripts/power_report --period-ps $(G1125_PERIOD_PS) --odb $(G1125)/flow/6_final.odb --parasitics $(SIGNOFF_G1125)/parasitics \
+	    --out build/power/menai_hre_g1125.txt --build build/power/menai_hre_g1125 || failed="$$failed power_g1125"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+signoff_g1125_lp: g1125_views
+	@failed=""; \
+	export CORE_CLK_PERIOD_PS=$(G1125_PERIOD_PS); \
+	signoff run signoff/menai_hre_g1125_lp.toml $(G1125_SIGNOFF_FLAGS) || failed="$$failed signoff_g1125_lp"; \
+	tests/scan_shift/run.sh $(G1125)/lp/6_final.odb || failed="$$failed scan_shift_g1125_lp"; \
+	REPORTS_DIR=$(G1125)/lp/reports scripts/clock_report.sh $(G1125)/lp/6_final.odb $(SIGNOFF_G1125_LP)/parasitics/SS.spef \
+	    || failed="$$failed clock_report_g1125_lp"; \
+	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(G1125)/lp/6_final.odb || failed="$$failed floorplan_g1125_lp"; \
+	scripts/power_report --period-ps $(G1125_PERIOD_PS) --odb $(G1125)/lp/6_final.odb --parasitics $(SIGNOFF_G1125_LP)/parasitics \
+	    --out build/power/menai_hre_g1125_lp.txt --build build/power/menai_hre_g1125_lp || failed="$$failed power_g1125_lp"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 clean:

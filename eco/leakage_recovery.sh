@@ -20,6 +20,18 @@ python3 eco/leakage_table.py --libs "$platform_dir/lib/NLDM" --corner SS --outpu
 ECO_INPUT=$LP_START ECO_SPEF=$LP_SPEF NUM_THREADS=$threads \
     openroad -exit -no_init -threads "$threads" flow/scripts/eco_extract.tcl > "$logs/extract.log" 2>&1
 
+# A floor given as worst+BAND is the start's own worst func slack at SS, or 0
+# if that is negative, plus the band.
+if [[ $LP_FLOOR_PS == worst+* ]]; then
+    LP_FLOOR_BAND_PS=${LP_FLOOR_PS#worst+} LP_FLOOR_PS=0 LP_MODE=func LP_CORNER=ss NUM_THREADS=$threads \
+        openroad -exit -no_init -threads "$threads" eco/lp_floor.tcl > "$logs/floor.log" 2>&1 \
+        || { tail -n 20 "$logs/floor.log"; exit 1; }
+    LP_FLOOR_PS=$(awk '/^lp floor / { print $NF }' "$logs/floor.log")
+    [[ -n $LP_FLOOR_PS ]] || { echo "lp: no floor in $logs/floor.log"; exit 1; }
+    grep '^lp floor ' "$logs/floor.log"
+    export LP_FLOOR_PS
+fi
+
 # Swaps, timed in func mode at SS
 : > "$LP_SWAPS"
 LP_MODE=func LP_CORNER=ss NUM_THREADS=$threads \

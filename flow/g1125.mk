@@ -6,6 +6,22 @@
 CORE_CLK_PERIOD_PS = 888
 FLOORPLAN_DIE      = 192.240 120.150
 
+# Placement
+LANE_BAND_RAISE_UM  = 8
+BROADCAST_REGISTERS = s3_first s3_count
+BROADCAST_ABOVE_UM  = 2
+
 GRADE_SYNTH = ABC_CLOCK_PERIOD_IN_PS=$(CORE_CLK_PERIOD_PS) CORE_CLK_PERIOD_PS=$(CORE_CLK_PERIOD_PS)
-GRADE_ENV   = CORE_CLK_PERIOD_PS=$(CORE_CLK_PERIOD_PS) FLOORPLAN_DIE="$(FLOORPLAN_DIE)"
+GRADE_ENV   = CORE_CLK_PERIOD_PS=$(CORE_CLK_PERIOD_PS) FLOORPLAN_DIE="$(FLOORPLAN_DIE)" \
+              LANE_BAND_RAISE_UM=$(LANE_BAND_RAISE_UM) BROADCAST_REGISTERS="$(BROADCAST_REGISTERS)" \
+              BROADCAST_ABOVE_UM=$(BROADCAST_ABOVE_UM)
 GRADE_FILES = flow/g1125.mk
+
+# The flow's sessions time ports and the gated registers in shift mode as
+# sign-off does. The hand-off views and sign-off read the constraints without it.
+GRADE_FLOW_ENV = TIME_AS_SIGNOFF=1
+
+# Leakage recovery floor: the grade's own worst func setup at SS, at least 0.
+# The guard band is 0, since with TIME_AS_SIGNOFF the recovery's sessions
+# time every func endpoint as sign-off does.
+LP_FLOOR_PS = worst+0.0

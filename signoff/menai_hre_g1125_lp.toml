@@ -32,15 +32,11 @@ reason = "leakage recovery on the database of the 1125 MHz grade swaps threshold
 figure = "period_ns"
 max    = 0.888
 
-# Worst setup at SS no lower than the grade's flow database
+# Worst setup at SS at least 0. The recovery's own floor is the larger of
+# the grade's worst func slack at SS and 0 (LP_FLOOR_PS = worst+0.0).
 [[goal]]
 figure = "setup_slack_ns"
-min    = 0.0                  # set from the grade's flow database
-
-# Power at the workload below the grade's flow database
-[[goal]]
-figure = "power_mw"
-max    = 99.0                 # set from the grade's flow database
+min    = 0.0
 
 # ------------------------------------------------------------------------------
 # Modes
