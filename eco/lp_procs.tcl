@@ -23,21 +23,23 @@ proc with_flavour {master flavour} {
 
 # Regions of the specification's section 10.2, taken from the unit that
 # holds the cell. Cells of the top level and of the small units count as
-# "other".
+# "other". The lane patterns are braced, so that their escaped brackets
+# reach string match, and the name loses the database's escapes first.
 proc region_of {name} {
+  set name [string map {\\ {}} $name]
   foreach {pattern region} {
     u_array_i/*                   array_i
     u_array_q/*                   array_q
     u_covariance/u_counts_on/*    counts_on
     u_covariance/u_counts_off/*   counts_off
-    u_covariance/g_lane\[0\]*     corr_a
-    u_covariance/g_lane\[1\]*     corr_a
-    u_covariance/g_lane\[2\]*     corr_a
-    u_covariance/g_lane\[3\]*     corr_a
-    u_covariance/g_lane\[4\]*     corr_b
-    u_covariance/g_lane\[5\]*     corr_b
-    u_covariance/g_lane\[6\]*     corr_b
-    u_covariance/g_lane\[7\]*     corr_b
+    {u_covariance/g_lane\[0\]*}   corr_a
+    {u_covariance/g_lane\[1\]*}   corr_a
+    {u_covariance/g_lane\[2\]*}   corr_a
+    {u_covariance/g_lane\[3\]*}   corr_a
+    {u_covariance/g_lane\[4\]*}   corr_b
+    {u_covariance/g_lane\[5\]*}   corr_b
+    {u_covariance/g_lane\[6\]*}   corr_b
+    {u_covariance/g_lane\[7\]*}   corr_b
     u_covariance/u_dump/*         dump
     u_covariance/u_bank_*         dump
     u_input_stage/*               input
