@@ -347,3 +347,70 @@ it. The figures are those of the release run R11 (runs/r11_release.rst).
        final database, and the LEF is compared with release 1.0's in make
        views_lp. Covered by [frozen] on the ECO configuration, sign-off's
        record on the frozen configuration and the LEF comparison of run R11.
+
+4 Release 1.2 Plan Cases
+========================
+
+The plan of the 1125 MHz speed grade (release 1.2) was read against the
+design of releases 1.0 and 1.1 before the grade was built. Each case below
+was fixed in the plan, and the last column names the run or check that
+covers it. Run R12 is the release check of 1.1, R13 and R14 are the grade's
+placement attempts and R15 is the release run (runs/runs.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix and coverage
+   * - G1
+     - A period set only in the SDC leaves the bench, the power workload
+       and the power report at 941 ps, while sign-off wants the workload at
+       the SDC's period within 1%.
+     - high
+     - The grade's configurations name design_g1125.json (core_clk 0.888 ns)
+       and set CORE_CLK_PERIOD_PS by mode. scripts/power_report and its
+       bench take --period-ps (941 by default), and the report fails when
+       the SDC's period, the workload's or the bench's differs from it.
+       Covered by the bench at 888 ps (bench 17/17, latency 7, 1000 per
+       1000 cycles), sign-off's power and IR checks on both grade
+       configurations in R15, and check-grade in CI.
+   * - G2
+     - floorplan.tcl derives the die from the synthesized area, so a new
+       synthesis target moves the outline by a row.
+     - high
+     - The grade takes the released die by FLOORPLAN_DIE, and
+       flow/scripts/compare_floorplan.py compares die, core, keep-out and
+       blockages, the 288 pins and their order and the 36 M7 straps with
+       release 1.0's grid database before anything is placed. Synthesis at
+       888 ps gave the same netlist as at 941 ps (R13), so no area went to
+       synthesis. Covered by the comparison in R13, R14 and R15, the
+       floorplan check and compare_lef in R15.
+   * - G3
+     - An equal LEF is not a drop-in if the port registers' clock arrival
+       moves.
+     - high
+     - The clock structure and its scripts are those of release 1.0. The
+       port registers' arrival and the models' clock tree paths are
+       compared with release 1.1's at SS and FF. Covered by the clock
+       report and the Liberty views of R15 (specification section 15.5).
+   * - G4
+     - A missed 888 ps with the ECO stage forced on, or a recovery floor
+       below 0, would degrade a passing design.
+     - high
+     - eco.sh keeps its stop, so the grade's recovery cannot start from a
+       failing database. The recovery's floor is worst+0.0: the grade's own
+       worst func setup at SS, at least 0 (eco/lp_floor.tcl prints it).
+       Covered by the ECO and recovery logs and the goal period_ns on both
+       grade configurations in R15.
+   * - G5
+     - Release 1.1's rebuild had no checksum, and one stamps folder, ORFS
+       work folder and recovery key served every build.
+     - medium
+     - R12 records the checksums of both releases. A grade builds under
+       build/GRADE with its own keys, ORFS work folder and recovery folder,
+       and compare_lef names release 1.0's LEF. Covered by R12's and R15's
+       checksums, with R15 building 1.0, 1.1 and the grade side by side
+       from one command.

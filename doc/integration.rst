@@ -195,9 +195,9 @@ Static IR drop limit                 3% per rail                specification
 ===================================  =========================  ======================
 
 The Liberty models of release 1.1 carry the block's leakage at their corner
-as cell_leakage_power: 1.949 mW at SS and 0.996 mW at FF, of which 0.902 mW
+as cell_leakage_power: 1.574 mW at SS and 0.959 mW at FF, of which 0.902 mW
 is the SRAMs' typical-only figure (eco/liberty_leakage.tcl, default input
-states). Release 1.0's models carry none.
+states, runs R11 and R12). Release 1.0's models carry none.
 
 3 Clocks
 ========

@@ -1475,9 +1475,12 @@ functional ones that the func-mode check judges.
 
 The release run R11 swapped 10,906 cells. The swaps that the recovery kept
 and the checks left standing are listed below by region, taken from the unit
-that holds each cell, and by flavour change (build/lp/logs/apply.log).
-"other" holds the register port, the control sequencer, the dwell control
-and the top level.
+that holds each cell, and by flavour change. "other" holds the register
+port, the control sequencer, the dwell control and the top level. The table
+was counted from R11's swap list against the masters of release 1.0's
+database. The region table in R11's own log (build/lp/logs/apply.log) put
+every lane cell under "other", because its lane patterns lost their escapes
+and matched no lane name; eco/lp_procs.tcl was corrected after R11.
 
 ==========  ======  ======  ======  ======
 Region      SL>R    SL>L    L>R     Total
@@ -1490,17 +1493,22 @@ weights     492     22      129     643
 input       309     21      51      381
 format      203     29      52      284
 dump        129     2       113     244
-corr_a      0       0       0       0
-corr_b      0       0       0       0
-other       1,183   181     1,008   2,372
+corr_a      557     80      96      733
+corr_b      505     100     104     709
+other       121     1       808     930
 total       8,104   375     2,427   10,906
 ==========  ======  ======  ======  ======
 
 SLVT cells fell from 15,266 to 6,787 and RVT cells rose from 32,307 to
-42,838. The lanes of both correlator halves keep every cell. Many of their
-paths start at the dwell control's first-sample broadcast, the worst path of
-the block (section 12.5), but whether their swaps never qualified or went
-back in the hold checks was not traced.
+42,838. The eight lanes hold 11,411 cells, 752 of them registers, which the
+ECO keeps. Of their 3,132 candidates (2,494 SLVT and 638 LVT cells outside
+the port cones), the recovery kept 2,297, the mode and corner checks reverted 855 and
+1,442 remain. The lanes' leakage at SS at the workload fell from 0.182 mW to
+0.101 mW, 12.6% and 12.5% of the block's standard-cell leakage (power
+report, R11). No lane output pin had less than 18.9 ps of setup slack at
+the start, and the ECO's estimated cost of an RVT swap in the lanes had a
+median of 19.5 ps, so most lane candidates fitted the margin above the
+floor. The split of the 855 reverts by mode and corner was not traced.
 
 The recovery itself kept 17,211 swaps with setup at SS no lower than the
 floor in either mode. The hold check at FF in func mode then found 3,532

@@ -74,8 +74,11 @@ shifts), floorplan check 12 of 12 (utilization 52.23%, SLVT 11.0% of 61,726
 cells with taps), clock report PASS at SS and FF with every region's row
 equal to release 1.0's, power report PASS (runs/r11_power_1_1.txt).
 `make views_lp`: every view read back with 0 failures, Liberty leakage
-1.949 mW (SS) and 0.996 mW (FF) read back, and compare_lef outline, 288
-pins and 33 obstruction shapes identical to release 1.0's LEF.
+1.574 mW (SS) and 0.959 mW (FF) read back, and compare_lef outline, 288
+pins and 33 obstruction shapes identical to release 1.0's LEF. (This record
+first gave 1.949 mW and 0.996 mW, which are not the figures of R11's
+build/lp/reports/leakage_ss.txt and leakage_ff.txt; run R12 gave the same
+1.574 mW and 0.959 mW.)
 
 ==========================================  ===========  ===========
 Figure                                      Release 1.0  Release 1.1
