@@ -245,7 +245,7 @@ $(FLOW)/2_2_floorplan_check.txt: $(FLOW)/2_2_power_grid.odb flow/scripts/compare
 $(STAMPS)/2_3_scan.key: | $(FLOW)/2_2_floorplan_check.txt
 endif
 
-.PHONY: g1125 g1125_lp g1125_views signoff_1_0 signoff_1_1 signoff_g1125 signoff_g1125_lp
+.PHONY: g1125 g1125_lp g1125_views signoff_1_0 signoff_1_1 signoff_g1125 signoff_g1125_lp clock_arrival_g1125
 
 # The grade needs only release 1.0's grid before it starts, so both flows can
 # run side by side. Its abstracts are compared with release 1.0's once both
@@ -341,7 +341,16 @@ SIGNOFF_LP       = build/signoff/menai_hre_lp
 SIGNOFF_G1125    = build/signoff/menai_hre_g1125
 SIGNOFF_G1125_LP = build/signoff/menai_hre_g1125_lp
 
-signoff: signoff_1_0 signoff_1_1 signoff_g1125 signoff_g1125_lp
+signoff: signoff_1_0 signoff_1_1 signoff_g1125 signoff_g1125_lp clock_arrival_g1125
+
+# The chip balances its clock against the port registers' mean arrival and
+# the views' clock tree paths, so the grade keeps them within 10 ps of 1.1's.
+clock_arrival_g1125: signoff_1_1 signoff_g1125_lp
+	mkdir -p build/power
+	$(PYTHON) scripts/compare_clock_arrival.py \
+	    --release $(SIGNOFF_LP)/report.json $(LP)/menai_hre_ss.lib $(LP)/menai_hre_ff.lib \
+	    --grade $(SIGNOFF_G1125_LP)/report.json $(G1125)/lp/menai_hre_ss.lib $(G1125)/lp/menai_hre_ff.lib \
+	    | tee build/power/clock_arrival_g1125.txt
 
 signoff_1_0: gds views
 	@failed=""; \
