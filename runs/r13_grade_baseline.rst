@@ -45,3 +45,12 @@ counts_on, against 33 ps at 941 ps.
 Detailed placement (runs/r13_detail_place.png) leaves the rows above the
 keep-out nearly empty between the two correlator halves, while the east
 half's lanes and counts_on fill the south-east band.
+
+To see how sign-off judges the grade at 888 ps before the release run,
+`signoff run signoff/menai_hre_g1125.toml` (as of e83756a, with the record
+folder empty of grade rows) was run on R13's final database. Every check
+passed except record, which had no row to compare: setup +3.989 ps (func,
+SS), hold +3.867 ps (shift, FF), power 55.13 mW, IR drop 1.148%, clock pin
+slew 31.1 ps, port skew 19.2 ps, period_ns 0.888. The flow's ECO stage had
+read +4.0 ps. Sign-off's mean core_clk arrival was 257.4 ps at SS and
+170.8 ps at FF, 6.0 and 3.8 ps earlier than release 1.1's.
