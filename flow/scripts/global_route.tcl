@@ -197,8 +197,25 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # of the routed design. Every fakeram input needs 50 ps of hold, which its
 # Liberty states at both corners.
 set hold_margin 15
+
+# With TIME_AS_SIGNOFF the gated registers' shift paths are timed, and hold
+# repair then asked to buffer a scan input's own net, whose only load is its
+# dont_touch port buffer, which stops the stage (RSZ-3009, run R15). The
+# input nets are held while hold is repaired, so buffers go after the port
+# buffers.
+proc repair_hold {margin} {
+  set held [expr {[info exists ::env(TIME_AS_SIGNOFF)] ? [get_nets -of_objects [all_inputs]] : {}}]
+  if {[llength $held]} {
+    set_dont_touch $held
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[llength $held]} {
+    unset_dont_touch $held
+  }
+}
+
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 repair_antennas -iterations 3
 
@@ -215,7 +232,7 @@ set overflow [legalize_and_reroute $masters_before $reports_dir/5_1_congestion_r
 if {[worst_slack -max] < 0 || [worst_slack -min] < $hold_margin} {
   set masters_before [lmap inst [$block getInsts] { [$inst getMaster] getName }]
   repair_timing -setup -setup_margin 0 -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
   global_connect
   set overflow [legalize_and_reroute $masters_before $reports_dir/5_1_congestion_second.rpt]
 }
