@@ -219,7 +219,14 @@ global_route -start_incremental
 # The input nets are held during hold repair in the grade's sessions, as in
 # global_route.tcl, since a port net whose only load is its port buffer
 # stops the repair (RSZ-3009).
-set held_inputs [expr {[info exists ::env(TIME_AS_SIGNOFF)] ? [get_nets -of_objects [all_inputs]] : {}}]
+set held_inputs {}
+if {[info exists ::env(TIME_AS_SIGNOFF)]} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+      lappend held_inputs {*}[get_nets [[$bterm getNet] getName]]
+    }
+  }
+}
 if {[llength $held_inputs]} {
   set_dont_touch $held_inputs
 }

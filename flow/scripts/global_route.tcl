@@ -204,7 +204,14 @@ set hold_margin 15
 # input nets are held while hold is repaired, so buffers go after the port
 # buffers.
 proc repair_hold {margin} {
-  set held [expr {[info exists ::env(TIME_AS_SIGNOFF)] ? [get_nets -of_objects [all_inputs]] : {}}]
+  set held {}
+  if {[info exists ::env(TIME_AS_SIGNOFF)]} {
+    foreach bterm [$::block getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+        lappend held {*}[get_nets [[$bterm getNet] getName]]
+      }
+    }
+  }
   if {[llength $held]} {
     set_dont_touch $held
   }
