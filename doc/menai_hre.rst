@@ -1553,3 +1553,221 @@ shift     FF      6.130       5.931       0.110         0.055         2.792
 Sign-off's own analysis of section 13.4 gives 53.12 mW for release 1.1
 against 53.72 mW for release 1.0, at TT with the SRAM additions, and the
 same drop of 1.15% (8.04 mV) on VDD.
+
+15 Speed Grade 1125 MHz
+=======================
+
+15.1 What the grade changes and keeps
+-------------------------------------
+
+Release 1.2 is the same block, cycle for cycle, signed off with core_clk at
+1125 MHz (888 ps). It is built by `make g1125` into build/g1125 with the
+settings of flow/g1125.mk, from the RTL, constraints and flow scripts of
+releases 1.0 and 1.1, which take the grade's values by variable with the
+released values as defaults. No RTL file changed, so eco/ holds no patch
+for the grade. The chip places its four instances in one footprint and
+feeds them at the same points, so the grade keeps the outline of 192.240 x
+120.150 um, the keep-out, the 288 pins in their order and the 36 M7 straps
+of release 1.0, and its LEF abstract equals release 1.0's.
+
+==========================  ==========================================  ===========================
+Setting                     Grade                                       Releases 1.0 and 1.1
+==========================  ==========================================  ===========================
+CORE_CLK_PERIOD_PS          888, in every session that reads the SDC    941 (default)
+Port budgets of 30%         267 ps, from the period                     283 ps
+Crossing bounds             888 ps, and the budgets plus 888 ps         941 ps
+ABC_CLOCK_PERIOD_IN_PS      888                                         941 (config.mk)
+FLOORPLAN_DIE               192.240 120.150, the released die           derived from the area
+LANE_BAND_RAISE_UM          8                                           0
+BROADCAST_REGISTERS         s3_first s3_count, above the keep-out       placed freely
+TIME_AS_SIGNOFF             1, in the flow's sessions only              unset
+LP_FLOOR_PS                 worst+0.0                                   18.3
+Design file                 design_g1125.json, core_clk 0.888 ns        design.json, 0.941 ns
+==========================  ==========================================  ===========================
+
+The floorplan stage of the grade takes the die by FLOORPLAN_DIE instead of
+deriving it from the synthesized area, which moves it by a row for a
+change of a few um2 (section 12.1). After the grid is built,
+flow/scripts/compare_floorplan.py compares die, core, blockages and
+obstructions, pins with their order and the M7 straps with release 1.0's
+grid database, and the flow stops on any difference. Synthesis at 888 ps
+wrote the same netlist as at 941 ps (run R13), so all of the area budget
+of about 2% (8,086 um2 of cells at 53% against 7,921.7 um2 routed in
+release 1.0) is left to repair and the clock trees.
+
+15.2 Constraints read against sign-off
+--------------------------------------
+
+Two differences between the flow's timing and sign-off's were traced on the
+release 1.0 database at 941 ps, and the grade's flow sessions time both as
+sign-off does (TIME_AS_SIGNOFF=1). Unset, neither change has any effect, and
+write_sdc of both modes is byte-identical to that of the constraints
+before the change.
+
+The port budgets count from the register nearest the mean clock arrival
+(at_mean_arrival). Sign-off reads the parasitics before the SDC, so it
+picks that register on the extracted tree. The flow's ECO and recovery
+sessions read the SDC first and picked it on pin loads alone, another
+register with an earlier late latency. The table gives the two picks at
+SS. The earlier reference made the 158 registers fed by core_clk inputs
+5.095 ps optimistic and the 49 core_clk outputs as pessimistic, and 35
+reg_clk outputs and 53 registers differed by 0.993 ps. With TIME_AS_SIGNOFF set, a
+session on the routed tree reads its parasitics first, and the endpoint
+comparison of eco/guard_band.tcl gives no differing endpoint in func mode.
+
+==========  ===========================================  ==========  =====================================  ==========
+Clock       Flow's reference, SDC before parasitics      Late, SS    Sign-off's reference                   Late, SS
+==========  ===========================================  ==========  =====================================  ==========
+core_clk    u_covariance/u_counts_off/count_value[1002]  276.966 ps  u_covariance/u_dwell_control/overrun[5]  282.060 ps
+reg_clk     u_register_port_reg/held_address[0]          251.687 ps  u_register_port_reg/reg_rdata[14]      250.694 ps
+==========  ===========================================  ==========  =====================================  ==========
+
+The recovery runs one corner per session, so it now times every func
+endpoint as sign-off does, and its guard band is 0. The flow's ECO stage
+loads SS and FF in one session, and one SDC holds one reference register,
+while sign-off picks one per corner. Its core_clk reference then sits
+1.682 ps late at SS. The ports concerned have about 290 ps of setup slack,
+so the ECO stage's setup repair is not affected, and it was left as it is.
+
+In shift mode test_mode holds the test enable of every regional clock gate
+at 1. OpenSTA then keeps only the gate's conditional falling arc, so no
+rising edge of scan_clk reaches the 5,890 gated flops, and the flow's shift
+constraints left 12,340 endpoints untimed (5,891 scan inputs, 5,890 data
+pins, 513 SRAM pins and 46 ports). Sign-off times them, and its worst hold
+of releases 1.0 and 1.1 (+6.2 ps, shift, FF) lies on one of them. The grade's
+shift constraints therefore leave the gates' test enables unknown
+(set_logic_dc) in the flow's sessions, which keeps every arc of the gate,
+and the flow's shift timing then covers the same 13,207 endpoints as
+sign-off's, within 0.001 ps of setup and with no difference in hold at
+SS.
+
+15.3 Placement of the dwell control's broadcast
+-----------------------------------------------
+
+At 941 ps the ECO stage of every release run repaired 12 to 20 ps on the
+dwell control's first-sample broadcast (section 12.5). The register
+u_covariance/u_dwell_control/s3_first drives 233 endpoints in the eight
+lanes, and s3_count as many. Placed freely, it sat beside the keep-out's
+north-east corner (116.9, 43.5 um in run R13), more than 110 um from the
+far lanes of corr_a, and its buffer tree took about 300 ps before 537 ps of
+lane logic. The rows above the keep-out, between the halves, were nearly
+empty, while the east half's lanes and counts_on filled the south-east band.
+
+The grade holds s3_first and s3_count at the keep-out's centre, 2 um above
+its top edge (96.1, 32.0 um), during the incremental global placement, so
+that both halves are reached over the same distance, and raises each half's
+lane band by 8 um into the empty rows. Global route then needed 2.7% less
+routing demand, with every layer lower (R14 against R13).
+
+The table gives the worst setup at SS in func mode after each stage, for
+the release placement at 888 ps (R13), the grade's placement (R14, stopped
+at global route) and the grade as released (R16), with the class of the
+worst path of the released grade. Placement figures have ideal clocks, and
+the routed figures are the ECO stage's extraction.
+
+================  ======  ======  ======  ==================================================
+Stage             R13     R14     R16     Worst path of R16, start to end
+================  ======  ======  ======  ==================================================
+global place      -31.1   -85.9   -85.9   dwell_control/s3_first to lane accumulator
+repair            +0.5    +0.5    +0.5    dwell_control/dump_cycle to count_read
+detail place      -84.5   -20.0   -20.0   dwell_control/s3_first to lane accumulator
+clock tree        -108.4  -38.1   -38.1   dwell_control/dump_cycle to count_read
+balance           -111.1  -48.4   -48.4   dwell_control/s3_first to lane accumulator
+tree repair       +9.7    +7.7    +7.7    register_port_core/command_address to count_read
+global route      -11.4   +0.3    +0.1    dwell_control/dump_cycle to count_read
+detail route      -16.1           -24.1   g_lane[6] reference_sample to product (lane multiplier)
+ECO stage         +4.0            +4.3    register_port_core/command_address to high_data
+================  ======  ======  ======  ==================================================
+
+The limiting class moves with each stage. After placement it is the dwell
+control's broadcasts, into the lanes and into the count read. After the
+tree repair and global route it is the register port's read path and the
+dump_cycle path into the count read. The routed worst path of the grade
+was local to lane 6 of the east half, from a reference sample register
+into the lane's product register (-24.1 ps, four endpoints), which the ECO
+stage repaired with 9 edits on 4 paths; the broadcast read +10.8 ps there.
+After the ECO stage the worst path is the register port's read of the
+command address (+4.3 ps), which no stage changed.
+
+15.4 Clock tree
+---------------
+
+The grade keeps the clock structure of section 10: the root multiplexers,
+the planned trunk beside the keep-out, the H-tree, one regional gate per
+region and the same regions. scripts/clock_report gives the figures below
+on the grade's flow database with sign-off's parasitics (run R16).
+
+==================================  =====================  =====================  ==========
+Figure                              SS                     FF                     Limit
+==================================  =====================  =====================  ==========
+Largest insertion to a clock pin    299.4 ps               200.9 ps               350 ps
+Skew over every flop and SRAM pin   39.7 ps                29.2 ps                80 ps
+Flops behind a regional gate        94.76%                 94.76%                 90%
+Spread of the region means          31.9 ps                18.3 ps                20 ps
+==================================  =====================  =====================  ==========
+
+The spread at SS misses its limit. The balance stage pads each early root to
+a common target in steps of one buffer, and on the grade's placement it
+found the array_q gate 10 to 15 ps early and gave it no pad (the releases
+gave it one), so after routing array_q's registers sit at a mean of
+265.8 ps against 297.7 ps for the formatter's. The miss stands in
+signoff/pending under clock_report_g1125. Sign-off's own clock checks pass.
+
+The chip balances its clock against the port registers' mean arrival and
+the timing models' clock tree paths. The grade keeps them within 10 ps of
+release 1.1's, as the table gives (sign-off's mean arrival in func mode,
+and the Liberty views' rising clock tree paths).
+
+==========================================  ===========  ===========  ==========
+Figure, ps                                  Release 1.1  Grade        Change
+==========================================  ===========  ===========  ==========
+core_clk mean register arrival, SS          263.4        256.8        -6.6
+core_clk mean register arrival, FF          174.6        170.5        -4.1
+reg_clk mean register arrival, SS           235.5        236.7        +1.3
+reg_clk mean register arrival, FF           148.2        149.0        +0.7
+core_clk clock tree path, SS, min to max    239.1-286.9  231.0-282.0  -8.1, -4.9
+core_clk clock tree path, FF, min to max    158.6-190.3  155.6-190.0  -3.0, -0.3
+reg_clk clock tree path, SS, min to max     227.8-238.1  228.8-238.8  +1.0, +0.7
+reg_clk clock tree path, FF, min to max     143.7-150.9  144.3-151.2  +0.6, +0.3
+==========================================  ===========  ===========  ==========
+
+15.5 Leakage recovery of the grade
+----------------------------------
+
+The recovery of section 14 runs on the grade's flow database (make
+g1125_lp, build/g1125/lp) with the same rules, in sessions that time every
+func endpoint as sign-off does. Its setup floor is the grade's own worst
+func slack at SS, at least 0, with no guard band (LP_FLOOR_PS = worst+0.0),
+which eco/lp_floor.tcl measured at 4.328 ps, the figure that sign-off gives
+on that database. Hold at FF may not fall below any endpoint's value on the
+grade's flow database. signoff/menai_hre_g1125_lp.toml judges the result
+with a [frozen] table started from the grade's flow database.
+
+The recovery kept 16,489 swaps, and the checks of every mode and corner
+reverted 6,244, then 43, then 23, after which no mode or corner failed.
+10,179 cells were swapped, as listed below by region (build/g1125/lp/logs/
+apply.log), and the Liberty mean leakage of the standard cells at SS fell
+from 1,907.1 uW to 1,059.0 uW (55.5%). SLVT cells fell from 15,326 to 7,533.
+
+==========  ======  ======  ======  ======
+Region      SL>R    SL>L    L>R     Total
+==========  ======  ======  ======  ======
+array_i     1,720   6       349     2,075
+array_q     1,735   4       431     2,170
+counts_off  929     44      151     1,124
+counts_on   908     96      167     1,171
+weights     466     34      124     624
+input       251     17      82      350
+format      176     40      46      262
+dump        120     1       95      216
+corr_a      528     99      99      726
+corr_b      417     106     94      617
+other       84      12      748     844
+total       7,334   459     2,386   10,179
+==========  ======  ======  ======  ======
+
+At hold endpoints on the scan_out ports the check's path steps cannot name
+the cells (the endpoint is a port, STA-2204 or an unfound net, 18 lines in
+the log). It logs each, goes on with the fan-in of the endpoint and its
+nets' loads, and judges the endpoint again, so no endpoint is left
+unjudged, but those reverts are coarser than the path's.
