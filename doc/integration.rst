@@ -429,3 +429,77 @@ into both Liberty models and compares the LEF abstract with release 1.0's
 run R11).
 
 The views are built files and are not committed.
+
+9 Speed Grades
+==============
+
+Two speed grades share one footprint. Releases 1.0 and 1.1 are signed off
+with core_clk at 941 ps (1062.5 MHz) and serve an LO plan up to that rate.
+Release 1.2, the grade g1125, is signed off at 888 ps (1125 MHz), so it
+serves a plan up to 1125 MHz and gives a measured margin over 1062.5 MHz.
+Function, latency (7 cycles), ports, outline, keep-out, M7 straps and the
+chip's M8 feed points of section 2.2 are the same in all three, and so are
+the [power] sources of the sign-off configurations, so an instance of any
+release can take the place of another. The grade's floorplan is compared
+with release 1.0's before placement (flow/scripts/compare_floorplan.py),
+and its LEF abstract with release 1.0's in its views (eco/compare_lef.py:
+outline, 288 pins and 33 obstruction shapes equal, run R16).
+
+The hand-off views of each release are listed below. ``make g1125_views``
+builds the grade's with the same rules and read-back as section 8, with
+the SDC of both modes at 888 ps.
+
+=======================  ==========================  ==========================  ================================
+View                     Release 1.0                 Release 1.1                 Release 1.2 (grade)
+=======================  ==========================  ==========================  ================================
+Folder                   build/flow                  build/lp                    build/g1125/lp
+GDS, LEF, netlists       menai_hre.gds, .lef, .v,    as 1.0                      as 1.0
+                         _power.v
+Parasitics               menai_hre.spef              menai_hre.spef              menai_hre.spef
+Liberty, SS and FF       no leakage                  with the block's leakage    with the block's leakage
+SDC, func and shift      core_clk 941 ps             core_clk 941 ps             core_clk 888 ps
+Sign-off configuration   signoff/menai_hre.toml      signoff/menai_hre_lp.toml   signoff/menai_hre_g1125_lp.toml
+=======================  ==========================  ==========================  ================================
+
+The clock that the chip balances against stays within 10 ps of release
+1.1's, as the table below gives (sign-off's mean arrival of the registers
+in func mode, and the rising clock tree paths of the Liberty views,
+scripts/compare_clock_arrival.py on runs R15 and R16).
+
+==========================================  ===========  ===========  ==========
+Figure, ps                                  Release 1.1  Grade        Change
+==========================================  ===========  ===========  ==========
+core_clk mean register arrival, SS          263.4        256.8        -6.6
+core_clk mean register arrival, FF          174.6        170.5        -4.1
+reg_clk mean register arrival, SS           235.5        236.7        +1.3
+reg_clk mean register arrival, FF           148.2        149.0        +0.7
+core_clk clock tree path, SS, min to max    239.1-286.9  231.0-282.0  -8.1, -4.9
+core_clk clock tree path, FF, min to max    158.6-190.3  155.6-190.0  -3.0, -0.3
+reg_clk clock tree path, SS, min to max     227.8-238.1  228.8-238.8  +1.0, +0.7
+reg_clk clock tree path, FF, min to max     143.7-150.9  144.3-151.2  +0.6, +0.3
+==========================================  ===========  ===========  ==========
+
+The power of one instance of the grade at 1125 MHz, from scripts/power_report
+on its release database with sign-off's parasitics (run R16), is listed
+below in mW with the chip's four instances beside it. The SRAM column and
+the block totals are estimates.
+
+========  ======  ===============  ==================  ============  ===========  ==========
+Mode      Corner  Standard cells   of it, leakage      SRAMs, est.   Block, est.  Four, est.
+========  ======  ===============  ==================  ============  ===========  ==========
+workload  SS      20.26            0.89                3.08          23.34        93.3
+workload  TT      23.86            0.12                3.08          26.94        107.7
+workload  FF      31.51            0.08                3.08          34.59        138.3
+idle      SS      2.06             1.07                0.90          2.96         11.8
+idle      TT      1.29             0.15                0.90          2.19         8.8
+idle      FF      1.62             0.09                0.90          2.52         10.1
+shift     SS      4.35             0.70                2.79          7.14         28.6
+shift     TT      4.55             0.10                2.79          7.34         29.3
+shift     FF      5.93             0.06                2.79          8.72         34.9
+========  ======  ===============  ==================  ============  ===========  ==========
+
+The worst case of one instance of the grade is the workload at FF, 34.6 mW,
+and 138.3 mW for four, against 32.6 mW and 130.5 mW for release 1.1
+(section 2.3). Sign-off's figure with the SRAM additions is 54.34 mW, and
+the static drop 1.15% on VDD. The grade's Liberty models carry 1.639 mW of
+leakage at SS and 0.965 mW at FF, of which 0.902 mW is the SRAMs' figure.

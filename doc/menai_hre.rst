@@ -1771,3 +1771,40 @@ the cells (the endpoint is a port, STA-2204 or an unfound net, 18 lines in
 the log). It logs each, goes on with the fan-in of the endpoint and its
 nets' loads, and judges the endpoint again, so no endpoint is left
 unjudged, but those reverts are coarser than the path's.
+
+15.6 Power of the grade
+-----------------------
+
+The power of the grade at 1125 MHz, from scripts/power_report --period-ps
+888 on both grade databases with sign-off's parasitics of each (run R16),
+is listed below in mW with release 1.1's at 1062.5 MHz (run R12). Block is
+standard cells and the SRAM estimate. The grade's dynamic power rises with
+its clock rate for the same activity per cycle. Standard-cell leakage at SS
+at the workload fell from 1.459 mW to 0.888 mW in the grade's recovery,
+60.9% of its start and 61.4% of release 1.0's 1.447 mW.
+
+========  ======  ==============  ================  ===============  ==============  ==============
+Mode      Corner  1.1, block      Grade start,      Grade, block     Grade start,    Grade, cell
+                                  block                              cell leakage    leakage
+========  ======  ==============  ================  ===============  ==============  ==============
+workload  SS      21.998          24.901            23.335           1.459           0.888
+workload  TT      25.424          27.636            26.937           0.216           0.124
+workload  FF      32.630          35.386            34.586           0.135           0.077
+idle      SS      2.822           3.805             2.960            1.919           1.074
+idle      TT      2.119           2.332             2.194            0.287           0.150
+idle      FF      2.430           2.607             2.520            0.179           0.092
+shift     SS      7.082           7.790             7.142            1.196           0.703
+shift     TT      7.338           7.514             7.337            0.176           0.097
+shift     FF      8.723           8.896             8.718            0.111           0.061
+========  ======  ==============  ================  ===============  ==============  ==============
+
+Sign-off's own figure (TT, workload, with the SRAM additions of section
+13.4) is 54.96 mW on the grade's flow database and 54.34 mW on its
+recovered database, with a static drop of 1.15% on VDD.
+
+The eight correlator lanes hold 11,478 of the grade's cells. Their leakage
+at SS at the workload is 0.186 mW of the standard cells' 1.459 mW (12.8%)
+on the flow database and 0.113 mW of 0.888 mW (12.7%) after the recovery,
+which swapped 1,343 lane cells (section 15.5). Release 1.1's recovery also
+swapped lane cells, 1,442 of them, which its own log had counted under
+"other" (section 14.4).
