@@ -355,7 +355,8 @@ The plan of the 1125 MHz speed grade (release 1.2) was read against the
 design of releases 1.0 and 1.1 before the grade was built. Each case below
 was fixed in the plan, and the last column names the run or check that
 covers it. Run R12 is the release check of 1.1, R13 and R14 are the grade's
-placement attempts and R15 is the release run (runs/runs.rst).
+placement attempts, R15 is the release run and R16 the grade's
+continuation of it (runs/runs.rst).
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +377,7 @@ placement attempts and R15 is the release run (runs/runs.rst).
        the SDC's period, the workload's or the bench's differs from it.
        Covered by the bench at 888 ps (bench 17/17, latency 7, 1000 per
        1000 cycles), sign-off's power and IR checks on both grade
-       configurations in R15, and check-grade in CI.
+       configurations in R16, and check-grade in CI.
    * - G2
      - floorplan.tcl derives the die from the synthesized area, so a new
        synthesis target moves the outline by a row.
@@ -387,7 +388,7 @@ placement attempts and R15 is the release run (runs/runs.rst).
        release 1.0's grid database before anything is placed. Synthesis at
        888 ps gave the same netlist as at 941 ps (R13), so no area went to
        synthesis. Covered by the comparison in R13, R14 and R15, the
-       floorplan check and compare_lef in R15.
+       floorplan check and compare_lef in R16.
    * - G3
      - An equal LEF is not a drop-in if the port registers' clock arrival
        moves.
@@ -395,7 +396,8 @@ placement attempts and R15 is the release run (runs/runs.rst).
      - The clock structure and its scripts are those of release 1.0. The
        port registers' arrival and the models' clock tree paths are
        compared with release 1.1's at SS and FF. Covered by the clock
-       report and the Liberty views of R15 (specification section 15.5).
+       report and the Liberty views of R16 (specification section 15.4,
+       scripts/compare_clock_arrival.py: every figure within 8.1 ps).
    * - G4
      - A missed 888 ps with the ECO stage forced on, or a recovery floor
        below 0, would degrade a passing design.
@@ -404,7 +406,7 @@ placement attempts and R15 is the release run (runs/runs.rst).
        failing database. The recovery's floor is worst+0.0: the grade's own
        worst func setup at SS, at least 0 (eco/lp_floor.tcl prints it).
        Covered by the ECO and recovery logs and the goal period_ns on both
-       grade configurations in R15.
+       grade configurations in R16 (floor 4.328 ps).
    * - G5
      - Release 1.1's rebuild had no checksum, and one stamps folder, ORFS
        work folder and recovery key served every build.
@@ -413,4 +415,5 @@ placement attempts and R15 is the release run (runs/runs.rst).
        build/GRADE with its own keys, ORFS work folder and recovery folder,
        and compare_lef names release 1.0's LEF. Covered by R12's and R15's
        checksums, with R15 building 1.0, 1.1 and the grade side by side
-       from one command.
+       from one command (the grade stopped at global route and was
+       continued in R16).
