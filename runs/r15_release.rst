@@ -3,7 +3,7 @@ Run R15 and R16: release run and the grade's continuation
 
 Run R15 was the release run: a clean clone of c91067a with an empty build/,
 `make -j4 -k signoff G1125_SIGNOFF_FLAGS=--record` as one command, from
-21:30 UTC. It built release 1.0 and release 1.1 and the grade side by side,
+21:30 to 23:54 UTC (2 h 23 min, exit 2 for the grade's failure below). It built release 1.0 and release 1.1 and the grade side by side,
 each at 4 threads (8 for detailed routing and the ECO stage).
 
 Releases 1.0 and 1.1 completed and passed. Their final databases have the
