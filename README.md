@@ -121,8 +121,11 @@ Open at release 1.2:
 - The grade was not built and signed off by the one command from an empty
   build/: R15 ran it so, and its grade stopped at global route (RSZ-3009);
   R16 continued from R15's grade stages at the fixed commit. 1.0 and 1.1
-  passed in R15 as one command. The clock arrival comparison and the
-  later targets of the Makefile were added after R15 started.
+  passed in R15 as one command. The Makefile's clock_arrival_g1125 target
+  was added after R15 started, and its script was run by hand. The fix of
+  0140305 and 0bd2af7 changes the stage keys of 1.0 and 1.1 (its code runs
+  only for the grade), and their checksums at the final commit were not
+  measured again.
 - The flow's ECO stage times SS and FF in one session, so its core_clk port
   reference sits 1.682 ps from sign-off's at SS (ports with about 290 ps of
   slack).
