@@ -11,6 +11,11 @@ LANE_BAND_RAISE_UM  = 8
 BROADCAST_REGISTERS = s3_first s3_count
 BROADCAST_ABOVE_UM  = 2
 
+# Clock balance: the route stage's clock buffer upsizing runs ahead of the
+# balance, and a pad counts 17 ps, as measured on the grade (specification
+# section 15.4). Only the balance stage reads them.
+GRADE_BALANCE_ENV = CLOCK_UPSIZE_AT_BALANCE=1 BALANCE_PAD_STEP_PS=17
+
 GRADE_SYNTH = ABC_CLOCK_PERIOD_IN_PS=$(CORE_CLK_PERIOD_PS) CORE_CLK_PERIOD_PS=$(CORE_CLK_PERIOD_PS)
 GRADE_ENV   = CORE_CLK_PERIOD_PS=$(CORE_CLK_PERIOD_PS) FLOORPLAN_DIE="$(FLOORPLAN_DIE)" \
               LANE_BAND_RAISE_UM=$(LANE_BAND_RAISE_UM) BROADCAST_REGISTERS="$(BROADCAST_REGISTERS)" \

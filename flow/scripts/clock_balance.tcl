@@ -18,6 +18,17 @@ proc um {value} { return [expr {double($value) / $::dbu}] }
 # one a round, until its mean lies within half a buffer of the latest.
 set ::clock_tree_built 1
 read_constraints
+
+# The route stage upsizes clock buffers for the clock pin slew limit. On the
+# grade's placement that sped the leaf trees of the large regions by 10 to
+# 13 ps after they were balanced, and not those of format, dump and input,
+# so the extracted region means spread 31.9 ps where the balance had left
+# 15.9 (run R16). With CLOCK_UPSIZE_AT_BALANCE set, the same upsizing runs
+# here, ahead of the balance, on the platform's layer RC as in the route stage.
+if {[info exists ::env(CLOCK_UPSIZE_AT_BALANCE)] && $::env(CLOCK_UPSIZE_AT_BALANCE)} {
+  source [file dirname [info script]]/clock_upsize.tcl
+  puts "clock_buffers_upsized [upsize_clock_buffers]"
+}
 set_wire_rc -clock -layer M5
 
 proc clock_buffer {cell loads point name} {
@@ -116,6 +127,13 @@ proc route_estimate {} {
 detailed_placement
 set pad_cell BUFx4_ASAP7_75t_SL
 set pad_step 30.0
+
+# BALANCE_PAD_STEP_PS sets the step. On the grade's placement a pad added
+# 17.4 ps (format's three raised its gate 52 ps on global-route parasitics,
+# run R16), so at 30 ps a root 12.2 ps short of the target got none.
+if {[info exists ::env(BALANCE_PAD_STEP_PS)]} {
+  set pad_step [expr {double($::env(BALANCE_PAD_STEP_PS))}]
+}
 set pads {}
 for {set round 1} {$round <= 5} {incr round} {
   route_estimate

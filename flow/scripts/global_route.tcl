@@ -102,37 +102,11 @@ puts "port_buffers_added [llength $port_buffers]"
 
 # Clock slew
 
-# Sign-off holds every clock pin to 60 ps at TT. On the first routed
-# database three register pins behind one leaf buffer read 86 ps there,
-# where the placement estimate at SS with M5 clock wires gave 58. Every
-# clock buffer whose loads see more than 45 ps at SS, with the platform's
-# heavier clock wire estimate, is upsized one step before the route.
-estimate_parasitics -placement
-set clock_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set upsized {}
-foreach inst [$block getInsts] {
-  set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
-  if {$size < 0 || $size == [llength $clock_sizes] - 1} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
-    }
-  }
-  if {$worst > 45.0} {
-    lappend upsized [list [[sta_pin [$inst findITerm A]] instance] [lindex $clock_sizes [expr {$size + 1}]]]
-  }
-}
-foreach entry $upsized {
-  replace_cell {*}$entry
-}
-puts "clock_buffers_upsized [llength $upsized]"
+# Clock buffers that leave a clock pin above 45 ps at SS are upsized one
+# step (clock_upsize.tcl). Where the balance stage has upsized them already,
+# as in a speed grade that sets CLOCK_UPSIZE_AT_BALANCE, this finds fewer.
+source [file dirname [info script]]/clock_upsize.tcl
+puts "clock_buffers_upsized [upsize_clock_buffers]"
 
 # The estimate is renewed after the edits, or the first repair on the route
 # stops with EST-0104.
