@@ -11,10 +11,16 @@ LANE_BAND_RAISE_UM  = 8
 BROADCAST_REGISTERS = s3_first s3_count
 BROADCAST_ABOVE_UM  = 2
 
-# Clock balance: the route stage's clock buffer upsizing runs ahead of the
-# balance, and a pad counts 17 ps, as measured on the grade (specification
-# section 15.4). Only the balance stage reads them.
-GRADE_BALANCE_ENV = CLOCK_UPSIZE_AT_BALANCE=1 BALANCE_PAD_STEP_PS=17
+# Clock balance (specification section 15.4). The route stage's clock
+# buffer upsizing runs ahead of the balance, the global-route means are
+# corrected by their measured difference from extraction on the grade's
+# tree (run R16, against the median region), and fine rounds pad a root
+# still more than 10 ps below the target. Only the balance stage reads them.
+BALANCE_CORRECTIONS = u_gate_input/u_cell -6.3 u_gate_array_i/u_cell -1.6 u_gate_array_q/u_cell -5.0 \
+                      u_gate_format/u_cell 1.6 u_gate_weights/u_cell -0.5 \
+                      u_covariance/u_gate_corr_b/u_cell 5.5 u_covariance/u_gate_dump/u_cell 2.3 \
+                      u_covariance/u_gate_counts_on/u_cell 2.1
+GRADE_BALANCE_ENV = CLOCK_UPSIZE_AT_BALANCE=1 BALANCE_CORRECTIONS_PS="$(BALANCE_CORRECTIONS)" BALANCE_FINE_PS=10
 
 GRADE_SYNTH = ABC_CLOCK_PERIOD_IN_PS=$(CORE_CLK_PERIOD_PS) CORE_CLK_PERIOD_PS=$(CORE_CLK_PERIOD_PS)
 GRADE_ENV   = CORE_CLK_PERIOD_PS=$(CORE_CLK_PERIOD_PS) FLOORPLAN_DIE="$(FLOORPLAN_DIE)" \

@@ -28,6 +28,12 @@ read_constraints
 if {[info exists ::env(CLOCK_UPSIZE_AT_BALANCE)] && $::env(CLOCK_UPSIZE_AT_BALANCE)} {
   source [file dirname [info script]]/clock_upsize.tcl
   puts "clock_buffers_upsized [upsize_clock_buffers]"
+
+  # The estimate is renewed after the edits, as in the route stage, or the
+  # first route estimate stops with EST-0104.
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
 }
 set_wire_rc -clock -layer M5
 
@@ -128,18 +134,40 @@ detailed_placement
 set pad_cell BUFx4_ASAP7_75t_SL
 set pad_step 30.0
 
-# BALANCE_PAD_STEP_PS sets the step. On the grade's placement a pad added
-# 17.4 ps (format's three raised its gate 52 ps on global-route parasitics,
-# run R16), so at 30 ps a root 12.2 ps short of the target got none.
-if {[info exists ::env(BALANCE_PAD_STEP_PS)]} {
-  set pad_step [expr {double($::env(BALANCE_PAD_STEP_PS))}]
+# BALANCE_CORRECTIONS_PS gives, for some leaf roots by instance name, the
+# difference in ps between the extracted and the global-route mean of their
+# sinks, less the median difference over the regions, measured on a routed
+# database of the same placement. The balance then levels the corrected
+# means. On the grade's tree the global route read the input and array_q
+# sinks 6.3 and 5.0 ps later, and corr_b's 5.5 ps earlier, than extraction
+# did against the median region (run R16), which no pad step can see.
+set corrections [expr {[info exists ::env(BALANCE_CORRECTIONS_PS)] ? $::env(BALANCE_CORRECTIONS_PS) : {}}]
+if {[llength $corrections] % 2} {
+  error "BALANCE_CORRECTIONS_PS must hold pairs of a leaf root and a value in ps"
 }
+set corrected {}
+foreach {name value} $corrections {
+  if {[lsearch -exact [lmap root $leaf_roots {[lindex $root 0] getName}] $name] < 0} {
+    error "BALANCE_CORRECTIONS_PS names $name, which is no leaf root"
+  }
+  dict set corrected $name [expr {double($value)}]
+}
+
+# BALANCE_FINE_PS adds fine rounds once the rounds above add no pad: each
+# one gives a single pad to every root still more than BALANCE_FINE_PS below
+# the target. Unset, there are none. A pad added 21 to 23 ps on the grade's
+# tree, so the rounds of 30 ps leave a root up to 15 ps short, which the
+# fine rounds at 10 ps take to within a pad's overshoot. The report's means
+# are the corrected ones.
+set fine_gap [expr {[info exists ::env(BALANCE_FINE_PS)] ? double($::env(BALANCE_FINE_PS)) : 0.0}]
+set fine 0
 set pads {}
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
   route_estimate
   set means {}
   foreach root $leaf_roots {
-    lappend means [mean_arrival [lindex $root 2]]
+    set name [[lindex $root 0] getName]
+    lappend means [expr {[mean_arrival [lindex $root 2]] + ([dict exists $corrected $name] ? [dict get $corrected $name] : 0.0)}]
   }
   if {$round == 1} {
     set target [tcl::mathfunc::max {*}$means]
@@ -150,7 +178,13 @@ for {set round 1} {$round <= 5} {incr round} {
     if {$offset eq ""} {
       set offset 0.0
     }
-    set count [expr {int(floor(($target - $offset - $mean) / $pad_step + 0.5))}]
+    set gap [expr {$target - $offset - $mean}]
+    if {$fine} {
+      set count [expr {$gap > $fine_gap ? 1 : 0}]
+    } else {
+      set count [expr {int(floor($gap / $pad_step + 0.5))}]
+    }
+    puts [format "balance_root %d %-45s mean_ps %6.1f gap_ps %6.1f pads_added %d" $round [$inst getName] $mean $gap $count]
     set location [lmap value [$inst getLocation] { um $value }]
     for {set pad 0} {$pad < $count} {incr pad} {
       lappend pads [clock_buffer $pad_cell [list [sta_pin [$inst findITerm $term]]] $location clk_pad_[$inst getId]_]
@@ -158,9 +192,15 @@ for {set round 1} {$round <= 5} {incr round} {
     }
   }
   set core_means [lrange $means 0 end-1]
-  puts [format "balance_round %d target_ps %.1f spread_ps %.1f pads_added %d" $round $target \
-    [expr {[tcl::mathfunc::max {*}$core_means] - [tcl::mathfunc::min {*}$core_means]}] $padded]
+  puts [format "balance_round %d target_ps %.1f spread_ps %.1f pads_added %d%s" $round $target \
+    [expr {[tcl::mathfunc::max {*}$core_means] - [tcl::mathfunc::min {*}$core_means]}] $padded \
+    [expr {$fine ? " fine" : ""}]]
   if {$padded == 0} {
+    if {$fine || $fine_gap <= 0.0} {
+      break
+    }
+    set fine 1
+  } elseif {$round == 5 && !$fine} {
     break
   }
 }
