@@ -103,10 +103,16 @@ puts "port_buffers_added [llength $port_buffers]"
 # Clock slew
 
 # Clock buffers that leave a clock pin above 45 ps at SS are upsized one
-# step (clock_upsize.tcl). Where the balance stage has upsized them already,
-# as in a speed grade that sets CLOCK_UPSIZE_AT_BALANCE, this finds fewer.
-source [file dirname [info script]]/clock_upsize.tcl
-puts "clock_buffers_upsized [upsize_clock_buffers]"
+# step (clock_upsize.tcl). Where the balance stage has done so, as in a
+# speed grade that sets CLOCK_UPSIZE_AT_BALANCE, the tree stays as it was
+# balanced: upsized here again, 14 buffers took a second step and moved
+# the region means after the balance (grade, development run of R17).
+if {[info exists ::env(CLOCK_UPSIZE_AT_BALANCE)] && $::env(CLOCK_UPSIZE_AT_BALANCE)} {
+  puts "clock_buffers_upsized 0, upsized at the balance stage"
+} else {
+  source [file dirname [info script]]/clock_upsize.tcl
+  puts "clock_buffers_upsized [upsize_clock_buffers]"
+}
 
 # The estimate is renewed after the edits, or the first repair on the route
 # stops with EST-0104.
