@@ -147,8 +147,13 @@ for {set round 1} {$round <= 40} {incr round} {
   }
 
   # Undo the swaps on failing paths, lowest ratio first, one a path a pass.
+  # A pass that reverts nothing stops with an error below, so the passes are
+  # bounded by the round's swaps. On the grade, the count read's long paths
+  # took one revert a pass for over 30 passes (round 3 of run R17, which
+  # stopped at the earlier bound of 50 passes).
   set undone 0
-  for {set pass 1} {$pass <= 50} {incr pass} {
+  set passes [expr {[dict size $this_round] + 1}]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
     set failing [violations]
     if {[llength $failing] == 0} {
       break
