@@ -20,36 +20,36 @@ menai_hre_g1125,bench_band_per_kcycle,1000
 menai_hre_g1125,bench_latency_cycles,7
 menai_hre_g1125,bench_sustained_end_ns,7477
 menai_hre_g1125,bench_sustained_start_ns,3840
-menai_hre_g1125,cell_area_um2,7867.37
+menai_hre_g1125,cell_area_um2,7880.49
 menai_hre_g1125,core_area_um2,22427.5
 menai_hre_g1125,die_area_um2,23097.6
 menai_hre_g1125,excepted_endpoints,172
 menai_hre_g1125,exceptions,16
-menai_hre_g1125,hold_slack_ns,0.007172
+menai_hre_g1125,hold_slack_ns,0.007944
 menai_hre_g1125,max_delays_ns,6.931
 menai_hre_g1125,period_ns,0.888
-menai_hre_g1125,power_mw,54.9589
-menai_hre_g1125,setup_slack_ns,0.004328
+menai_hre_g1125,power_mw,55.017
+menai_hre_g1125,setup_slack_ns,0.004651
 menai_hre_g1125,synth_cells,60586
 menai_hre_g1125,timed_endpoints,26434
-menai_hre_g1125,wire_length_um,397312
+menai_hre_g1125,wire_length_um,397646
 menai_hre_g1125_lp,bench_band_per_kcycle,1000
 menai_hre_g1125_lp,bench_latency_cycles,7
 menai_hre_g1125_lp,bench_sustained_end_ns,7477
 menai_hre_g1125_lp,bench_sustained_start_ns,3840
-menai_hre_g1125_lp,cell_area_um2,7867.37
+menai_hre_g1125_lp,cell_area_um2,7880.49
 menai_hre_g1125_lp,core_area_um2,22427.5
 menai_hre_g1125_lp,die_area_um2,23097.6
 menai_hre_g1125_lp,excepted_endpoints,172
 menai_hre_g1125_lp,exceptions,16
-menai_hre_g1125_lp,hold_slack_ns,0.007175
+menai_hre_g1125_lp,hold_slack_ns,0.007946
 menai_hre_g1125_lp,max_delays_ns,6.931
 menai_hre_g1125_lp,period_ns,0.888
-menai_hre_g1125_lp,power_mw,54.3433
-menai_hre_g1125_lp,setup_slack_ns,0.004869
+menai_hre_g1125_lp,power_mw,54.4038
+menai_hre_g1125_lp,setup_slack_ns,0.004718
 menai_hre_g1125_lp,synth_cells,60586
 menai_hre_g1125_lp,timed_endpoints,26434
-menai_hre_g1125_lp,wire_length_um,397312
+menai_hre_g1125_lp,wire_length_um,397646
 menai_hre_lp,bench_band_per_kcycle,1000
 menai_hre_lp,bench_latency_cycles,7
 menai_hre_lp,bench_sustained_end_ns,7694
