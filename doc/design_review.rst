@@ -377,7 +377,7 @@ continuation of it (runs/runs.rst).
        the SDC's period, the workload's or the bench's differs from it.
        Covered by the bench at 888 ps (bench 17/17, latency 7, 1000 per
        1000 cycles), sign-off's power and IR checks on both grade
-       configurations in R16, and check-grade in CI.
+       configurations in R16 and R17, and check-grade in CI.
    * - G2
      - floorplan.tcl derives the die from the synthesized area, so a new
        synthesis target moves the outline by a row.
@@ -387,8 +387,9 @@ continuation of it (runs/runs.rst).
        blockages, the 288 pins and their order and the 36 M7 straps with
        release 1.0's grid database before anything is placed. Synthesis at
        888 ps gave the same netlist as at 941 ps (R13), so no area went to
-       synthesis. Covered by the comparison in R13, R14 and R15, the
-       floorplan check and compare_lef in R16.
+       synthesis. Covered by the comparison in R13 to R17 (seen failing on
+       a moved pin, tests/cases/compare_floorplan_failures.rst), the
+       floorplan check and compare_lef in R16 and R17.
    * - G3
      - An equal LEF is not a drop-in if the port registers' clock arrival
        moves.
@@ -396,8 +397,9 @@ continuation of it (runs/runs.rst).
      - The clock structure and its scripts are those of release 1.0. The
        port registers' arrival and the models' clock tree paths are
        compared with release 1.1's at SS and FF. Covered by the clock
-       report and the Liberty views of R16 (specification section 15.4,
-       scripts/compare_clock_arrival.py: every figure within 8.1 ps).
+       report and the Liberty views of R17 (specification section 15.4,
+       scripts/compare_clock_arrival.py: every figure within 8.4 ps; 8.1 ps
+       in R16).
    * - G4
      - A missed 888 ps with the ECO stage forced on, or a recovery floor
        below 0, would degrade a passing design.
@@ -406,14 +408,16 @@ continuation of it (runs/runs.rst).
        failing database. The recovery's floor is worst+0.0: the grade's own
        worst func setup at SS, at least 0 (eco/lp_floor.tcl prints it).
        Covered by the ECO and recovery logs and the goal period_ns on both
-       grade configurations in R16 (floor 4.328 ps).
+       grade configurations in R16 (floor 4.328 ps) and R17 (floor
+       4.651 ps).
    * - G5
      - Release 1.1's rebuild had no checksum, and one stamps folder, ORFS
        work folder and recovery key served every build.
      - medium
      - R12 records the checksums of both releases. A grade builds under
        build/GRADE with its own keys, ORFS work folder and recovery folder,
-       and compare_lef names release 1.0's LEF. Covered by R12's and R15's
-       checksums, with R15 building 1.0, 1.1 and the grade side by side
-       from one command (the grade stopped at global route and was
-       continued in R16).
+       and compare_lef names release 1.0's LEF. Covered by the checksums of
+       R12, R15 and R17, with R15 and R17 building 1.0, 1.1 and the grade
+       side by side from one command (R15's grade stopped at global route
+       and was continued in R16, R17's stopped in its recovery and was
+       continued at 6854b93).

@@ -443,7 +443,7 @@ the [power] sources of the sign-off configurations, so an instance of any
 release can take the place of another. The grade's floorplan is compared
 with release 1.0's before placement (flow/scripts/compare_floorplan.py),
 and its LEF abstract with release 1.0's in its views (eco/compare_lef.py:
-outline, 288 pins and 33 obstruction shapes equal, run R16).
+outline, 288 pins and 33 obstruction shapes equal, runs R16 and R17).
 
 The hand-off views of each release are listed below. ``make g1125_views``
 builds the grade's with the same rules and read-back as section 8, with
@@ -464,42 +464,42 @@ Sign-off configuration   signoff/menai_hre.toml      signoff/menai_hre_lp.toml  
 The clock that the chip balances against stays within 10 ps of release
 1.1's, as the table below gives (sign-off's mean arrival of the registers
 in func mode, and the rising clock tree paths of the Liberty views,
-scripts/compare_clock_arrival.py on runs R15 and R16).
+scripts/compare_clock_arrival.py on run R17).
 
 ==========================================  ===========  ===========  ==========
 Figure, ps                                  Release 1.1  Grade        Change
 ==========================================  ===========  ===========  ==========
-core_clk mean register arrival, SS          263.4        256.8        -6.6
-core_clk mean register arrival, FF          174.6        170.5        -4.1
-reg_clk mean register arrival, SS           235.5        236.7        +1.3
-reg_clk mean register arrival, FF           148.2        149.0        +0.7
-core_clk clock tree path, SS, min to max    239.1-286.9  231.0-282.0  -8.1, -4.9
-core_clk clock tree path, FF, min to max    158.6-190.3  155.6-190.0  -3.0, -0.3
-reg_clk clock tree path, SS, min to max     227.8-238.1  228.8-238.8  +1.0, +0.7
-reg_clk clock tree path, FF, min to max     143.7-150.9  144.3-151.2  +0.6, +0.3
+core_clk mean register arrival, SS          263.4        257.7        -5.7
+core_clk mean register arrival, FF          174.6        170.7        -3.9
+reg_clk mean register arrival, SS           235.5        234.4        -1.1
+reg_clk mean register arrival, FF           148.2        147.7        -0.5
+core_clk clock tree path, SS, min to max    239.1-286.9  236.0-278.6  -3.1, -8.4
+core_clk clock tree path, FF, min to max    158.6-190.3  155.3-193.0  -3.3, +2.7
+reg_clk clock tree path, SS, min to max     227.8-238.1  226.4-236.8  -1.3, -1.3
+reg_clk clock tree path, FF, min to max     143.7-150.9  143.0-150.3  -0.7, -0.6
 ==========================================  ===========  ===========  ==========
 
 The power of one instance of the grade at 1125 MHz, from scripts/power_report
-on its release database with sign-off's parasitics (run R16), is listed
+on its release database with sign-off's parasitics (run R17), is listed
 below in mW with the chip's four instances beside it. The SRAM column and
 the block totals are estimates.
 
 ========  ======  ===============  ==================  ============  ===========  ==========
 Mode      Corner  Standard cells   of it, leakage      SRAMs, est.   Block, est.  Four, est.
 ========  ======  ===============  ==================  ============  ===========  ==========
-workload  SS      20.26            0.89                3.08          23.34        93.3
-workload  TT      23.86            0.12                3.08          26.94        107.7
-workload  FF      31.51            0.08                3.08          34.59        138.3
-idle      SS      2.06             1.07                0.90          2.96         11.8
-idle      TT      1.29             0.15                0.90          2.19         8.8
-idle      FF      1.62             0.09                0.90          2.52         10.1
-shift     SS      4.35             0.70                2.79          7.14         28.6
-shift     TT      4.55             0.10                2.79          7.34         29.3
-shift     FF      5.93             0.06                2.79          8.72         34.9
+workload  SS      20.25            0.81                3.08          23.33        93.3
+workload  TT      23.92            0.11                3.08          27.00        108.0
+workload  FF      31.60            0.07                3.08          34.67        138.7
+idle      SS      1.99             1.00                0.90          2.89         11.6
+idle      TT      1.28             0.14                0.90          2.18         8.7
+idle      FF      1.61             0.09                0.90          2.51         10.0
+shift     SS      4.29             0.66                2.79          7.08         28.3
+shift     TT      4.53             0.09                2.79          7.32         29.3
+shift     FF      5.91             0.06                2.79          8.70         34.8
 ========  ======  ===============  ==================  ============  ===========  ==========
 
-The worst case of one instance of the grade is the workload at FF, 34.6 mW,
-and 138.3 mW for four, against 32.6 mW and 130.5 mW for release 1.1
-(section 2.3). Sign-off's figure with the SRAM additions is 54.34 mW, and
-the static drop 1.15% on VDD. The grade's Liberty models carry 1.639 mW of
-leakage at SS and 0.965 mW at FF, of which 0.902 mW is the SRAMs' figure.
+The worst case of one instance of the grade is the workload at FF, 34.7 mW,
+and 138.7 mW for four, against 32.6 mW and 130.5 mW for release 1.1
+(section 2.3). Sign-off's figure with the SRAM additions is 54.40 mW, and
+the static drop 1.15% on VDD. The grade's Liberty models carry 1.590 mW of
+leakage at SS and 0.960 mW at FF, of which 0.902 mW is the SRAMs' figure.

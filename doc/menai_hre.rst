@@ -1581,6 +1581,9 @@ FLOORPLAN_DIE               192.240 120.150, the released die           derived 
 LANE_BAND_RAISE_UM          8                                           0
 BROADCAST_REGISTERS         s3_first s3_count, above the keep-out       placed freely
 TIME_AS_SIGNOFF             1, in the flow's sessions only              unset
+CLOCK_UPSIZE_AT_BALANCE     1, clock upsizing before the balance        unset, at the route stage
+BALANCE_CORRECTIONS_PS      eight regions, -6.3 to +5.5 ps (15.4)       unset
+BALANCE_FINE_PS             10                                          unset, no fine rounds
 LP_FLOOR_PS                 worst+0.0                                   18.3
 Design file                 design_g1125.json, core_clk 0.888 ns        design.json, 0.941 ns
 ==========================  ==========================================  ===========================
@@ -1615,12 +1618,12 @@ reg_clk outputs and 53 registers differed by 0.993 ps. With TIME_AS_SIGNOFF set,
 session on the routed tree reads its parasitics first, and the endpoint
 comparison of eco/guard_band.tcl gives no differing endpoint in func mode.
 
-==========  ===========================================  ==========  =====================================  ==========
-Clock       Flow's reference, SDC before parasitics      Late, SS    Sign-off's reference                   Late, SS
-==========  ===========================================  ==========  =====================================  ==========
+==========  ===========================================  ==========  =======================================  ==========
+Clock       Flow's reference, SDC before parasitics      Late, SS    Sign-off's reference                     Late, SS
+==========  ===========================================  ==========  =======================================  ==========
 core_clk    u_covariance/u_counts_off/count_value[1002]  276.966 ps  u_covariance/u_dwell_control/overrun[5]  282.060 ps
-reg_clk     u_register_port_reg/held_address[0]          251.687 ps  u_register_port_reg/reg_rdata[14]      250.694 ps
-==========  ===========================================  ==========  =====================================  ==========
+reg_clk     u_register_port_reg/held_address[0]          251.687 ps  u_register_port_reg/reg_rdata[14]        250.694 ps
+==========  ===========================================  ==========  =======================================  ==========
 
 The recovery runs one corner per session, so it now times every func
 endpoint as sign-off does, and its guard band is 0. The flow's ECO stage
@@ -1661,33 +1664,42 @@ routing demand, with every layer lower (R14 against R13).
 
 The table gives the worst setup at SS in func mode after each stage, for
 the release placement at 888 ps (R13), the grade's placement (R14, stopped
-at global route) and the grade as released (R16), with the class of the
-worst path of the released grade. Placement figures have ideal clocks, and
-the routed figures are the ECO stage's extraction.
+at global route), the grade of run R16 and the grade as released (R17,
+whose clock balance is that of section 15.4), with the class of the worst
+path of R17. Placement figures have ideal clocks, and the routed figures
+are the ECO stage's extraction.
 
-================  ======  ======  ======  ==================================================
-Stage             R13     R14     R16     Worst path of R16, start to end
-================  ======  ======  ======  ==================================================
-global place      -31.1   -85.9   -85.9   dwell_control/s3_first to lane accumulator
-repair            +0.5    +0.5    +0.5    dwell_control/dump_cycle to count_read
-detail place      -84.5   -20.0   -20.0   dwell_control/s3_first to lane accumulator
-clock tree        -108.4  -38.1   -38.1   dwell_control/dump_cycle to count_read
-balance           -111.1  -48.4   -48.4   dwell_control/s3_first to lane accumulator
-tree repair       +9.7    +7.7    +7.7    register_port_core/command_address to count_read
-global route      -11.4   +0.3    +0.1    dwell_control/dump_cycle to count_read
-detail route      -16.1           -24.1   g_lane[6] reference_sample to product (lane multiplier)
-ECO stage         +4.0            +4.3    register_port_core/command_address to high_data
-================  ======  ======  ======  ==================================================
+================  ======  ======  ======  ======  ==================================================
+Stage             R13     R14     R16     R17     Worst path of R17, start to end
+================  ======  ======  ======  ======  ==================================================
+global place      -31.1   -85.9   -85.9   -85.9   dwell_control/s3_first to lane accumulator
+repair            +0.5    +0.5    +0.5    +0.5    dwell_control/dump_cycle to count_read
+detail place      -84.5   -20.0   -20.0   -20.0   dwell_control/s3_first to lane accumulator
+clock tree        -108.4  -38.1   -38.1   -38.1   dwell_control/dump_cycle to count_read
+balance           -111.1  -48.4   -48.4   -57.9   dwell_control/s3_first to lane accumulator
+tree repair       +9.7    +7.7    +7.7    +9.2    dwell_control/dump_cycle to count_read
+global route      -11.4   +0.3    +0.1    -5.7    dwell_control/s3_first to lane 6 accumulator
+detail route      -16.1           -24.1   -24.1   g_lane[6] column_sample to product (lane multiplier)
+ECO stage         +4.0            +4.3    +4.7    dwell_control/s3_first to lane 6 accumulator
+================  ======  ======  ======  ======  ==================================================
 
 The limiting class moves with each stage. After placement it is the dwell
 control's broadcasts, into the lanes and into the count read. After the
-tree repair and global route it is the register port's read path and the
-dump_cycle path into the count read. The routed worst path of the grade
-was local to lane 6 of the east half, from a reference sample register
-into the lane's product register (-24.1 ps, four endpoints), which the ECO
-stage repaired with 9 edits on 4 paths; the broadcast read +10.8 ps there.
-After the ECO stage the worst path is the register port's read of the
-command address (+4.3 ps), which no stage changed.
+tree repair it is the dump_cycle path into the count read. In R16, global
+route left the register port's read path and the dump_cycle path at the
+limit, and the routed worst path was local to lane 6 of the east half, from
+a reference sample register into the lane's product register (-24.1 ps,
+four endpoints), which the ECO stage repaired with 9 edits on 4 paths; the
+broadcast read +10.8 ps there. After R16's ECO stage the worst path was the
+register port's read of the command address (+4.3 ps), which no stage
+changed. In R17 the balanced tree of section 15.4 launches s3_first, on the
+ungated south-east root, later against corr_b's lanes, and the broadcast
+into lane 6's accumulator limits global route at -5.7 ps. Routed, the
+worst path was again local to lane 6's multiplier, from column_sample[0]
+into product[15] (-24.1 ps, four endpoints), and the broadcast read
++4.5 ps. The ECO stage repaired the multiplier with 23 edits in two passes
+(26 cells, 59 nets rerouted), and the broadcast into lane 6's accumulator
+limits the grade after it at +4.7 ps.
 
 15.4 Clock tree
 ---------------
@@ -1695,40 +1707,77 @@ command address (+4.3 ps), which no stage changed.
 The grade keeps the clock structure of section 10: the root multiplexers,
 the planned trunk beside the keep-out, the H-tree, one regional gate per
 region and the same regions. scripts/clock_report gives the figures below
-on the grade's flow database with sign-off's parasitics (run R16).
+on the grade's flow database with sign-off's parasitics, in run R17 and,
+before the balance was changed, in run R16.
 
-==================================  =====================  =====================  ==========
-Figure                              SS                     FF                     Limit
-==================================  =====================  =====================  ==========
-Largest insertion to a clock pin    299.4 ps               200.9 ps               350 ps
-Skew over every flop and SRAM pin   39.7 ps                29.2 ps                80 ps
-Flops behind a regional gate        94.76%                 94.76%                 90%
-Spread of the region means          31.9 ps                18.3 ps                20 ps
-==================================  =====================  =====================  ==========
+==================================  =================  =================  =================  ==========
+Figure                              R16, SS            R17, SS            R17, FF            Limit
+==================================  =================  =================  =================  ==========
+Largest insertion to a clock pin    299.4 ps           295.8 ps           204.0 ps           350 ps
+Skew over every flop and SRAM pin   39.7 ps            32.5 ps            32.8 ps            80 ps
+Flops behind a regional gate        94.76%             94.76%             94.76%             90%
+Spread of the region means          31.9 ps            15.6 ps            12.1 ps            20 ps
+==================================  =================  =================  =================  ==========
 
-The spread at SS misses its limit. The balance stage pads each early root to
-a common target in steps of one buffer, and on the grade's placement it
-found the array_q gate 10 to 15 ps early and gave it no pad (the releases
-gave it one), so after routing array_q's registers sit at a mean of
-265.8 ps against 297.7 ps for the formatter's. The miss stands in
-signoff/pending under clock_report_g1125. Sign-off's own clock checks pass.
+In run R16 the spread at SS was 31.9 ps. Its cause was read from that run's
+databases, with the arrival at each regional gate, through the gate and over
+its leaf tree taken on the global-route estimate of each stage and on
+sign-off's extraction of the final database. The balance stage levels the
+regions' mean arrival on global-route parasitics, and had left them within
+15.9 ps. The route stage then upsizes each clock buffer whose loads see more
+than 45 ps at SS, for sign-off's clock pin slew limit. On the grade's
+placement it upsized 22, most of them in the leaf trees of array_i,
+array_q, weights, corr_a, corr_b and the counts, whose sinks then arrived
+10 to 13 ps earlier, while format, dump and input kept theirs. Format, with
+three pads, ended 31.9 ps after array_q, which had none.
+
+The grade changes the balance in three ways, set in flow/g1125.mk and unset
+for releases 1.0 and 1.1, whose databases are unchanged by them (run R17):
+
+* CLOCK_UPSIZE_AT_BALANCE: the balance stage runs the route stage's
+  upsizing (flow/scripts/clock_upsize.tcl) before it measures, and the
+  route stage leaves the balanced tree as it is. Run at both stages, it
+  took 14 buffers a second step (a development run of R17).
+* BALANCE_CORRECTIONS_PS: on R16's routed tree, the global-route estimate
+  read each region's mean 30.4 to 42.2 ps later than extraction, with a
+  median of 35.9 ps. The trunk to each gate was about 30 ps late on every
+  region but input (34.6 ps), and the leaf trees from 0.9 ps (corr_b) to
+  8.8 ps (array_q). The balance adds each region's difference from the
+  median to its mean (input -6.3, array_q -5.0, array_i -1.6, weights -0.5,
+  format +1.6, counts_on +2.1, dump +2.3 and corr_b +5.5 ps), and so levels
+  the means that extraction reads.
+* BALANCE_FINE_PS = 10: a pad adds 21 to 23 ps on this tree, and the
+  rounds at a step of 30 ps leave a root up to 15 ps short. Fine rounds
+  give one more pad to a root still more than 10 ps short; in R17 they
+  padded array_q and input.
+
+In R17 the balance left the corrected means within 15.4 ps on global-route
+parasitics, and extraction put the region means at SS between format's
+272.4 ps and input's 287.9 ps, with array_q at 284.6 ps (265.8 ps in R16).
+The route stage upsized no clock buffer, and the tree that sign-off reads
+is the balanced one.
+
+The corrections were measured on one routed database of this placement.
+They hold while the placement and the trunk stay as they are, and a new
+placement needs them measured again.
 
 The chip balances its clock against the port registers' mean arrival and
 the timing models' clock tree paths. The grade keeps them within 10 ps of
 release 1.1's, as the table gives (sign-off's mean arrival in func mode,
-and the Liberty views' rising clock tree paths).
+and the Liberty views' rising clock tree paths; scripts/compare_clock_arrival.py
+on the recovered databases of 1.1 and the grade, run R17).
 
 ==========================================  ===========  ===========  ==========
 Figure, ps                                  Release 1.1  Grade        Change
 ==========================================  ===========  ===========  ==========
-core_clk mean register arrival, SS          263.4        256.8        -6.6
-core_clk mean register arrival, FF          174.6        170.5        -4.1
-reg_clk mean register arrival, SS           235.5        236.7        +1.3
-reg_clk mean register arrival, FF           148.2        149.0        +0.7
-core_clk clock tree path, SS, min to max    239.1-286.9  231.0-282.0  -8.1, -4.9
-core_clk clock tree path, FF, min to max    158.6-190.3  155.6-190.0  -3.0, -0.3
-reg_clk clock tree path, SS, min to max     227.8-238.1  228.8-238.8  +1.0, +0.7
-reg_clk clock tree path, FF, min to max     143.7-150.9  144.3-151.2  +0.6, +0.3
+core_clk mean register arrival, SS          263.4        257.7        -5.7
+core_clk mean register arrival, FF          174.6        170.7        -3.9
+reg_clk mean register arrival, SS           235.5        234.4        -1.1
+reg_clk mean register arrival, FF           148.2        147.7        -0.5
+core_clk clock tree path, SS, min to max    239.1-286.9  236.0-278.6  -3.1, -8.4
+core_clk clock tree path, FF, min to max    158.6-190.3  155.3-193.0  -3.3, +2.7
+reg_clk clock tree path, SS, min to max     227.8-238.1  226.4-236.8  -1.3, -1.3
+reg_clk clock tree path, FF, min to max     143.7-150.9  143.0-150.3  -0.7, -0.6
 ==========================================  ===========  ===========  ==========
 
 15.5 Leakage recovery of the grade
@@ -1738,37 +1787,48 @@ The recovery of section 14 runs on the grade's flow database (make
 g1125_lp, build/g1125/lp) with the same rules, in sessions that time every
 func endpoint as sign-off does. Its setup floor is the grade's own worst
 func slack at SS, at least 0, with no guard band (LP_FLOOR_PS = worst+0.0),
-which eco/lp_floor.tcl measured at 4.328 ps, the figure that sign-off gives
-on that database. Hold at FF may not fall below any endpoint's value on the
-grade's flow database. signoff/menai_hre_g1125_lp.toml judges the result
-with a [frozen] table started from the grade's flow database.
+which eco/lp_floor.tcl measured at 4.651 ps in run R17, the figure that
+sign-off gives on that database. Hold at FF may not fall below any
+endpoint's value on the grade's flow database. signoff/menai_hre_g1125_lp.toml
+judges the result with a [frozen] table started from the grade's flow
+database.
 
-The recovery kept 16,489 swaps, and the checks of every mode and corner
-reverted 6,244, then 43, then 23, after which no mode or corner failed.
-10,179 cells were swapped, as listed below by region (build/g1125/lp/logs/
-apply.log), and the Liberty mean leakage of the standard cells at SS fell
-from 1,907.1 uW to 1,059.0 uW (55.5%). SLVT cells fell from 15,326 to 7,533.
+In run R17 the recovery stopped in its third round: after a first pass of
+1,332 reverts, the count read's long paths lost one swap a pass, and
+count_read[2] still failed at the bound of 50 passes. Each pass reverts at
+least one swap or stops with an error, so eco/lp_recover.tcl now bounds the
+passes by the round's swaps plus one (commit 6854b93). A round that settled
+within 50 passes runs as before, and every round of release 1.1 did, since
+its recovery gave R12's checksum in R12, R15 and R17.
+
+At 6854b93 the recovery kept 16,326 swaps in seven rounds, and the checks
+of every mode and corner reverted 4,982, then 66, then 26, after which no
+mode or corner failed. 11,252 cells were swapped, as listed below by
+region (build/g1125/lp/logs/leakage_recovery.log), and the Liberty mean
+leakage of the standard cells at SS fell from 1,910.2 uW to 992.5 uW
+(52.0%). SLVT cells fell from 15,365 to 6,651. Worst func setup at SS went
+from +4.65 to +4.72 ps, and hold at FF from +7.94 to +7.95 ps (shift).
 
 ==========  ======  ======  ======  ======
 Region      SL>R    SL>L    L>R     Total
 ==========  ======  ======  ======  ======
-array_i     1,720   6       349     2,075
-array_q     1,735   4       431     2,170
-counts_off  929     44      151     1,124
-counts_on   908     96      167     1,171
-weights     466     34      124     624
-input       251     17      82      350
-format      176     40      46      262
-dump        120     1       95      216
-corr_a      528     99      99      726
-corr_b      417     106     94      617
-other       84      12      748     844
-total       7,334   459     2,386   10,179
+array_i     1,706   6       338     2,050
+array_q     1,731   2       421     2,154
+counts_off  1,265   181     309     1,755
+counts_on   1,302   194     253     1,749
+weights     466     35      121     622
+input       244     19      72      335
+format      178     34      34      246
+dump        123     0       95      218
+corr_a      539     92      104     735
+corr_b      377     104     94      575
+other       93      23      697     813
+total       8,024   690     2,538   11,252
 ==========  ======  ======  ======  ======
 
 At hold endpoints on the scan_out ports the check's path steps cannot name
-the cells (the endpoint is a port, STA-2204 or an unfound net, 18 lines in
-the log). It logs each, goes on with the fan-in of the endpoint and its
+the cells (the endpoint is a port, STA-2204 or an unfound net, 16 lines in
+the check logs of R17, 18 in R16's). It logs each, goes on with the fan-in of the endpoint and its
 nets' loads, and judges the endpoint again, so no endpoint is left
 unjudged, but those reverts are coarser than the path's.
 
@@ -1776,35 +1836,38 @@ unjudged, but those reverts are coarser than the path's.
 -----------------------
 
 The power of the grade at 1125 MHz, from scripts/power_report --period-ps
-888 on both grade databases with sign-off's parasitics of each (run R16),
-is listed below in mW with release 1.1's at 1062.5 MHz (run R12). Block is
-standard cells and the SRAM estimate. The grade's dynamic power rises with
-its clock rate for the same activity per cycle. Standard-cell leakage at SS
-at the workload fell from 1.459 mW to 0.888 mW in the grade's recovery,
-60.9% of its start and 61.4% of release 1.0's 1.447 mW.
+888 on both grade databases with sign-off's parasitics of each (run R17),
+is listed below in mW with release 1.1's at 1062.5 MHz (run R17, equal to
+R12's). Block is standard cells and the SRAM estimate. The grade's dynamic
+power rises with its clock rate for the same activity per cycle.
+Standard-cell leakage at SS at the workload fell from 1.461 mW to 0.813 mW
+in the grade's recovery, 55.6% of its start and 56.2% of release 1.0's
+1.447 mW.
 
 ========  ======  ==============  ================  ===============  ==============  ==============
 Mode      Corner  1.1, block      Grade start,      Grade, block     Grade start,    Grade, cell
                                   block                              cell leakage    leakage
 ========  ======  ==============  ================  ===============  ==============  ==============
-workload  SS      21.998          24.901            23.335           1.459           0.888
-workload  TT      25.424          27.636            26.937           0.216           0.124
-workload  FF      32.630          35.386            34.586           0.135           0.077
-idle      SS      2.822           3.805             2.960            1.919           1.074
-idle      TT      2.119           2.332             2.194            0.287           0.150
-idle      FF      2.430           2.607             2.520            0.179           0.092
-shift     SS      7.082           7.790             7.142            1.196           0.703
-shift     TT      7.338           7.514             7.337            0.176           0.097
-shift     FF      8.723           8.896             8.718            0.111           0.061
+workload  SS      21.998          24.952            23.326           1.461           0.813
+workload  TT      25.424          27.695            26.998           0.216           0.112
+workload  FF      32.630          35.464            34.674           0.135           0.070
+idle      SS      2.823           3.807             2.888            1.921           1.003
+idle      TT      2.119           2.331             2.181            0.288           0.139
+idle      FF      2.430           2.605             2.510            0.180           0.085
+shift     SS      7.082           7.795             7.078            1.198           0.655
+shift     TT      7.338           7.517             7.320            0.177           0.089
+shift     FF      8.723           8.901             8.699            0.111           0.056
 ========  ======  ==============  ================  ===============  ==============  ==============
 
 Sign-off's own figure (TT, workload, with the SRAM additions of section
-13.4) is 54.96 mW on the grade's flow database and 54.34 mW on its
-recovered database, with a static drop of 1.15% on VDD.
+13.4) is 55.02 mW on the grade's flow database and 54.40 mW on its
+recovered database, with a static drop of 1.15% on VDD (run R17).
 
-The eight correlator lanes hold 11,478 of the grade's cells. Their leakage
-at SS at the workload is 0.186 mW of the standard cells' 1.459 mW (12.8%)
-on the flow database and 0.113 mW of 0.888 mW (12.7%) after the recovery,
-which swapped 1,343 lane cells (section 15.5). Release 1.1's recovery also
-swapped lane cells, 1,442 of them, which its own log had counted under
-"other" (section 14.4).
+The eight correlator lanes hold 11,470 of the grade's cells. Their leakage
+at SS at the workload is 0.188 mW of the standard cells' 1.461 mW (12.9%)
+on the flow database and 0.116 mW of 0.813 mW (14.3%) after the recovery,
+which swapped 1,310 lane cells (section 15.5; OpenSTA's per-instance
+leakage of the power report's workload run, R17). Release 1.1's recovery
+also swapped lane cells, 1,442 of them, which its own log had counted under
+"other" (section 14.4). In R16 the figures were 0.186 of 1.459 mW and
+0.113 of 0.888 mW, with 1,343 lane cells swapped.

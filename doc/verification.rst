@@ -385,3 +385,43 @@ time budget.
   lost results, and at a release sign-off counts the design's own bench
   alone. For the input, array, format and weights regions the unit test
   gate_terms also checks the enable at every edge that writes the region.
+
+8 Speed Grade 1125 MHz
+======================
+
+The grade of release 1.2 runs the same RTL, bench, runs and gate bench as
+releases 1.0 and 1.1. Its sign-off configurations,
+signoff/menai_hre_g1125.toml and menai_hre_g1125_lp.toml, name
+design_g1125.json, which differs from design.json only in core_clk: 0.888
+ns for period_ns and target_ns. The bench takes the core_clk period from
++period_ns, so every run of section 3 runs with core_clk at 888 ps against
+reg_clk at 8.0 ns and scan_clk at 10.0 ns, and the reset sweeps and
+crossings meet the other clock at other phases than at 941 ps. Both
+configurations list the gate bench as an [[extra_bench]] with the same
+runs, as signoff/menai_hre.toml does.
+
+Release run R17 gave the figures below on both grade configurations
+(report.json of build/signoff/menai_hre_g1125 and menai_hre_g1125_lp of
+that run).
+
+============================  ================================  ================================
+Figure                        menai_hre_g1125                   menai_hre_g1125_lp
+============================  ================================  ================================
+bench                         17 of 17 items, latency 7,        17 of 17 items, latency 7,
+                              1000 per 1000 cycles              1000 per 1000 cycles
+coverage                      lines 97.8% (435 of 445),         lines 97.8% (435 of 445),
+                              branches 97.9% (228 of 233)       branches 97.9% (228 of 233)
+mutants                       30 of 30, control 20 of 20        30 of 30, control 20 of 20
+gatesim                       24 of 24 items                    24 of 24 items
+equiv and crossings           6 of 6 and 5 of 5 items           6 of 6 and 5 of 5 items
+RTL simulation time           1.92 s                            1.52 s
+============================  ================================  ================================
+
+The grade adds no bench run of its own. Its own checks beyond sign-off's
+are the scripts of the specification's section 15: the floorplan
+comparison (flow/scripts/compare_floorplan.py), the grade's constraints in
+CI (scripts/check_grade_constraints.sh), the power report at 888 ps and the
+clock arrival against release 1.1 (scripts/compare_clock_arrival.py). Each
+was seen to fail on a bad input: tests/cases/grade_constraints_failures.rst,
+compare_clock_arrival_failures.rst and power_report_failures.rst, and the
+floorplan comparison in run R13 (runs/r13_grade_baseline.rst).

@@ -28,7 +28,8 @@ R12  1.0 and 1.1, make signoff    d0ed4bb   +13.2   0       +6.2  0           0 
 R13  grade 888 ps, release place  6d1a509   +4.0    0       +3.9  0           0    7,946.9      59,634
 R14  grade, broadcast placed      65a26fc   +0.3    0             0                7,930.6      59,540
 R15  release run; grade stops     c91067a   +13.2   0       +6.2  0           0    7,855 cells  59,446
-R16  grade 1.2, from R15 stages  0bd2af7   +4.9    0       +7.2  0           0    7,933.9      59,578
+R16  grade 1.2, R15 stages        0bd2af7   +4.9    0       +7.2  0           0    7,933.9      59,578
+R17  release run, grade 1.2       b66401c   +4.7    0       +7.9  0           0    7,947.0      59,759
 ===  ===========================  ========  ======  ======  ====  ==========  ===  ===========  ======
 
 R01 slack is with ideal clocks and no wires. R03 was run from commit
@@ -41,11 +42,14 @@ that sign-off judges. R10 was built from a clean checkout of d1f8442 and
 signed off at e230f12, which adds only records and documents. R11 rebuilt the frozen flow from a clean checkout of a32a676, with a
 database identical to R10's, and ran the leakage recovery ECO at 5fda7a3;
 its figures are those of the ECO's database (runs/r11_release.rst). From R12 on, the 1.0 and
-1.1 rows give release 1.1's sign-off figures. R13 to R16 are the 1125 MHz
+1.1 rows give release 1.1's sign-off figures. R13 to R17 are the 1125 MHz
 grade at 888 ps, and their area is the routed cell area that the flow
 reports over the core less the keep-out (7,921.9 um2 for release 1.0 on
 that measure). R14 stopped at global route, so its slack is the flow's
 there. R15 built and signed off 1.0 and 1.1 from one command; its grade
 stopped at global route, and R16 continued the grade from R15's stages at
 the fixed commit (runs/r15_release.rst). R16's figures are sign-off's on
-the grade's recovered database.
+the grade's recovered database. R17 built 1.0, 1.1 and the grade from one
+command with the grade's new clock balance, and its grade recovery was
+finished at 6854b93 in the same clone (runs/r17_release.rst); its figures
+are sign-off's on the grade's recovered database.

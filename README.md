@@ -16,22 +16,22 @@ five fakeram7_128x64 weight memories and two fakeram_256x64 banks, on a die
 of 192.240 x 120.150 um.
 
 Three releases share that footprint, its pins, its M7 straps and its LEF
-abstract, so each is a drop-in for the others. Release 1.2 was built by the
-scripts of commit 0bd2af7; be641b7 adds its sign-off records, and later
-commits change only records and documents. It is signed off (SIGNOFF PASS
-on both grade configurations, run R16), but it was not built by one
-command from an empty build/, and one clock target of the grade is missed
-(see below).
+abstract, so each is a drop-in for the others. Release 1.2 is the 1125 MHz
+speed grade, signed off (SIGNOFF PASS on both grade configurations) in the
+release run R17 at commit b66401c, whose grade recovery was finished at
+6854b93 (run R17 continued, runs/r17_release.rst); 27b928a adds its records,
+and `signoff run --release` there passed. Run R18, the same command on a
+clean clone of 6854b93, had not finished when this README was written.
 
 | Release | Commit  | core_clk                | What it is                                                        |
 |---------|---------|-------------------------|-------------------------------------------------------------------|
 | 1.0     | e230f12 | 1062.5 MHz (941 ps)     | the frozen flow (`make gds views`, build/flow)                    |
 | 1.1     | 49c7b58 | 1062.5 MHz (941 ps)     | 1.0 with the leakage recovery ECO (`make lp`, build/lp)           |
-| 1.2     | be641b7 | 1125 MHz (888 ps)       | speed grade g1125 with its recovery (`make g1125_views`, build/g1125/lp) |
+| 1.2     | 27b928a | 1125 MHz (888 ps)       | speed grade g1125 with its recovery (`make g1125_views`, build/g1125/lp) |
 
-![Routed layout of release 1.2](runs/r16_final.png)
+![Routed layout of release 1.2](runs/r17_final.png)
 
-The picture is the routed layout of the grade (run R16): weight SRAMs along the
+The picture is the routed layout of the grade (run R17): weight SRAMs along the
 north edge, the two banks in the north-east corner, the loop-filter
 keep-out on the south edge and the two correlator halves beside it, with
 the dwell control's lane broadcast registers held above the keep-out's
@@ -41,30 +41,30 @@ centre (doc/menai_hre.rst, section 15).
 
 The table gives each target against each release's measured result. The
 figures of 1.0 and 1.1 are those of run R12 (`make signoff` as one command
-from a clean checkout, with databases byte-identical to R10's and R11's,
-repeated by R15), those of 1.2 are sign-off's and the project's checks on
-the grade's recovered database in run R16 (runs/r15_release.rst). Figures
-through the SRAMs rest on typical-only views and are estimates.
+from a clean checkout), whose databases R15 and R17 rebuilt byte-identical.
+Those of 1.2 are sign-off's and the project's checks on the grade's
+databases in run R17 (runs/r17_release.rst). Figures through the SRAMs rest
+on typical-only views and are estimates.
 
-| Target                              | Limit                    | 1.0 (R12)         | 1.1 (R12)         | 1.2 (R16)                | Check                |
+| Target                              | Limit                    | 1.0 (R12)         | 1.1 (R12)         | 1.2 (R17)                | Check                |
 |-------------------------------------|--------------------------|-------------------|-------------------|--------------------------|----------------------|
 | core_clk period                     | 941 ps; 1.2: 888 ps      | 941 ps            | 941 ps            | 888 ps                   | signoff goals        |
-| Setup, every mode and corner        | 0 ps                     | +13.2 ps          | +13.2 ps          | +4.9 ps (func, SS)       | signoff slack        |
-| Hold, every mode and corner         | 0 ps                     | +6.2 ps           | +6.2 ps           | +7.2 ps (shift, FF)      | signoff slack        |
-| Standard-cell leakage, SS, workload | 1.1: at most 60% of 1.0  | 1.447 mW          | 0.811 mW (56.0%)  | 0.888 mW (start 1.459 mW)                | power report         |
-| Power at the workload, sign-off     | recovery below its start | 53.72 mW          | 53.12 mW          | 54.34 mW (start 54.96)   | signoff power        |
-| SLVT share of cells                 | at most 28%              | 24.7%             | 11.0%             | 12.2% (start 24.8%)      | floorplan check      |
+| Setup, every mode and corner        | 0 ps                     | +13.2 ps          | +13.2 ps          | +4.7 ps (func, SS)       | signoff slack        |
+| Hold, every mode and corner         | 0 ps                     | +6.2 ps           | +6.2 ps           | +7.9 ps (shift, FF)      | signoff slack        |
+| Standard-cell leakage, SS, workload | 1.1: at most 60% of 1.0  | 1.447 mW          | 0.811 mW (56.0%)  | 0.813 mW (start 1.461 mW) | power report        |
+| Power at the workload, sign-off     | recovery below its start | 53.72 mW          | 53.12 mW          | 54.40 mW (start 55.02)   | signoff power        |
+| SLVT share of cells                 | at most 28%              | 24.7%             | 11.0%             | 10.7% (start 24.8%)      | floorplan check      |
 | Latency, throughput                 | 9 cycles, 1000 per 1000  | 7, 1000           | 7, 1000           | 7, 1000                  | signoff bench        |
 | Die area                            | at most 23,100 um2       | 23,097.6 um2      | 23,097.6 um2      | 23,097.6 um2             | signoff goals        |
-| Utilization, core less keep-out     | 51% to 53%               | 52.23%            | 52.23%            | 52.28%                   | floorplan check      |
+| Utilization, core less keep-out     | 51% to 53%               | 52.23%            | 52.23%            | 52.35%                   | floorplan check      |
 | Logic cells                         | at most 120,000          | 52,481            | 52,481            | 52,481                   | signoff size         |
 | Registers behind a regional gate    | at least 90%             | 94.76%            | 94.76%            | 94.76%                   | clock report         |
-| core_clk insertion, SS and FF       | at most 350 ps           | 304.8, 201.3 ps   | 304.8, 201.3 ps   | 299.4, 200.9 ps          | clock report         |
-| core_clk skew, SS and FF            | at most 80 ps            | 35.4, 26.0 ps     | 35.4, 26.0 ps     | 39.7, 29.2 ps            | clock report         |
-| Region mean spread, SS and FF       | at most 20 ps            | 17.1, 12.9 ps     | 17.1, 12.9 ps     | **31.9**, 18.3 ps (open) | clock report         |
-| Clock arrival against 1.1           | within 10 ps             |                   |                   | at most 8.1 ps           | compare_clock_arrival |
-| Clock pin slew at TT                | at most 60 ps            | 36.4 ps           | 36.4 ps           | 35.9 ps                  | signoff clocks       |
-| Port registers from the mean clock  | within 5% of the period  | 14.9 ps           | 14.9 ps           | 22.6 ps                  | signoff clocks       |
+| core_clk insertion, SS and FF       | at most 350 ps           | 304.8, 201.3 ps   | 304.8, 201.3 ps   | 295.8, 204.0 ps          | clock report         |
+| core_clk skew, SS and FF            | at most 80 ps            | 35.4, 26.0 ps     | 35.4, 26.0 ps     | 32.5, 32.8 ps            | clock report         |
+| Region mean spread, SS and FF       | at most 20 ps            | 17.1, 12.9 ps     | 17.1, 12.9 ps     | 15.6, 12.1 ps            | clock report         |
+| Clock arrival against 1.1           | within 10 ps             |                   |                   | at most 8.4 ps           | compare_clock_arrival |
+| Clock pin slew at TT                | at most 60 ps            | 36.4 ps           | 36.4 ps           | 33.1 ps                  | signoff clocks       |
+| Port registers from the mean clock  | within 5% of the period  | 14.9 ps           | 14.9 ps           | 17.4 ps                  | signoff clocks       |
 | Static IR drop per rail             | at most 3%               | 1.15%             | 1.15%             | 1.15%                    | signoff ir           |
 | LEF abstract against 1.0            | equal                    |                   | equal             | equal                    | compare_lef          |
 | Lines and branches covered          | 90%                      | 97.8%, 97.9%      | 97.8%, 97.9%      | 97.8%, 97.9%             | signoff coverage     |
@@ -76,21 +76,21 @@ leakage, with the SRAMs apart as an estimate:
 
 | Mode, corner       | 1.0 at 941 ps | 1.1 at 941 ps | 1.2 at 888 ps | 1.2, four instances |
 |--------------------|---------------|---------------|---------------|---------------------|
-| workload, SS       | 23.590        | 21.998        | 23.335        | 93.3                |
-| workload, TT       | 26.108        | 25.424        | 26.937        | 107.7               |
-| workload, FF       | 33.406        | 32.630        | 34.586        | 138.3               |
-| idle, TT           | 2.267         | 2.119         | 2.194         | 8.8                 |
-| shift, TT          | 7.533         | 7.338         | 7.337         | 29.3                |
-| cell leakage, SS   | 1.447         | 0.811         | 0.888         | 3.6                 |
+| workload, SS       | 23.590        | 21.998        | 23.326        | 93.3                |
+| workload, TT       | 26.108        | 25.424        | 26.998        | 108.0               |
+| workload, FF       | 33.406        | 32.630        | 34.674        | 138.7               |
+| idle, TT           | 2.267         | 2.119         | 2.181         | 8.7                 |
+| shift, TT          | 7.533         | 7.338         | 7.320         | 29.3                |
+| cell leakage, SS   | 1.447         | 0.811         | 0.813         | 3.3                 |
 
 Block figures include the SRAM estimate (2.955 mW at the workload at 941 ps,
 3.078 mW at 888 ps). Sign-off's own figure at TT with its SRAM additions is
-53.72, 53.12 and 54.34 mW. Per-corner tables are in doc/integration.rst,
+53.72, 53.12 and 54.40 mW. Per-corner tables are in doc/integration.rst,
 sections 2.3 and 9, and in specification sections 14.5 and 15.6.
 
 ## What is closed and what is open
 
-Closed at release 1.2 (runs R15 and R16):
+Closed at release 1.2 (runs R13 to R17):
 
 - The grade g1125 at 888 ps on release 1.0's outline, pins and straps
   (flow/g1125.mk, `make GRADE=g1125`, build/g1125): the core_clk period by
@@ -101,6 +101,11 @@ Closed at release 1.2 (runs R15 and R16):
 - The flow's sessions time the ports and the gated registers in shift mode
   as sign-off does (TIME_AS_SIGNOFF), which removes the 5.1 ps guard band
   of section 14.3 for the grade (specification section 15.2).
+- The grade's clock tree meets every clock report target at SS and FF: the
+  balance stage upsizes the tree for slew before it balances, levels means
+  corrected by their measured difference from extraction, and pads in fine
+  rounds (specification section 15.4). R16's region spread of 31.9 ps at SS
+  came from the route stage's upsizing after the balance.
 - The grade's leakage recovery with the floor at its own worst slack, its
   views with the leakage in the Liberty models and the LEF equal to
   release 1.0's.
@@ -110,30 +115,30 @@ Closed at release 1.2 (runs R15 and R16):
 - The power report and its bench at any period (--period-ps), the clock
   arrival against 1.1 (scripts/compare_clock_arrival.py), and the grade's
   constraints and configurations in CI (make check-grade).
-- Releases 1.0 and 1.1 rebuilt with unchanged checksums and signed off in
-  R12 (one command at d0ed4bb) and again in R15.
+- Releases 1.0 and 1.1 rebuilt with unchanged checksums in R12, R15 and
+  R17, at the commits whose shared scripts changed for the grade.
 
 Open at release 1.2:
 
-- The region mean spread of the grade's clock tree at SS is 31.9 ps against
-  20 ps (array_q early, no balance pad on the grade's placement); FF passes
-  with 18.3 ps, and sign-off's clock checks pass (signoff/pending).
-- The grade was not built and signed off by the one command from an empty
-  build/: R15 ran it so, and its grade stopped at global route (RSZ-3009);
-  R16 continued from R15's grade stages at the fixed commit. 1.0 and 1.1
-  passed in R15 as one command. The Makefile's clock_arrival_g1125 target
-  was added after R15 started, and its script was run by hand. The fix of
-  0140305 and 0bd2af7 changes the stage keys of 1.0 and 1.1 (its code runs
-  only for the grade), and their checksums at the final commit were not
-  measured again.
+- The grade with its recovery has not yet been built by one command at the
+  final scripts: R17 built everything from one command at b66401c but its
+  grade recovery stopped on the undo bound of eco/lp_recover.tcl, and was
+  finished in R17's clone at 6854b93 (the Makefile's clock_arrival_g1125
+  step was then run by hand). R18, the whole command from a clean clone of
+  6854b93, had not finished at this commit.
+
 - The flow's ECO stage times SS and FF in one session, so its core_clk port
   reference sits 1.682 ps from sign-off's at SS (ports with about 290 ps of
   slack).
 - The recovery's check names no path at port endpoints (scan_out) and
   reverts by fan-in there.
+- The balance corrections of flow/g1125.mk were measured on R16's routed
+  tree and hold for this placement only; a new placement of the grade
+  needs them measured again.
 - Synthesis at 888 ps gives the netlist of 941 ps (ABC's script), so all of
   the grade's speed comes from placement, repair and the ECO stage; its
-  setup margin after the ECO stage is +4.3 ps, on the register port's read.
+  setup margin after the ECO stage is +4.7 ps, on the dwell control's
+  broadcast into lane 6.
 
 Open since release 1.1:
 
@@ -158,7 +163,7 @@ the four-state reset, count-hold and gate-term checks, the flow of release
 1.0 through detailed placement with the floorplan check, the scan shift
 simulation and `signoff run --early` on it, and the grade's constraints and
 configurations on that placement (scripts/check_grade_constraints.sh). On a
-clean clone with an empty HOME it passed in 30.1 minutes at commit 61a03dc (beside the release runs), above the 20-minute aim, mostly in synthesis and the two global placement passes.
+clean clone with an empty HOME it passed in 25.0 minutes at commit ac990f8 (beside the release run R17), above the 20-minute aim, mostly in synthesis and the two global placement passes.
 
 `make` rebuilds every result from the committed files into build/: release
 1.0 (build/flow), its recovery 1.1 (build/lp) and the grade with its
