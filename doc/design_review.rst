@@ -420,4 +420,5 @@ continuation of it (runs/runs.rst).
        R12, R15 and R17, with R15 and R17 building 1.0, 1.1 and the grade
        side by side from one command (R15's grade stopped at global route
        and was continued in R16, R17's stopped in its recovery and was
-       continued at 6854b93).
+       continued at 6854b93), and R18 building all four configurations
+       from one command at 6854b93 with R17's checksums.

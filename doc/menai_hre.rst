@@ -1798,8 +1798,8 @@ In run R17 the recovery stopped in its third round: after a first pass of
 count_read[2] still failed at the bound of 50 passes. Each pass reverts at
 least one swap or stops with an error, so eco/lp_recover.tcl now bounds the
 passes by the round's swaps plus one (commit 6854b93). A round that settled
-within 50 passes runs as before, and every round of release 1.1 did, since
-its recovery gave R12's checksum in R12, R15 and R17.
+within 50 passes runs as before, and release 1.1's recovery at 6854b93 gave
+R12's checksum again (run R18).
 
 At 6854b93 the recovery kept 16,326 swaps in seven rounds, and the checks
 of every mode and corner reverted 4,982, then 66, then 26, after which no

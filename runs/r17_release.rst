@@ -1,5 +1,5 @@
-Run R17: release run with the grade's new clock balance, and its continuation
-=============================================================================
+Runs R17 and R18: release runs with the grade's new clock balance
+=================================================================
 
 Run R17 was the release run: a clean clone of b66401c with an empty build/,
 `make -j4 -k signoff G1125_SIGNOFF_FLAGS=--record` as one command, from
@@ -141,7 +141,14 @@ items compared). As at release 1.0, the release bars count the design's own
 bench alone for the mutants, and its notes name survivors 1, 14 and 104,
 the three clock-gate enables of the Menai-HRE Verification, section 6.
 
-Run R18, the same command as R17 on a clean clone of 6854b93 with an empty
-build/, was started at 04:02 UTC to build all four configurations from one
-command at the final scripts. It had not finished when this record was
-written.
+Run R18 was the same command as R17 on a clean clone of 6854b93 with an
+empty build/, from 04:02 to 06:30 UTC (2 h 29 min, exit 0). It built release 1.0,
+release 1.1, the grade and its recovery side by side and signed off all
+four configurations: menai_hre SIGNOFF PASS (28 checks), menai_hre_lp
+(29), menai_hre_g1125 (27, record not applicable under --record) and
+menai_hre_g1125_lp (28), with every own check of each database passing and
+clock_arrival_g1125 within 8.4 ps. Every final database and netlist has the
+checksum of R17 (1.0 fd03e347..., 35d4121b...; 1.1 e781b1c5..., 7fb31d8e...;
+grade b70dcf46..., 563f992c...; grade recovery f1f15eeb..., 47c59187...),
+so the bound of 6854b93 is inert for release 1.1, and its --record rows
+equal those of 27b928a.

@@ -30,6 +30,7 @@ R14  grade, broadcast placed      65a26fc   +0.3    0             0             
 R15  release run; grade stops     c91067a   +13.2   0       +6.2  0           0    7,855 cells  59,446
 R16  grade 1.2, R15 stages        0bd2af7   +4.9    0       +7.2  0           0    7,933.9      59,578
 R17  release run, grade 1.2       b66401c   +4.7    0       +7.9  0           0    7,947.0      59,759
+R18  release run, one command     6854b93   +4.7    0       +7.9  0           0    7,947.0      59,759
 ===  ===========================  ========  ======  ======  ====  ==========  ===  ===========  ======
 
 R01 slack is with ideal clocks and no wires. R03 was run from commit
@@ -52,4 +53,5 @@ the fixed commit (runs/r15_release.rst). R16's figures are sign-off's on
 the grade's recovered database. R17 built 1.0, 1.1 and the grade from one
 command with the grade's new clock balance, and its grade recovery was
 finished at 6854b93 in the same clone (runs/r17_release.rst); its figures
-are sign-off's on the grade's recovered database.
+are sign-off's on the grade's recovered database. R18 repeated the whole
+command at 6854b93 from an empty build/, with databases identical to R17's.

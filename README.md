@@ -21,7 +21,9 @@ speed grade, signed off (SIGNOFF PASS on both grade configurations) in the
 release run R17 at commit b66401c, whose grade recovery was finished at
 6854b93 (run R17 continued, runs/r17_release.rst); 27b928a adds its records,
 and `signoff run --release` there passed. Run R18, the same command on a
-clean clone of 6854b93, had not finished when this README was written.
+clean clone of 6854b93 with an empty build/, then built 1.0, 1.1, the grade
+and its recovery and signed off all four configurations (SIGNOFF PASS),
+with every database byte-identical to R17's.
 
 | Release | Commit  | core_clk                | What it is                                                        |
 |---------|---------|-------------------------|-------------------------------------------------------------------|
@@ -43,7 +45,8 @@ The table gives each target against each release's measured result. The
 figures of 1.0 and 1.1 are those of run R12 (`make signoff` as one command
 from a clean checkout), whose databases R15 and R17 rebuilt byte-identical.
 Those of 1.2 are sign-off's and the project's checks on the grade's
-databases in run R17 (runs/r17_release.rst). Figures through the SRAMs rest
+databases in run R17, which R18 rebuilt byte-identical from one command
+(runs/r17_release.rst). Figures through the SRAMs rest
 on typical-only views and are estimates.
 
 | Target                              | Limit                    | 1.0 (R12)         | 1.1 (R12)         | 1.2 (R17)                | Check                |
@@ -90,7 +93,7 @@ sections 2.3 and 9, and in specification sections 14.5 and 15.6.
 
 ## What is closed and what is open
 
-Closed at release 1.2 (runs R13 to R17):
+Closed at release 1.2 (runs R13 to R18):
 
 - The grade g1125 at 888 ps on release 1.0's outline, pins and straps
   (flow/g1125.mk, `make GRADE=g1125`, build/g1125): the core_clk period by
@@ -115,17 +118,15 @@ Closed at release 1.2 (runs R13 to R17):
 - The power report and its bench at any period (--period-ps), the clock
   arrival against 1.1 (scripts/compare_clock_arrival.py), and the grade's
   constraints and configurations in CI (make check-grade).
-- Releases 1.0 and 1.1 rebuilt with unchanged checksums in R12, R15 and
-  R17, at the commits whose shared scripts changed for the grade.
+- Releases 1.0 and 1.1 rebuilt with unchanged checksums in R12, R15, R17
+  and R18, at the commits whose shared scripts changed for the grade.
+- The release run R18: `make -j4 -k signoff` on a clean clone of 6854b93
+  with an empty build/ built 1.0, 1.1, the grade and its recovery and gave
+  SIGNOFF PASS on all four configurations with every own check, in
+  2 h 29 min (runs/r17_release.rst).
 
 Open at release 1.2:
 
-- The grade with its recovery has not yet been built by one command at the
-  final scripts: R17 built everything from one command at b66401c but its
-  grade recovery stopped on the undo bound of eco/lp_recover.tcl, and was
-  finished in R17's clone at 6854b93 (the Makefile's clock_arrival_g1125
-  step was then run by hand). R18, the whole command from a clean clone of
-  6854b93, had not finished at this commit.
 
 - The flow's ECO stage times SS and FF in one session, so its core_clk port
   reference sits 1.682 ps from sign-off's at SS (ports with about 290 ps of
