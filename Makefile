@@ -12,9 +12,12 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON    ?= python3
 THREADS    = 4
 
-# A speed grade builds in a folder of its own with the settings of its file
-# in flow/, so that neither build reruns or overwrites the other's stages.
+# A speed grade (GRADE=g1125) or the derivative L16 (GRADE=l16) builds in a
+# folder of its own with the settings of its file in flow/, so that no build
+# reruns or overwrites another's stages. The file may name its own design
+# file, whose defines set the lane count.
 GRADE ?=
+DESIGN_FILE = design.json
 ifneq ($(GRADE),)
 include flow/$(GRADE).mk
 BUILD = build/$(GRADE)
@@ -27,16 +30,17 @@ FLOW   = $(BUILD)/flow
 STAMPS = $(BUILD)/stamps
 STAMP  = $(PYTHON) flow/stamp.py
 
-RTL_FILES   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES   = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+DEFINES     = $(shell $(PYTHON) -c 'import json; print(" ".join(f"-D{name}={value}" for name, value in json.load(open("$(DESIGN_FILE)")).get("defines", {}).items()))')
 SDC_FILES   = constraints/clocks.tcl constraints/func.sdc constraints/shift.sdc
 TOOLS       = $(shell yosys -V) $(shell openroad -version)
 
 .PHONY: all synth floorplan power_grid scan gates global_place scan_chains repair detail_place place
 .PHONY: cts balance cts_repair shift_hold global_route detail_route eco final gds views
 .PHONY: lp gds_lp views_lp
-.PHONY: check ci check-bench check-flow check-floorplan check-early check-grade signoff clean FORCE
+.PHONY: check ci check-bench check-bench-l16 check-flow check-floorplan check-early check-grade signoff clean FORCE
 
-all: gds views views_lp g1125_views
+all: gds views views_lp g1125_views l16
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -55,7 +59,7 @@ ORFS           = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 synth: $(FLOW)/1_synth.v
 
 $(STAMPS)/1_synth.key: FORCE
-	@$(STAMP) $@ design.json $(RTL_FILES) flow/config.mk $(wildcard flow/synth/*) \
+	@$(STAMP) $@ $(RTL_FILES) flow/config.mk $(wildcard flow/synth/*) \
 	    --setting "$(SYNTH_DONT_USE) threads=$(THREADS) flow=$(FLOW_HOME)$(if $(GRADE), $(GRADE_SYNTH))" \
 	    --setting "$(TOOLS)"
 
@@ -118,7 +122,7 @@ $(eval $(call stage,4_3_cts_repair,$(FLOW)/4_2_balance.odb,flow/scripts/cts_repa
 $(eval $(call stage,4_4_shift_hold,$(FLOW)/4_3_cts_repair.odb,flow/scripts/shift_hold.tcl,$(OPENROAD) flow/scripts/shift_hold.tcl))
 $(eval $(call stage,5_1_global_route,$(FLOW)/4_4_shift_hold.odb,flow/scripts/global_route.tcl flow/scripts/clock_upsize.tcl,$(OPENROAD) flow/scripts/global_route.tcl))
 $(eval $(call stage,5_2_detail_route,$(FLOW)/5_1_global_route.odb,flow/scripts/detail_route.tcl,$(ROUTE_OPENROAD) flow/scripts/detail_route.tcl))
-$(eval $(call stage,5_3_eco,$(FLOW)/5_2_detail_route.odb,flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/eco_extract.tcl,NUM_THREADS=$(ROUTE_THREADS) flow/scripts/eco.sh))
+$(eval $(call stage,5_3_eco,$(FLOW)/5_2_detail_route.odb,flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_misses.tcl,$(GRADE_ECO_ENV) NUM_THREADS=$(ROUTE_THREADS) flow/scripts/eco.sh))
 $(eval $(call stage,6_final,$(FLOW)/5_3_eco.odb,flow/scripts/fill.tcl,$(OPENROAD) flow/scripts/fill.tcl))
 
 # The DEF and netlist come with the final database.
@@ -144,7 +148,7 @@ VIEW_LOGS     = $(VIEWS_DIR)/logs
 VIEW_SCRIPTS  = flow/scripts/views.tcl flow/scripts/views_liberty.tcl flow/scripts/views_sdc.tcl \
                 flow/scripts/views_check.sh flow/scripts/views_check.tcl flow/scripts/views_check_gds.py
 VIEW_INPUTS   = $(VIEW_SOURCE)/6_final.odb $(VIEW_SOURCE)/6_final.gds $(VIEW_SCRIPTS) $(HELPERS) \
-                $(SDC_FILES) $(RTL_FILES) design.json
+                $(SDC_FILES) $(RTL_FILES) $(DESIGN_FILE)
 VIEW_ENV      = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(VIEW_SOURCE) \
                 REPORTS_DIR=$(VIEWS_DIR)/reports VIEWS_DIR=$(VIEWS_DIR) NUM_THREADS=$(THREADS) \
                 FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc VIEW_CORNERS="$(VIEW_CORNERS)"
@@ -234,11 +238,14 @@ views_lp: $(LP)/6_final.gds views
 
 # The grade's floorplan must equal release 1.0's in outline, keep-out, pins
 # and M7 straps before anything is placed, since the chip places all its
-# instances in one footprint and feeds them at the same points.
-ifneq ($(GRADE),)
-$(FLOW)/2_2_floorplan_check.txt: $(FLOW)/2_2_power_grid.odb flow/scripts/compare_floorplan.py
+# instances in one footprint and feeds them at the same points. A
+# configuration names its reference by FLOORPLAN_REFERENCE: a database, or
+# a text reference written by compare_floorplan.py --write.
+FLOORPLAN_REFERENCE ?=
+ifneq ($(FLOORPLAN_REFERENCE),)
+$(FLOW)/2_2_floorplan_check.txt: $(FLOW)/2_2_power_grid.odb flow/scripts/compare_floorplan.py $(filter %.txt,$(FLOORPLAN_REFERENCE))
 	rm -f $@
-	$(OPENROAD) -python flow/scripts/compare_floorplan.py $< $(RELEASE_FLOW)/2_2_power_grid.odb > $@.log 2>&1 \
+	$(OPENROAD) -python flow/scripts/compare_floorplan.py $< $(FLOORPLAN_REFERENCE) > $@.log 2>&1 \
 	    || { cat $@.log; exit 1; }
 	mv $@.log $@
 
@@ -288,7 +295,7 @@ views:        $(VIEWS)
 # Every piece runs, and the check fails at the end if any of them failed.
 check:
 	@failed=""; \
-	for piece in check-bench check-own check-flow check-floorplan check-scan check-early check-grade; do \
+	for piece in check-bench check-bench-l16 check-own check-flow check-floorplan check-scan check-early check-grade; do \
 	    $(MAKE) --no-print-directory $$piece || failed="$$failed $$piece"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
@@ -298,11 +305,18 @@ ci: check
 check-bench:
 	signoff run signoff/menai_hre.toml --only lock,design,bench,coverage,mutants
 
-# Four-state reset simulation and the count-hold unit test
+check-bench-l16:
+	signoff run signoff/menai_hre_l16.toml --only lock,design,bench,coverage,mutants
+
+# Four-state reset simulation, the count-hold and gate-term unit tests, for
+# the block and the derivative L16
 check-own:
-	tests/fourstate/run.sh
-	tests/unit/count_hold/run.sh
-	tests/unit/gate_terms/run.sh
+	tests/fourstate/run.sh --design design.json
+	tests/unit/count_hold/run.sh --design design.json
+	tests/unit/gate_terms/run.sh --design design.json
+	tests/fourstate/run.sh --design design_l16.json
+	tests/unit/count_hold/run.sh --design design_l16.json
+	tests/unit/gate_terms/run.sh --design design_l16.json
 
 # The flow runs through detailed placement, so that the floorplan check sees
 # legal cells with their supplies connected and the early check sees the
@@ -313,7 +327,7 @@ check-floorplan: $(FLOW)/3_5_detail_place.odb
 	$(OPENROAD) -python scripts/check_floorplan.py --stage placed $(FLOW)/3_5_detail_place.odb
 
 check-scan: $(FLOW)/3_5_detail_place.odb
-	tests/scan_shift/run.sh $(FLOW)/3_5_detail_place.odb
+	tests/scan_shift/run.sh --design $(DESIGN_FILE) $(FLOW)/3_5_detail_place.odb
 
 check-early: $(FLOW)/3_5_detail_place.odb
 	signoff run signoff/menai_hre.toml --early $(FLOW)/3_5_detail_place.odb
@@ -398,6 +412,33 @@ signoff_g1125_lp: g1125_views
 	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(G1125)/lp/6_final.odb || failed="$$failed floorplan_g1125_lp"; \
 	scripts/power_report --period-ps $(G1125_PERIOD_PS) --odb $(G1125)/lp/6_final.odb --parasitics $(SIGNOFF_G1125_LP)/parasitics \
 	    --out build/power/menai_hre_g1125_lp.txt --build build/power/menai_hre_g1125_lp || failed="$$failed power_g1125_lp"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Derivative L16
+# ----------------------------------------------------------------------------
+
+# The derivative builds in build/l16 from its own design file. Its first
+# full pass is signed off however dirty, so its recipe is not part of
+# 'make signoff' until the derivative closes.
+.PHONY: l16 signoff_l16
+L16        = build/l16
+SIGNOFF_L16 = build/signoff/menai_hre_l16
+
+l16:
+	$(MAKE) --no-print-directory GRADE=l16 gds
+
+signoff_l16: l16
+	@failed=""; \
+	signoff run signoff/menai_hre_l16.toml || failed="$$failed signoff_l16"; \
+	tests/scan_shift/run.sh --design design_l16.json $(L16)/flow/6_final.odb || failed="$$failed scan_shift_l16"; \
+	tests/fourstate/run.sh --design design_l16.json || failed="$$failed fourstate_l16"; \
+	tests/unit/gate_terms/run.sh --design design_l16.json || failed="$$failed gate_terms_l16"; \
+	REPORTS_DIR=$(L16)/flow/reports scripts/clock_report.sh $(L16)/flow/6_final.odb $(SIGNOFF_L16)/parasitics/SS.spef \
+	    || failed="$$failed clock_report_l16"; \
+	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(L16)/flow/6_final.odb || failed="$$failed floorplan_l16"; \
+	scripts/power_report --odb $(L16)/flow/6_final.odb --parasitics $(SIGNOFF_L16)/parasitics \
+	    --out build/power/menai_hre_l16.txt --build build/power/menai_hre_l16 || failed="$$failed power_l16"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 clean:

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # core_clk at 888 ps, on the outline of release 1.0
-CORE_CLK_PERIOD_PS = 888
-FLOORPLAN_DIE      = 192.240 120.150
+CORE_CLK_PERIOD_PS  = 888
+FLOORPLAN_DIE       = 192.240 120.150
+FLOORPLAN_REFERENCE = build/flow/2_2_power_grid.odb
 
 # Placement
 LANE_BAND_RAISE_UM  = 8

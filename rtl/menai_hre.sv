@@ -2,8 +2,15 @@
 // menai_hre.sv   Menai-HRE harmonic-recombination matrix engine, top level
 // ============================================================================
 
+// The lane count comes from one setting: MENAI_HRE_LANES, defined by the
+// design file of a configuration (design_l16.json gives 16) and passed to
+// synthesis by its flow settings. Releases 1.0 to 1.2 leave it undefined.
+`ifndef MENAI_HRE_LANES
+`define MENAI_HRE_LANES 8
+`endif
+
 module menai_hre #(
-  parameter int LANES = 8
+  parameter int LANES = `MENAI_HRE_LANES
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

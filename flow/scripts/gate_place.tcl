@@ -134,8 +134,14 @@ place_beside $reg_mux [um [$reg_clk_box xMin]] [expr {[um [$core yMax]] - 1.0}]
 # between the correlator lanes and the shadow registers holds input, the two
 # arrays and the formatter, the lanes sit either side of the keep-out, and
 # the weight, dump and count regions sit under their macros.
+# The derivative L16 raises the lane bands above the keep-out's top, and the
+# middle band's bottom with them.
+set lane_top $keepout_top
+if {[info exists ::env(MIDDLE_BAND_RAISE_UM)]} {
+  set lane_top [expr {$keepout_top + $::env(MIDDLE_BAND_RAISE_UM)}]
+}
 set shadow_depth 10.0
-set middle_bottom $keepout_top
+set middle_bottom $lane_top
 set middle_top [expr {$weight_bottom - $shadow_depth}]
 set middle [expr {($middle_bottom + $middle_top) / 2.0}]
 set bank_centre [expr {($bank_left + $bank_right) / 2.0}]
@@ -145,8 +151,8 @@ set region_centres [dict create \
   array_q [list [expr {0.45 * $die_width}] [expr {$middle - ($middle - $middle_bottom) / 2.0}]] \
   format  [list [expr {$core_right - 0.06 * $die_width}] [expr {$middle - 0.1 * $die_height}]] \
   weights [list [expr {($weight_left + $weight_right) / 2.0}] [expr {$weight_bottom - $shadow_depth / 2.0}]] \
-  corr_a  [list [expr {($core_left + $keepout_left) / 2.0}] [expr {$keepout_top / 2.0}]] \
-  corr_b  [list [expr {($keepout_right + $core_right) / 2.0}] [expr {$keepout_top / 2.0}]] \
+  corr_a  [list [expr {($core_left + $keepout_left) / 2.0}] [expr {$lane_top / 2.0}]] \
+  corr_b  [list [expr {($keepout_right + $core_right) / 2.0}] [expr {$lane_top / 2.0}]] \
   dump    [list $bank_centre [expr {$bank_bottom - $shadow_depth / 2.0}]] \
   counts_off [list [expr {$bank_centre - 0.25 * ($bank_right - $bank_left)}] [expr {$bank_bottom - 3.0 * $shadow_depth}]] \
   counts_on  [list [expr {$bank_centre + 0.25 * ($bank_right - $bank_left)}] [expr {$bank_bottom - 3.0 * $shadow_depth}]]]

@@ -68,12 +68,23 @@ set band_top [expr {round(0.25 * [$die yMax]) - 1000}]
 if {[info exists ::env(LANE_BAND_RAISE_UM)]} {
   set band_top [expr {$band_top + round($::env(LANE_BAND_RAISE_UM) * $dbu)}]
 }
+
+# The lane count is read from the netlist, the first half going to corr_a.
+set lanes 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_covariance/g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+    set lanes [expr {max($lanes, $lane + 1)}]
+  }
+}
+if {$lanes < 2} {
+  error "no correlator lanes found in the netlist"
+}
 set trunk_width [expr {round(4.32 * $dbu)}]
 set edge [expr {round(1.0 * $dbu)}]
 set halves [dict create \
-  corr_a [list 0 3 [list [expr {[$core xMin] + $edge}] [expr {[$core yMin] + $edge}] \
+  corr_a [list 0 [expr {$lanes / 2 - 1}] [list [expr {[$core xMin] + $edge}] [expr {[$core yMin] + $edge}] \
     [expr {$keepout_left - $trunk_width - $edge}] $band_top]] \
-  corr_b [list 4 7 [list [expr {$keepout_right + $edge}] [expr {[$core yMin] + $edge}] \
+  corr_b [list [expr {$lanes / 2}] [expr {$lanes - 1}] [list [expr {$keepout_right + $edge}] [expr {[$core yMin] + $edge}] \
     [expr {[$core xMax] - $edge}] $band_top]]]
 
 proc spread_by_rank {insts axis low high} {
