@@ -109,7 +109,23 @@ The correlator accumulates, for each matrix entry e of one group, the sum of
 y[r] * y[j] over the samples of a dwell, where r = e / 16 is the reference
 phase and j = e mod 16. Group g covers the LANES entries g * LANES to g *
 LANES + LANES - 1, so a full sweep takes G = 256 / LANES dwells of each diode
-state. LANES is 8 in this release, so G is 32.
+state. LANES is 8 in releases 1.0 to 1.2 and 16 in the derivative L16, and
+CONFIG bits 7:0 read it. The figures seen at the ports and registers that
+follow the lane count are listed below.
+
+===============================================  =================  ==================
+Figure                                           LANES = 8          LANES = 16
+===============================================  =================  ==================
+Groups G, pointer values 0 to G - 1              32                 16
+Entries of group g                               8g to 8g + 7       16g to 16g + 15
+Dump cycles D = 2 * LANES + 6                    22                 38
+Bank accesses of a dump, cycles left free        16, 6              32, 6
+Shortest L accepted on every dwell, with valid   22                 38
+samples in every cycle
+Counts of 40 bits in each bank, one per group    32                 16
+COUNT groups mapped in each bank                 0 to 31            0 to 15
+CONFIG read value (bits 15:8 and 7:0)            0x00000708         0x00000710
+===============================================  =================  ==================
 
 Only samples accepted for the correlator count. A dwell begins at the first
 counted sample when no dwell is open. It takes its diode state from that
@@ -135,14 +151,14 @@ cycle. Note that with
 gaps in phase_valid a diode end is decided only when the next sample arrives,
 which can be long after the dwell's last sample.
 
-The dump engine is busy for D = 2 * LANES + 6 cycles (22 for LANES = 8) per
-accepted dwell. A dwell is accepted when at least D cycles separate its
-decision cycle from that of the previous accepted dwell (of either diode
-state), and is otherwise discarded. The first dwell after core reset or after
-a clear is always accepted. At acceptance the pointer of the dwell's diode
-state advances by one, modulo G, in the decision cycle, so a dwell that begins
-in the decision cycle already takes the next group. A discarded dwell adds one
-to OVERRUN and leaves the pointers alone.
+The dump engine is busy for D cycles (section 4.1) per accepted dwell. A
+dwell is accepted when at least D cycles separate its decision cycle from
+that of the previous accepted dwell (of either diode state), and is otherwise
+discarded. The first dwell after core reset or after a clear is always
+accepted. At acceptance the pointer of the dwell's diode state advances by
+one, modulo G, in the decision cycle, so a dwell that begins in the decision
+cycle already takes the next group, and the dwell after group G - 1 takes
+group 0. A discarded dwell adds one to OVERRUN and leaves the pointers alone.
 
 4.3 Snapshot and dump
 ---------------------
@@ -314,8 +330,9 @@ set select and pending swap             The swap at a framed sample uses the sha
                                         swap, and the new set waits for the next framed sample.
 set select and shadow load running      The running load is abandoned, and the new set is loaded.
 dump and host read of the same bank     The dump has priority. The host read is granted in one of the
-                                        idle cycles that every dump leaves, and returns the entry as
-                                        it stands at the grant, with or without the dump's addition.
+                                        idle cycles that every dump leaves (section 4.1), and returns
+                                        the entry as it stands at the grant, with or without the
+                                        dump's addition.
 clear and host read of the same bank    The clear has priority. The read is granted after the clear
                                         and returns 0.
 dump and clear                          Cannot meet: a clear is refused while a dump is pending.

@@ -159,13 +159,13 @@ then placed the design at LANES = 8, with 65,695 cells. That is fewer than
 the 66,232 that LANES = 16 has before placement, and placement only adds
 cells, so LANES is 8. LANES = 16 was not placed.
 
-At LANES = 8 there are G = 32 groups, a dump takes D = 22 cycles, and a full
-sweep takes 32 dwells of each diode state. LANES = 8 is the lowest legal
-value, so the sizing parameter cannot bring the block any nearer the planned
-50,000 cells, and the planned size is corrected to the measured one. Runs
-R08 and R10 routed the present RTL, with the carry-save products, in 59,446
-cells of 7,855.2 um2, besides the taps and the macros (7,921.7 um2 with the
-taps, 11,131.9 um2 with the macros). The synthesized netlist of that RTL has
+The groups, dump length and sweep that follow from each lane count are given
+in section 6. LANES = 8 is the lowest legal value, so the sizing parameter
+cannot bring the block any nearer the planned 50,000 cells, and the planned
+size is corrected to the measured one. Runs R08 and R10 routed the present
+RTL, with the carry-save products, in 59,446 cells of 7,855.2 um2, besides
+the taps and the macros (7,921.7 um2 with the taps, 11,131.9 um2 with the
+macros). The synthesized netlist of that RTL has
 60,586 cells of 7,269.8 um2, before the scan flops and the cells that
 placement, clock tree synthesis and repair add and remove.
 
@@ -255,39 +255,55 @@ exactly in the Menai-HRE Interface, section 4, and are not restated here.
 
 A dwell accumulates y[r] x y[j] over consecutive samples accepted for the
 correlator. Lane k of group g serves matrix entry e = g x LANES + k, with
-r = e / 16 and j = e mod 16, so there are G = 256/LANES groups (32 for
-LANES = 8). A dwell ends after its programmed length L (1 to 4,096 samples)
-or at the first sample whose diode state differs from the dwell's, and that
-sample starts the next dwell, so no sample is lost.
+r = e / 16 and j = e mod 16, so there are G = 256/LANES groups. A dwell ends
+after its programmed length L (1 to 4,096 samples) or at the first sample
+whose diode state differs from the dwell's, and that sample starts the next
+dwell, so no sample is lost.
+
+The releases are built with LANES = 8 and the derivative L16 with LANES = 16.
+The figures that follow the lane count are listed below for both.
+
+=============================================  ====================  ====================
+Figure                                         LANES = 8             LANES = 16
+=============================================  ====================  ====================
+Groups G, dwells of each diode state a sweep   32                    16
+Dump cycles D = 2 x LANES + 6                  22                    38
+Lanes of corr_a, of corr_b                     0 to 3, 4 to 7        0 to 7, 8 to 15
+40-bit counts, one per group, in each bank     32                    16
+Samples of each diode state in a full sweep    131,072 (123.4 us)    65,536 (61.7 us)
+of 4,096-sample dwells, time at 1062.5 MHz
+Time until a group's count reaches 2^40,       about 9.2 hours       about 4.6 hours
+every sample in one diode state
+=============================================  ====================  ====================
 
 There is one group pointer for each diode state. A dwell takes its group and
 diode state at its first sample, and both travel with its snapshot. Every
 dwell end is decided in one cycle, the decision cycle: a length end when its
 last sample is in S1, a diode end when the ending sample is in S0. The dump
-engine is busy for D = 2 x LANES + 6 = 22 cycles per accepted dwell. A dwell
-is accepted when its decision cycle is at least D cycles after that of the
-previous accepted dwell. Its pointer then advances in the decision cycle, so
-a dwell that starts in that cycle already takes the next group. Otherwise
-the dwell is discarded, OVERRUN counts it, and the pointer stays. With valid
-samples in every cycle, length-ended decisions are L cycles apart, so every
-dwell is accepted when L is at least 22.
+engine is busy for D cycles per accepted dwell. A dwell is accepted when its
+decision cycle is at least D cycles after that of the previous accepted
+dwell. Its pointer then advances in the decision cycle, modulo G, so a dwell
+that starts in that cycle already takes the next group, and the dwell after
+group G - 1 takes group 0. Otherwise the dwell is discarded, OVERRUN counts
+it, and the pointer stays. With valid samples in every cycle, length-ended
+decisions are L cycles apart, so every dwell is accepted when L is at least
+D.
 
 The snapshot registers take the sums 3 cycles after the decision cycle. When
 the next dwell follows directly, its first product enters the accumulators at
 that same edge. The dump engine adds each sum, sign-extended, into its 64-bit
 entry of the on or off bank, and adds the dwell's sample count to the 40-bit
 count of that bank and group. A dump needs 2 x LANES bank accesses, one read
-and one write per entry, so each dump leaves at least 6 of its 22 cycles free
+and one write per entry, so each dump leaves at least 6 of its D cycles free
 for host reads.
 
 A clear writes zeros into the 256 entries of a bank and sets its counts, the
 pointer of its diode state and OVERRUN to zero, in at most 260 cycles. After
 core reset both banks are not ready, because the sums in SRAM survive the
 reset while the counts do not. The correlator can be enabled only while both
-banks are ready and no clear runs. A full sweep of 32 dwells of 4,096 samples
-takes 131,072 samples of each diode state, 123.4 us at 1062.5 MHz. With every
-sample in one diode state, a 40-bit count of one group reaches 2^40 after
-about 9.2 hours, which bounds the time between clears.
+banks are ready and no clear runs. With every sample in one diode state, a
+40-bit count of one group reaches 2^40 after the time given in the table
+above, which bounds the time between clears.
 
 7 Memories
 ==========
@@ -507,9 +523,9 @@ array_q     Q products and tree, 160 active weights   820    as array_i
 format      S5 and S6 data                            64     a sample is on its way into S5 or S6
 weights     363 registers (shadow, staging), five     368    a shadow load, a WSET_SELECT write, or a host
             weight SRAM clocks                               weight access is pending
-corr_a      lanes 0 to 3, their snapshots             349    the correlator is enabled, a sample is on its
+corr_a      lanes 0 to LANES/2 - 1, snapshots         349    the correlator is enabled, a sample is on its
                                                              way into S2 to S4, or a snapshot is pending
-corr_b      lanes 4 to 7, their snapshots             349    as corr_a
+corr_b      lanes LANES/2 to LANES - 1, snapshots     349    as corr_a
 dump        207 registers (dump engine, count read    209    a dump, a clear, or a host entry or count read
             register), both bank SRAM clocks                 is pending
 counts_off  40-bit sample counts of the off bank      1,280  a dump's count update, a clear, or a host

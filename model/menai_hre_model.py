@@ -41,6 +41,18 @@ CONFIG_VALUE = (LATENCY << 8) | LANES
 READ_ONLY = (STATUS, WSET_ACTIVE, OVERRUN, POINTERS, CONFIG)
 
 
+def set_lanes(lanes):
+    """Rebind the figures that follow the lane count (8, 16 or 32)."""
+    global LANES, GROUPS, DUMP_CYCLES, DUMP_SETTLE, CONFIG_VALUE
+    if lanes not in (8, 16, 32):
+        raise ValueError("LANES must be 8, 16 or 32, not %r" % (lanes,))
+    LANES = lanes
+    GROUPS = 256 // LANES
+    DUMP_CYCLES = 2 * LANES + 6
+    DUMP_SETTLE = 2 * DUMP_CYCLES + 8
+    CONFIG_VALUE = (LATENCY << 8) | LANES
+
+
 def weight_address(set_index, word, half):
     return WEIGHT_BASE + 16 * set_index + 2 * word + half
 

@@ -425,6 +425,13 @@ module menai_hre_tb;
   int   frame_at = -1000;
   int   clear_end_by = -1000;
 
+  // Correlator drain, set from +lanes
+  // A length end is decided 2 cycles after its last sample, its snapshot is taken
+  // 3 cycles later, and its dump of D = 2 x LANES + 6 cycles follows. The rule
+  // waits those 5 + D cycles and the 13 more that it had as margin at 8 lanes (40).
+  int   lanes = 8;
+  int   drain_cycles = 40;
+
   // Each rule names when the specification lets the region's gate open, and
   // the clock must then be stopped in every cycle that none of those terms can
   // hold (Menai-HRE Specification, section 10.2, Regions and gate enables).
@@ -440,7 +447,7 @@ module menai_hre_tb;
     requests_quiet     = cycle - request_seen_at >= 4;
     recomb_off         = enables_known && !recomb_on;
     correlator_off     = enables_known && !correlator_on;
-    correlator_drained = cycle - correlator_sample_at >= 40;
+    correlator_drained = cycle - correlator_sample_at >= drain_cycles;
     if (!settled)
       return 1'b0;
     case (region)
@@ -1086,6 +1093,12 @@ module menai_hre_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     gate_checks = $test$plusargs("gates");
+    void'($value$plusargs("lanes=%d", lanes));
+    if (lanes != 8 && lanes != 16 && lanes != 32) begin
+      $display("BENCH FAIL: +lanes=%0d, the lane count is 8, 16 or 32", lanes);
+      $finish;
+    end
+    drain_cycles = 2 + 3 + (2 * lanes + 6) + 13;
     core_period_ps = int'(period_ns * 1000.0);
     core_high_ps = core_period_ps / 2;
     reg_phase_ps = 500 + (seed * 2731) % 7000;
