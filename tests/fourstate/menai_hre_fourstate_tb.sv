@@ -18,6 +18,8 @@ module menai_hre_fourstate_tb;
 
   localparam logic [13:0] ADDRESS_CTRL   = 14'h0000;
   localparam logic [13:0] ADDRESS_STATUS = 14'h0001;
+  localparam logic [13:0] ADDRESS_CONFIG = 14'h0009;
+  localparam logic [7:0]  LATENCY        = 8'd7;
 
   logic         core_clk = 1'b0;
   logic         core_rst_n;
@@ -49,6 +51,9 @@ module menai_hre_fourstate_tb;
   int reg_checks    = 0;
   int core_edges    = 0;
   int reads_done    = 0;
+  int core_samples  = 0;
+  int reg_samples   = 0;
+  int lanes_expected;
   bit core_released = 1'b0;
   bit reg_released  = 1'b0;
 
@@ -143,7 +148,8 @@ module menai_hre_fourstate_tb;
   end
 
   // One register read through the handshake
-  task automatic read_register(input logic [13:0] address, input string name, input logic [31:0] expected);
+  task automatic read_register(input logic [13:0] address, input string name, input logic [31:0] expected,
+                               output logic [31:0] data);
     int   waited;
     logic acknowledged;
 
@@ -156,11 +162,13 @@ module menai_hre_fourstate_tb;
 
     waited       = 0;
     acknowledged = 1'b0;
+    data         = 'x;
     while (!acknowledged && waited < ACK_TIMEOUT_CYCLES) begin
       @(posedge reg_clk);
       waited++;
       if (reg_ack === 1'b1) begin
         acknowledged = 1'b1;
+        data         = reg_rdata;
         if (^reg_rdata === 1'bx) begin
           report($sformatf("%s read returned %h", name, reg_rdata));
         end else if (reg_rdata !== expected) begin
@@ -186,6 +194,8 @@ module menai_hre_fourstate_tb;
 
   // Reset, release and reads
   initial begin
+    logic [31:0] data;
+
     core_rst_n   = 1'b0;
     reg_rst_n    = 1'b0;
     phase_sample = 'x;
@@ -200,6 +210,11 @@ module menai_hre_fourstate_tb;
     scan_en      = 1'b0;
     test_mode    = 1'b0;
     scan_in      = '0;
+
+    if (!$value$plusargs("expected_lanes=%d", lanes_expected)) begin
+      lanes_expected = 0;
+      report("no +expected_lanes=N given");
+    end
 
     fork
       begin
@@ -218,16 +233,24 @@ module menai_hre_fourstate_tb;
 
     repeat (RUN_CORE_CYCLES) @(posedge core_clk);
 
-    read_register(ADDRESS_CTRL, "CTRL", 32'h0000_0000);
-    read_register(ADDRESS_STATUS, "STATUS", 32'h0000_0000);
+    read_register(ADDRESS_CTRL, "CTRL", 32'h0000_0000, data);
+    read_register(ADDRESS_STATUS, "STATUS", 32'h0000_0000, data);
 
     repeat (RUN_CORE_CYCLES) @(posedge core_clk);
 
-    if (core_checks == 0 || reg_checks == 0 || reads_done != 2) begin
+    // Lane count
+    // The sample counts stop here, so that they keep the figures of the
+    // recorded runs. Outputs stay checked through the CONFIG read.
+    core_samples = core_checks;
+    reg_samples  = reg_checks;
+    read_register(ADDRESS_CONFIG, "CONFIG", {16'h0000, LATENCY, 8'(lanes_expected)}, data);
+    $display("FOURSTATE lanes: %0d seen in CONFIG bits 7:0, %0d expected", data[7:0], lanes_expected);
+
+    if (core_checks == 0 || reg_checks == 0 || reads_done != 3) begin
       report($sformatf("checks not run: core %0d, reg %0d, reads %0d", core_checks, reg_checks, reads_done));
     end
     if (failures == 0) begin
-      $display("FOURSTATE PASS: %0d core_clk and %0d reg_clk samples known, CTRL and STATUS read", core_checks, reg_checks);
+      $display("FOURSTATE PASS: %0d core_clk and %0d reg_clk samples known, CTRL and STATUS read", core_samples, reg_samples);
     end else begin
       $display("FOURSTATE FAIL: %0d problems", failures);
     end

@@ -9,6 +9,7 @@ ROOT=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 HERE=$ROOT/tests/scan_shift
 KIT=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 INPUT=build/flow/3_5_detail_place.odb
+DESIGN=$ROOT/design.json
 BUILD=""
 
 fail() {
@@ -18,9 +19,10 @@ fail() {
 
 while [ $# -gt 0 ]; do
   case $1 in
-    --build) [ $# -ge 2 ] || fail "--build needs a folder"; BUILD=$2; shift 2 ;;
-    -*)      fail "unknown option $1" ;;
-    *)       INPUT=$1; shift ;;
+    --design) [ $# -ge 2 ] || fail "--design needs a file"; DESIGN=$(realpath -m -s "$2"); shift 2 ;;
+    --build)  [ $# -ge 2 ] || fail "--build needs a folder"; BUILD=$2; shift 2 ;;
+    -*)       fail "unknown option $1" ;;
+    *)        INPUT=$1; shift ;;
   esac
 done
 
@@ -28,8 +30,50 @@ cd "$ROOT" || fail "cannot enter $ROOT"
 [ -f "$INPUT" ] || fail "input $INPUT missing"
 GIVEN=$INPUT
 INPUT=$(realpath "$INPUT")
-NAME=$(basename "$INPUT")
-BUILD=${BUILD:-$ROOT/build/scan_shift/${NAME%.*}}
+
+# Design file, its defines and lane count
+# Every define must reach Icarus as one -D word, so a name or value that
+# cannot is refused here rather than passed on changed.
+SETTINGS=$(python3 - "$DESIGN" <<'PYTHON' 2>&1
+import json, re, sys
+
+path = sys.argv[1]
+try:
+    with open(path) as file:
+        design = json.load(file)
+    defines = design.get("defines", {})
+except (OSError, ValueError, TypeError, AttributeError) as error:
+    sys.exit(f"cannot read {path}: {error!r}")
+if not isinstance(defines, dict):
+    sys.exit(f"{path}: defines is not a table")
+for name, value in defines.items():
+    if isinstance(value, bool) or not isinstance(value, (str, int)) \
+            or not re.fullmatch(r"[A-Za-z_]\w*", name) or not re.fullmatch(r"[\w.']+", str(value)):
+        sys.exit(f"{path}: define {name} = {value!r} cannot be passed")
+lanes = str(defines.get("MENAI_HRE_LANES", 8))
+if not re.fullmatch(r"[1-9]\d*", lanes) or int(lanes) > 255:
+    sys.exit(f"{path}: MENAI_HRE_LANES = {lanes} is not a lane count")
+print(f"lanes {lanes}")
+for name, value in defines.items():
+    print(f"define {name}={value}")
+PYTHON
+) || fail "$SETTINGS"
+LANES=$(sed -n 's/^lanes //p' <<< "$SETTINGS")
+DEFINES=()
+while read -r define; do
+  DEFINES+=(-D "$define")
+done < <(sed -n 's/^define //p' <<< "$SETTINGS")
+
+# Build folder of the configuration and the input
+# An input under build/ keeps its path there, because databases of one name
+# (6_final.odb of flow/ and lp/) are checked side by side.
+STEM=$(basename "$DESIGN" .json)
+BUILD_ROOT=$(realpath -m "$ROOT/build")
+case $INPUT in
+  "$BUILD_ROOT"/*) KEY=${INPUT#"$BUILD_ROOT"/} ;;
+  *)               KEY=$(basename "$INPUT") ;;
+esac
+BUILD=${BUILD:-$ROOT/build/scan_shift/$STEM/${KEY%.*}}
 
 # Tools and kit models
 for tool in python3 iverilog vvp; do
@@ -68,6 +112,10 @@ case $INPUT in
 esac
 echo "SCAN netlist from $GIVEN"
 
+# Lane count of the netlist against the design file
+timeout 120 python3 "$HERE/count_lanes.py" "$BUILD/netlist.v" --lanes "$LANES" \
+  || fail "lane count of the netlist"
+
 # Chains and cell models
 timeout 120 python3 "$HERE/trace_chains.py" "$BUILD/netlist.v" --include "$BUILD/chains.svh" --report "$BUILD/chains.txt" \
   || fail "scan chain trace"
@@ -81,7 +129,7 @@ LIBRARIES=()
 for file in "${KIT_FILES[@]}"; do
   LIBRARIES+=(-l "$file")
 done
-timeout 300 iverilog -g2012 -o "$BUILD/scan.vvp" -s menai_hre_scan_tb -I "$BUILD" \
+timeout 300 iverilog -g2012 "${DEFINES[@]}" -o "$BUILD/scan.vvp" -s menai_hre_scan_tb -I "$BUILD" \
   "$HERE/menai_hre_scan_tb.sv" "$BUILD/cells.v" "$BUILD/netlist.v" "$ROOT"/rtl/models/*.sv "${LIBRARIES[@]}" \
   > "$BUILD/compile.log" 2>&1
 status=$?

@@ -4,10 +4,16 @@
 
 `timescale 1ns/1ps
 
+`ifndef MENAI_HRE_LANES
+`define MENAI_HRE_LANES 8
+`endif
+
 module count_hold_tb;
 
-  localparam int          LANES              = 16;
+  localparam int          LANES              = `MENAI_HRE_LANES;
   localparam int          GROUPS             = 256 / LANES;
+  localparam int          GROUP_BITS         = $clog2(GROUPS);
+  localparam int          COUNT_SLOTS        = 32;
   localparam real         CORE_HALF_PERIOD   = 0.4705;
   localparam real         REG_HALF_PERIOD    = 4.0;
   localparam real         REG_CLOCK_PHASE    = 0.3;
@@ -88,6 +94,8 @@ module count_hold_tb;
   int          checks;
   int          pairs_old;
   int          pairs_new;
+  int          lanes_expected;
+  int          sweep_grants;
 
   register_port_reg u_register_port_reg (
     .clk               (reg_clk),
@@ -180,8 +188,8 @@ module count_hold_tb;
   always_ff @(posedge core_clk) begin
     count_read_valid <= host_grant;
     if (host_grant) begin
-      count_read    <= count_value[host_bank][host_index[3:0]];
-      granted_value <= count_value[host_bank][host_index[3:0]];
+      count_read    <= count_value[host_bank][host_index[GROUP_BITS-1:0]];
+      granted_value <= count_value[host_bank][host_index[GROUP_BITS-1:0]];
       grant_edge    <= core_edge;
       grants        <= grants + 1;
     end
@@ -191,7 +199,7 @@ module count_hold_tb;
     end
   end
 
-  assign host_read_data = count_read_valid ? {24'd0, count_read} : {STALE_MARK, count_value[last_bank][last_index[3:0]]};
+  assign host_read_data = count_read_valid ? {24'd0, count_read} : {STALE_MARK, count_value[last_bank][last_index[GROUP_BITS-1:0]]};
 
   // Count address check while a request waits
   always_ff @(posedge core_clk) begin
@@ -207,7 +215,7 @@ module count_hold_tb;
   always_ff @(posedge core_clk) begin
     if (dump_armed & ~dump_done) begin
       if (dump_countdown == 0) begin
-        count_value[dump_bank][dump_group[3:0]] <= count_value[dump_bank][dump_group[3:0]] + DUMP_SAMPLES;
+        count_value[dump_bank][dump_group[GROUP_BITS-1:0]] <= count_value[dump_bank][dump_group[GROUP_BITS-1:0]] + DUMP_SAMPLES;
         dump_done <= 1'b1;
         dump_edge <= core_edge;
       end else begin
@@ -364,6 +372,8 @@ module count_hold_tb;
   initial begin
     logic [31:0] data;
     logic        error;
+    int          mapped [2];
+    int          lanes_seen;
 
     failures       = 0;
     checks         = 0;
@@ -392,6 +402,11 @@ module count_hold_tb;
       for (int group = 0; group < GROUPS; group++) begin
         count_value[bank][group] <= 40'(64'h11_0000_0000 * 64'(bank + 1) + 64'(group));
       end
+    end
+
+    if (!$value$plusargs("expected_lanes=%d", lanes_expected)) begin
+      lanes_expected = 0;
+      report("no +expected_lanes=N given");
     end
 
     repeat (8) @(posedge reg_clk);
@@ -425,26 +440,26 @@ module count_hold_tb;
     expect_read(count_address(1'b1, 5, 1'b1), 32'h0000_0001, "high half of the new pair");
 
     // Other requests between the halves
-    set_count(1'b0, 15, COUNT_START);
-    expect_read(count_address(1'b0, 15, 1'b0), COUNT_START[31:0], "low half, off bank, last group");
-    arm_dump(1'b0, 15, 0);
+    set_count(1'b0, GROUPS - 1, COUNT_START);
+    expect_read(count_address(1'b0, GROUPS - 1, 1'b0), COUNT_START[31:0], "low half, off bank, last group");
+    arm_dump(1'b0, GROUPS - 1, 0);
     while (!dump_done) begin
       @(posedge core_clk);
     end
     disarm_dump();
     expect_read(ADDRESS_CTRL, CSR_PATTERN, "CTRL read between the halves");
-    expect_refused(count_address(1'b0, 14, 1'b1), "high half of another group");
-    expect_refused(count_address(1'b1, 15, 1'b1), "high half of the other bank");
+    expect_refused(count_address(1'b0, GROUPS - 2, 1'b1), "high half of another group");
+    expect_refused(count_address(1'b1, GROUPS - 1, 1'b1), "high half of the other bank");
     expect_refused(ADDRESS_ENTRY + 14'd1, "high half of an entry");
-    expect_read(count_address(1'b0, 15, 1'b1), 32'h0000_0000, "high half after other requests");
+    expect_read(count_address(1'b0, GROUPS - 1, 1'b1), 32'h0000_0000, "high half after other requests");
 
     // Core reset between the halves voids the held half
-    expect_read(count_address(1'b0, 15, 1'b0), 32'h0000_0800, "low half before core reset");
+    expect_read(count_address(1'b0, GROUPS - 1, 1'b0), 32'h0000_0800, "low half before core reset");
     @(posedge core_clk);
     rst_core <= 1'b1;
     repeat (8) @(posedge core_clk);
     rst_core <= 1'b0;
-    expect_refused(count_address(1'b0, 15, 1'b1), "high half after core reset");
+    expect_refused(count_address(1'b0, GROUPS - 1, 1'b1), "high half after core reset");
 
     // Dump at every cycle of the low-half transfer and between the halves
     for (int delay = 0; delay < 80; delay++) begin
@@ -455,8 +470,36 @@ module count_hold_tb;
     if (checks == 0 || grants == 0 || pairs_old == 0 || pairs_new == 0) begin
       report($sformatf("sweep incomplete: %0d reads, %0d grants, %0d old pairs, %0d new pairs", checks, grants, pairs_old, pairs_new));
     end
+    sweep_grants = grants;
+
+    // Lane count from the COUNT map
+    // Half 0 of each of the 32 group slots of both banks is read. The groups
+    // granted must be 0 to 256 / LANES - 1 in each bank and the rest refused.
+    // These reads stay out of the sweep's figures.
+    grant_delay = 0;
+    for (int bank = 0; bank < 2; bank++) begin
+      mapped[bank] = 0;
+      for (int slot = 0; slot < COUNT_SLOTS; slot++) begin
+        access(1'b0, count_address(1'(bank), slot, 1'b0), data, error);
+        if (error === 1'b0 && mapped[bank] == slot) begin
+          mapped[bank]++;
+        end else if (error !== 1'b1) begin
+          report($sformatf("COUNT bank %0d group %0d: reg_error %b after %0d mapped groups", bank, slot, error, mapped[bank]));
+        end
+      end
+    end
+    lanes_seen = (mapped[0] > 0) ? 256 / mapped[0] : 0;
+    $display("COUNT_HOLD lanes: groups 0 to %0d mapped in each bank, %0d lanes seen, %0d expected",
+             mapped[0] - 1, lanes_seen, lanes_expected);
+    if (mapped[1] != mapped[0]) begin
+      report($sformatf("COUNT maps %0d groups in the off bank and %0d in the on bank", mapped[0], mapped[1]));
+    end
+    if (mapped[0] == 0 || lanes_seen * mapped[0] != 256 || lanes_seen != lanes_expected) begin
+      report($sformatf("%0d groups mapped, %0d lanes expected", mapped[0], lanes_expected));
+    end
+
     if (failures == 0) begin
-      $display("COUNT_HOLD PASS: %0d reads checked, %0d grants, dump sweep gave %0d old and %0d new pairs", checks, grants, pairs_old, pairs_new);
+      $display("COUNT_HOLD PASS: %0d reads checked, %0d grants, dump sweep gave %0d old and %0d new pairs", checks, sweep_grants, pairs_old, pairs_new);
     end else begin
       $display("COUNT_HOLD FAIL: %0d problems in %0d reads", failures, checks);
     end

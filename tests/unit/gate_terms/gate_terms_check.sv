@@ -10,6 +10,7 @@
 module gate_terms_check (
   input logic       clk,
   input logic       rst,
+  input int         lanes,
 
   input logic       phase_valid,
   input logic       recomb_enable,
@@ -43,6 +44,12 @@ module gate_terms_check (
   int  format_closed_while_enabled = 0;
   int  swaps_weights_closed = 0;
   bit  engines_before = 1'b0;
+  int  lanes_expected;
+  bit  lanes_given;
+
+  initial begin
+    lanes_given = $value$plusargs("expected_lanes=%d", lanes_expected);
+  end
 
   task automatic miss(input string region, input string write);
     failures++;
@@ -106,7 +113,13 @@ module gate_terms_check (
              s1_after_engines_off, s0_after_engine_on);
     $display("GATE_TERMS format: closed in %0d cycles with recombination enabled", format_closed_while_enabled);
     $display("GATE_TERMS weights: %0d of %0d swaps made with the weights gate closed", swaps_weights_closed, swaps);
-    if (judged == 0)
+    if (lanes_given)
+      $display("GATE_TERMS lanes: %0d in menai_hre, %0d expected", lanes, lanes_expected);
+    if (!lanes_given)
+      $display("GATE_TERMS FAIL: no +expected_lanes=N given");
+    else if (lanes != lanes_expected)
+      $display("GATE_TERMS FAIL: menai_hre built with %0d lanes, %0d expected", lanes, lanes_expected);
+    else if (judged == 0)
       $display("GATE_TERMS FAIL: no core_clk edge judged");
     else if (failures > 0)
       $display("GATE_TERMS FAIL: %0d writes at a closed gate in %0d judged cycles", failures, judged);
@@ -119,6 +132,7 @@ endmodule
 bind menai_hre gate_terms_check u_gate_terms (
   .clk                  (clk_core_root),
   .rst                  (rst_core),
+  .lanes                (LANES),
   .phase_valid          (phase_valid),
   .recomb_enable        (recomb_enable),
   .correlator_enable    (correlator_enable),
