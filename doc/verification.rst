@@ -520,17 +520,17 @@ coverage build command carries -DMENAI_HRE_LANES=16, and the first read of
 every l16 run, CONFIG at 0x00000710, passes on both benches.
 
 Both configurations were run with ``signoff run CONFIG --only
-lock,design,bench,coverage,mutants`` on the working tree based on commit
-72fc5a1, before these changes were committed. Both ended with SIGNOFF
-PARTIAL, with the five checks passed and the rest not run. Their figures are
-listed below, from report.json of each output folder. The simulation times
-are those of the last of two runs of each configuration, and they moved by
-about 0.4 s between the two with the load of the machine.
+lock,design,bench,coverage,mutants`` on the working tree that became commit
+ddabced. Both ended with SIGNOFF PARTIAL, with the five checks passed and
+the rest not run. Their figures are listed below, from report.json of each
+run. The simulation times are those of the last of two runs of each
+configuration, and they moved by about 0.4 s between the two with the load
+of the machine. The same two runs pass in CI (make check-bench and
+check-bench-l16) on a clean clone of commit cb8ab1a.
 
 =============================  ===================================  ===================================
 Figure                         signoff/menai_hre.toml               signoff/menai_hre_l16.toml
 =============================  ===================================  ===================================
-output folder                  /var/cache/menai_hre/benchl16/so_8   /var/cache/menai_hre/benchl16/so_l16
 lock, design, bench            3, 14 and 17 items passed            3, 14 and 17 items passed
 latency, band per 1000 cycles  7, 1000                              7, 1000
 lines                          97.8% (435 of 445)                   97.8% (435 of 445)
@@ -559,3 +559,29 @@ The ten lines and five branches not reached are the same in both
 configurations, all in rtl/register_port_core.sv between lines 219 and 255,
 where the core_clk half of the register port sees the request level fall
 before it has acknowledged.
+
+9.4 Own checks
+--------------
+
+The four-state simulation, the count-hold and gate-term unit tests and the
+scan shift simulation take the configuration's design file as ``--design
+FILE`` (design.json when not given). Each check compiles the design file's
+RTL list and passes every entry of its "defines" to Icarus as ``-D
+NAME=VALUE`` or to Verilator as ``+define+NAME=VALUE``. The gate-term test
+adds the defines of "bench". Each check builds in a folder named after the
+design file, build/own_checks/STEM/CHECK, and for the scan shift
+build/scan_shift/STEM/PATH, where PATH is the input's path under build/, so
+the block and the derivative can be checked side by side.
+
+The expected lane count is MENAI_HRE_LANES, or 8 where it is not defined,
+and a check fails when the count that it sees differs from it. The
+four-state simulation reads the count from CONFIG bits 7:0, the count-hold
+test from the number of COUNT groups that are granted, the gate-term test
+from LANES of the menai_hre under test, and the scan shift from the
+correlator lanes u_covariance/g_lane[k] in the netlist. A design file that
+cannot be read, or a define that cannot be passed, fails the check. The
+failure runs are recorded in tests/cases/own_check_failures.rst, section 6.
+make check-own runs the first three checks on both design files, and the
+derivative's scan shift runs on its placed database (run R20) and in the
+recipe signoff_l16 on its final database.
+

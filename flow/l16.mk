@@ -8,6 +8,12 @@
 DESIGN_FILE = design_l16.json
 GRADE_SYNTH = VERILOG_DEFINES='$(DEFINES)'
 
+# Outline of the first full pass (run R21), fixed so that a later synthesis
+# cannot move it by a row. The floorplan stage compares the grid with the
+# text reference written from that run's grid database.
+FLOORPLAN_DIE       = 195.264 122.040
+FLOORPLAN_REFERENCE = flow/l16_floorplan.txt
+
 # Placement (specification section 16). Each correlator half rises above
 # the keep-out's top by LANE_BAND_RAISE_UM, sized from the region table, and
 # the middle band's gate targets move north by as much. The dwell control's
@@ -17,7 +23,8 @@ MIDDLE_BAND_RAISE_UM = 10
 BROADCAST_REGISTERS  = s3_first s3_count s1_group
 BROADCAST_ABOVE_UM   = 4
 
-GRADE_ENV   = LANE_BAND_RAISE_UM=$(LANE_BAND_RAISE_UM) MIDDLE_BAND_RAISE_UM=$(MIDDLE_BAND_RAISE_UM) \
+GRADE_ENV   = FLOORPLAN_DIE="$(FLOORPLAN_DIE)" \
+              LANE_BAND_RAISE_UM=$(LANE_BAND_RAISE_UM) MIDDLE_BAND_RAISE_UM=$(MIDDLE_BAND_RAISE_UM) \
               BROADCAST_REGISTERS="$(BROADCAST_REGISTERS)" BROADCAST_ABOVE_UM=$(BROADCAST_ABOVE_UM)
 # Every value here reaches the stage keys through the settings, so a stage
 # reruns only when a setting that it reads changes.
