@@ -437,7 +437,7 @@ signoff_l16: l16
 	REPORTS_DIR=$(L16)/flow/reports scripts/clock_report.sh $(L16)/flow/6_final.odb $(SIGNOFF_L16)/parasitics/SS.spef \
 	    || failed="$$failed clock_report_l16"; \
 	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(L16)/flow/6_final.odb || failed="$$failed floorplan_l16"; \
-	scripts/power_report --odb $(L16)/flow/6_final.odb --parasitics $(SIGNOFF_L16)/parasitics \
+	scripts/power_report --design design_l16.json --odb $(L16)/flow/6_final.odb --parasitics $(SIGNOFF_L16)/parasitics \
 	    --out build/power/menai_hre_l16.txt --build build/power/menai_hre_l16 || failed="$$failed power_l16"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
