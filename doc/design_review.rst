@@ -422,3 +422,73 @@ continuation of it (runs/runs.rst).
        and was continued in R16, R17's stopped in its recovery and was
        continued at 6854b93), and R18 building all four configurations
        from one command at 6854b93 with R17's checksums.
+
+5 Derivative L16 Plan Cases
+===========================
+
+The plan of the derivative L16 (LANES = 16, specification section 16) was
+read against the design of releases 1.0 to 1.2 before the derivative was
+built. Each case below was fixed in the plan, and the last column names the
+run or check that covers it. Runs R19 to R22 are listed in runs/runs.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix and coverage
+   * - H1
+     - The bench's correlator drain window of 40 cycles was sized for the
+       22-cycle dump. At 16 lanes the 38-cycle dump's last bank write is
+       judged at cycle 40, and the gate bench fails a correct design.
+     - high
+     - The window follows the bench's +lanes plusarg: decision, snapshot
+       and dump cycles plus the margin that the old window had, 40 at
+       8 lanes and 56 at 16. Covered by the old window failing six l16
+       gate-bench runs (tests/cases/l16_drain_window_failure.rst), every
+       8-lane run printing the same lines as before, and the derivative's
+       bench, coverage and mutants passing (doc/verification.rst,
+       section 9, and make check-bench-l16 in CI).
+   * - H2
+     - The four-state, gate-term and scan shift checks read design.json by
+       name with no defines and shared a build folder, so for the
+       derivative they would have passed on the 8-lane RTL.
+     - high
+     - Each check takes --design, passes its defines to Icarus and
+       Verilator, builds in a folder per design file and fails when the
+       lane count it sees differs from the design file's. Covered by the
+       failure runs of tests/cases/own_check_failures.rst, section 6, and
+       by the derivative's runs showing 16 lanes (make check-own in CI,
+       and the scan shift on the placed and final databases of R20 and
+       R21).
+   * - H3
+     - The ECO stage stops with no final database when a mode fails, so a
+       dirty first pass could not reach GDS and sign-off.
+     - medium
+     - ECO_FIRST_PASS, set only in flow/l16.mk for the first pass, keeps
+       the last round's database, logs the misses by class
+       (flow/scripts/eco_misses.tcl) and lets fill and GDS run. No release
+       sets it. Covered by R21's ECO log and by the released databases of
+       R22 keeping their checksums.
+   * - H4
+     - The floorplan-stage comparison always read release 1.0's grid,
+       which the derivative's outline fails by design, and after the
+       outline is fixed there would be no reference but the build itself.
+     - medium
+     - The comparison takes FLOORPLAN_REFERENCE: release 1.0's grid for
+       the grade, none for the derivative's first pass, and then the text
+       reference flow/l16_floorplan.txt written from R21's database by
+       compare_floorplan.py --write. Covered by the comparison passing on
+       the derivative's grid and failing on a moved die edge and pin
+       (tests/cases/compare_floorplan_failures.rst).
+   * - H5
+     - Eight lanes a side need about 2,600 um2 each at 52%, against boxes
+       of about 1,900 um2 in a band as deep as the keep-out.
+     - high
+     - Each half rises 10 um above the keep-out (LANE_BAND_RAISE_UM), its
+       depth taken from the region table of specification section 16.2,
+       and the middle band's gate targets move north by as much. Covered
+       by R20 (boxes of 2,647 and 2,808 um2 for 1,364 um2 of lane cells
+       each) and by the floorplan check of R20 and R21.

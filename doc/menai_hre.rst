@@ -1887,3 +1887,222 @@ leakage of the power report's workload run, R17). Release 1.1's recovery
 also swapped lane cells, 1,442 of them, which its own log had counted under
 "other" (section 14.4). In R16 the figures were 0.186 of 1.459 mW and
 0.113 of 0.888 mW, with 1,343 lane cells swapped.
+
+16 Derivative L16
+=================
+
+16.1 What the derivative changes and keeps
+------------------------------------------
+
+The derivative L16 is the block with LANES = 16, the lane count first
+planned. Each group is then one full row of the covariance matrix, and a
+full sweep takes 16 dwells of each diode state instead of 32. It is a
+second footprint for chips that want the shorter sweep, and is not a
+drop-in for releases 1.0 to 1.2, whose outline it does not keep. The
+figures that follow the lane count are given in section 6 and in the
+Menai-HRE Interface, section 4. Ports, clocks, modes, the register map,
+the latency of 7 cycles and the 11 clock regions keep their names and
+meaning.
+
+The lane count is one setting. rtl/menai_hre.sv takes LANES from the define
+MENAI_HRE_LANES, which is 8 when undefined. design_l16.json defines it as
+16, so sign-off's benches, coverage, mutants and equivalence see the
+derivative through that file, and the Makefile passes the same define to
+synthesis (``make GRADE=l16``, settings in flow/l16.mk, build in
+build/l16). The top module stays menai_hre with the same ports. No RTL
+other than that setting differs from the releases.
+
+Doubling the lanes doubles the fan-out of the dwell control's broadcast of
+the selected group, the first-sample flag and the count, which is the
+derivative's first timing risk. The lanes also double in area, while the
+40-bit counts halve.
+
+16.2 Region areas
+-----------------
+
+Each region is sized again from the derivative's own netlist before the
+bands are placed. The next table counts the cells of the scan database of
+run R19 by instance name (scripts/region_areas.py), beside the block's of
+the same commit. The area at 52% is the cell area and the macros divided
+by 0.52.
+
+===========================  ======  ======  ======  ==========  ==========  ==========
+Region                       Flops   Macros  Cells   Cell area   Area at     Block, at
+                                                     (um2)       52% (um2)   52% (um2)
+===========================  ======  ======  ======  ==========  ==========  ==========
+input                        415     0       2,140   321.1       617.5       617.5
+array_i                      772     0       11,190  1,442.9     2,774.7     2,783.3
+array_q                      772     0       11,226  1,446.9     2,782.6     2,773.8
+format                       66      0       835     99.1        190.7       190.7
+weights                      376     5       2,074   280.3       4,011.6     4,011.6
+register port and control    280     0       1,591   215.5       414.4       414.0
+dump                         167     2       2,083   246.6       3,175.2     3,086.4
+counts_off                   640     0       4,049   571.3       1,098.6     2,083.6
+counts_on                    640     0       4,049   571.3       1,098.6     2,083.6
+corr_a                       752     0       11,672  1,364.3     2,623.7     1,341.1
+corr_b                       752     0       11,672  1,364.3     2,623.7     1,341.1
+covariance control           136     0       1,280   157.8       303.4       300.2
+taps and others              6       0       2,444   75.8        145.9       138.8
+total                        5,774   7       66,305  8,157.3     21,860.7    21,165.7
+===========================  ======  ======  ======  ==========  ==========  ==========
+
+Each half of the lanes needs about 2,620 um2 at 52%, twice the block's.
+
+16.3 Floorplan
+--------------
+
+The outline follows the rule of section 12.1 from the derivative's own
+netlist: the synthesized and scan area (7,666.2 and 420.9 um2, run R19)
+times the growth factor 1.0164, with the macros, at 52% of the core less
+the keep-out. The floorplan stage gives the die below, 1.6% wider and
+taller than the block's. The keep-out is a fifth of the new width and a
+quarter of the new depth, centred on the south edge, and the pins keep
+their edges and order. The M7 straps keep the 10.8 um pitch, and the chip's
+M8 feed grid crosses them every 21.6 um.
+
+===================================  =====================  ==========================================
+Item                                 L16                    Block
+===================================  =====================  ==========================================
+die                                  195.264 x 122.040 um   192.240 x 120.150 um
+core                                 193.104 x 119.880 um   190.080 x 117.990 um
+keep-out                             78.084 to 117.180 um   76.896 to 115.344 um
+                                     by 0 to 30.744 um      by 0 to 30.204 um
+core less keep-out                   22,000.0 um2           21,314.2 um2
+M7 straps                            36                     36
+===================================  =====================  ==========================================
+
+The order of section 12.3 stays, with eight lanes on each side of the
+keep-out. Each half is held during the incremental global placement in a
+band from the core's south edge to 10 um above the keep-out's top
+(LANE_BAND_RAISE_UM = 10), whose depth comes from the table of section
+16.2: corr_a from 2.08 to 72.79 um, west of the trunk channel, and corr_b
+from 118.16 to 193.18 um, both from 2.08 to 39.51 um, which gives 2,647 and
+2,808 um2 for 1,364 um2 of lane cells each. The middle band's gate targets
+(input, array_i, array_q and format) and the lane gates' targets move north
+by the same 10 um (MIDDLE_BAND_RAISE_UM). The dwell control's broadcast
+registers (s3_first, s3_count and s1_group) are held above the keep-out's
+centre, 4 um above its top, between the two raised halves, where the
+broadcast to both is shortest. The counts, 640 registers a bank, and the
+dump engine are placed freely below the banks, and the snapshot path runs
+from both halves to the dump engine. The lane ranges are read from the
+netlist, so that the same scripts serve both lane counts.
+
+The picture below is the routed layout of the first full pass (run R21).
+The two raised lane bands stand either side of the keep-out, and the
+input stage's broadcast of the phase samples to both halves runs east
+across the rows above it.
+
+.. image:: ../runs/r21_final.png
+   :width: 100%
+
+Once the first pass had measured the outline, the derivative takes its die
+by FLOORPLAN_DIE (195.264 x 122.040 um), from which the floorplan stage
+derives the core, keep-out, pins and straps as before, and the floorplan
+stage compares the grid with flow/l16_floorplan.txt. That text reference
+holds the die and core, the keep-out's blockage and obstructions, the
+channel blockages, the 288 pin boxes with their order and the 36 M7
+straps, and was written by compare_floorplan.py --write from the first
+pass's grid database. A grid built with the variable from the same netlist
+passes the comparison, so a later synthesis cannot move the outline by a
+row without the comparison failing.
+
+The outline measured on the final database of run R21 is listed below.
+
+===================================  =====================  ==========================================
+Item                                 Value                  Basis
+===================================  =====================  ==========================================
+die                                  195.264 x 122.040 um   23,830.0 um2, sign-off's die_area_um2
+core                                 193.104 x 119.880 um   3,576 sites by 444 rows, 23,149.3 um2
+core less keep-out                   22,000.0 um2           21,980.6 um2 needed at 52% from R19
+standard cells routed                8,322.9 um2            66,342 cells, taps included, fill and
+                                                            decap excluded
+macros                               3,210.2 um2
+utilization routed                   52.42%                 final database, floorplan check
+utilization after placement          50.95%                 detailed placement, run R20
+===================================  =====================  ==========================================
+
+16.4 Clock structure
+--------------------
+
+The clock structure of section 10 stays: the root multiplexers, the
+planned trunk beside the keep-out, the H-tree, one regional gate per region
+and the same 11 regions. scripts/clock_report gives the figures below on
+the final database of run R21, with sign-off's SS parasitics.
+
+==================================  ========  ========  ========
+Figure                              SS        FF        Limit
+==================================  ========  ========  ========
+largest insertion                   297.9 ps  204.8 ps  350 ps
+skew over every flop and SRAM pin   35.1 ps   30.3 ps   80 ps
+spread of the region means          25.9 ps   14.4 ps   20 ps
+registers behind a regional gate    94.32%    94.32%    90%
+==================================  ========  ========  ========
+
+The region means at SS are listed below, in ps, with their sinks.
+
+===========  =====  ======  ===========  =====  ======
+Region       Sinks  Mean    Region       Sinks  Mean
+===========  =====  ======  ===========  =====  ======
+input        400    270.3   corr_b       752    289.0
+array_i      772    271.6   dump         211    281.7
+array_q      772    268.8   counts_off   640    291.3
+format       64     265.4   counts_on    640    279.2
+weights      373    282.3   ungated      323    279.3
+corr_a       752    283.5   reg_clk      89     244.6
+===========  =====  ======  ===========  =====  ======
+
+The spread at SS exceeds its limit by 5.9 ps. The balance stage left the
+means within 20.1 ps on its own estimate, with a pad step of about 21 ps,
+and the route stage then upsized 14 clock buffers for the slew limit, the
+two causes that section 15.4 found at the grade.
+
+16.5 Setup by stage
+-------------------
+
+The table gives the worst setup at SS in func mode after each stage of run
+R21, with the class of its worst path, in the terms of section 15.3.
+
+================  ========  ==================================================
+Stage             WNS, ps   Worst path, start to end
+================  ========  ==================================================
+global place      -177.8    dwell_control/s3_first to lane accumulator
+repair            +0.2      dwell_control/s1_group to lane reference_sample
+detail place      -19.7     dwell_control/s3_first to lane accumulator
+clock tree        -14.7     dwell_control/dump_cycle to count_read
+balance           -54.5     dwell_control/s3_first to lane accumulator
+tree repair       +10.5     dwell_control/s3_first to lane accumulator
+global route      +0.2      dwell_control/s1_group to lane reference_sample
+detail route      +9.2      (ECO stage's extraction)
+ECO stage         +10.5     (ECO stage's extraction)
+sign-off          +10.5     dwell_control/s3_first to g_lane[1] accumulator
+================  ========  ==================================================
+
+The broadcast of the first-sample flag and of the group into the sixteen
+lanes limits every stage but the clock tree. Before legalization the
+repaired placement met timing, and detailed placement cost the broadcast
+20 ps (run R20). The held registers sit 90 um from the far lanes of each
+half, and the tree repair and routing stages take the loss back.
+
+16.6 First pass
+---------------
+
+Sign-off of the first pass's final database passed every check of every
+mode and corner once its record was written (run R21, SIGNOFF PASS with
+28 checks): setup +10.5 ps at SS, hold +7.3 ps at FF in shift mode, port
+registers within 16.6 ps of the mean arrival, 58.43 mW at the workload and
+a static drop of 1.13%. The first pass leaves these items open for the
+derivative's closure:
+
+* The clock report's region spread at SS is 25.9 ps against 20 ps.
+* The ECO stage's slew margin (300 ps) is not met on one copy of the phase
+  broadcast, which reaches lane 10 of corr_b from the west half over about
+  100 um through one buffer (309.3 ps at sign-off, limit 320 ps). The stage
+  only resizes, so it cannot repair a wire's slew, and the first pass kept
+  its last round by ECO_FIRST_PASS. Shift mode had no ECO round.
+* The setup margin is +10.5 ps, on the broadcast of s3_first into the
+  lanes.
+* ECO_FIRST_PASS is still set in flow/l16.mk.
+* The derivative has no leakage recovery, hand-off views or release yet,
+  and its locked limits have no outline goal. eco/lp_procs.tcl names the
+  lanes of corr_a and corr_b for eight lanes, so the recovery's report by
+  region needs the lane count from the netlist before it runs at 16.
