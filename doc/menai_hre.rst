@@ -2090,10 +2090,28 @@ Sign-off of the first pass's final database passed every check of every
 mode and corner once its record was written (run R21, SIGNOFF PASS with
 28 checks): setup +10.5 ps at SS, hold +7.3 ps at FF in shift mode, port
 registers within 16.6 ps of the mean arrival, 58.43 mW at the workload and
-a static drop of 1.13%. The first pass leaves these items open for the
-derivative's closure:
+a static drop of 1.13%. scripts/power_report gives the power of one
+instance below, in mW, beside release 1.1's (the derivative runs its own
+workload case, and the SRAM lines are estimates).
 
-* The clock report's region spread at SS is 25.9 ps against 20 ps.
+====================  ==========  ==========
+Mode, corner          L16, R21    1.1
+====================  ==========  ==========
+workload, SS          30.145      21.998
+workload, TT          33.638      25.424
+workload, FF          42.942      32.630
+idle, TT              2.269       2.119
+shift, TT             7.763       7.338
+cell leakage, SS      1.427       0.811
+====================  ==========  ==========
+
+The first pass leaves these items open for the derivative's closure:
+
+* The clock report's region spread at SS is 25.9 ps against 20 ps. A
+  development run from the same clock tree with the upsizing moved ahead of
+  the balance and fine rounds of 10 ps gave 21.6 ps (runs/r21_l16_first_pass.rst,
+  section 7). The rest is the global-route estimate's error by region,
+  which must be measured on the derivative's own database.
 * The ECO stage's slew margin (300 ps) is not met on one copy of the phase
   broadcast, which reaches lane 10 of corr_b from the west half over about
   100 um through one buffer (309.3 ps at sign-off, limit 320 ps). The stage

@@ -148,3 +148,62 @@ input earliest (305.1 ps) and the ungated north-west root latest
 clock buffers for the slew limit. On extraction format is earliest and
 counts_off latest, and the spread at SS is 25.9 ps. These are the two
 causes that specification section 15.4 found at the grade.
+
+6 Power
+-------
+
+scripts/power_report --design design_l16.json gives the block's power at
+941 ps on the final database with sign-off's parasitics (excerpt in
+runs/r21_power_l16.txt), listed below in mW beside releases 1.0 and 1.1
+(runs/r11_power_1_0.txt and r11_power_1_1.txt). Each configuration runs its
+own workload case (test=l16_workload at 16 lanes), and the SRAM lines are
+estimates from typical-only views.
+
+======================  ==========  ==========  ==========
+Mode, corner            L16, R21    1.0         1.1
+======================  ==========  ==========  ==========
+workload, SS            30.145      23.590      21.998
+workload, TT            33.638      26.108      25.424
+workload, FF            42.942      33.406      32.630
+idle, TT                2.269       2.267       2.119
+shift, TT               7.763       7.533       7.338
+cell leakage, SS        1.427       1.447       0.811
+SRAMs at the workload   4.352       2.955       2.955
+======================  ==========  ==========  ==========
+
+The sixteen lanes take 10.4 mW of the standard cells' 25.8 mW at SS (corr_a
+4.96, corr_b 5.48 mW). SLVT cells hold 1.172 mW of the 1.427 mW of cell
+leakage at SS, which the leakage recovery of release 1.1 would reduce.
+Sign-off's own figure, with its SRAM additions, is 58.43 mW at TT.
+
+7 Development run on the clock balance
+--------------------------------------
+
+To judge the two causes of section 5, the stages from the balance to
+detailed routing were run again by hand from R21's clock tree database
+(outside the build, at the scripts of 5c4e947) with the grade's two
+settings that measure nothing on another placement: CLOCK_UPSIZE_AT_BALANCE
+(the route stage's upsizing moved ahead of the balance, 14 buffers) and
+BALANCE_FINE_PS = 10. The balance left the means within 19.9 ps on its
+estimate, and no buffer was upsized after it. The routed database, extracted
+by flow/scripts/eco_extract.tcl and read by scripts/clock_report, gave the
+figures below.
+
+==================================  ============  ============
+Figure at SS                        R21           development
+==================================  ============  ============
+spread of the region means          25.9 ps       21.6 ps
+earliest, latest region             format,       array_q,
+                                    counts_off    counts_off
+largest insertion, skew             297.9, 35.1   300.2, 34.1
+spread at FF                        14.4 ps       12.0 ps
+setup at global route               +0.2 ps       -25.2 ps
+==================================  ============  ============
+
+The two settings take 4.3 ps of the spread, and 1.6 ps remain over the
+limit, which is the global-route estimate's difference from extraction by
+region that section 15.4 corrects at the grade. For the derivative that
+difference must be measured on its own database, not carried over. The
+balanced tree also moved the broadcast's launch, and global route read
+-25.2 ps on s3_first into the lanes. The run was not taken further, and its
+databases are not kept.
