@@ -31,6 +31,10 @@ R15  release run; grade stops     c91067a   +13.2   0       +6.2  0           0 
 R16  grade 1.2, R15 stages        0bd2af7   +4.9    0       +7.2  0           0    7,933.9      59,578
 R17  release run, grade 1.2       b66401c   +4.7    0       +7.9  0           0    7,947.0      59,759
 R18  release run, one command     6854b93   +4.7    0       +7.9  0           0    7,947.0      59,759
+R19  synthesis, derivative L16    175060b                                          7,666.2      63,904
+R20  detailed placement, L16      175060b   -19.7   -192.0        0, GR est.       7,998.8      61,117
+R21  GDS, L16 first pass          175060b   +10.5   0       +7.3  0           0    8,322.9      66,342
+R22  rebuild of 1.0 to 1.2        5e9dd86   +13.2   0       +6.2  0           0    7,855 cells  59,446
 ===  ===========================  ========  ======  ======  ====  ==========  ===  ===========  ======
 
 R01 slack is with ideal clocks and no wires. R03 was run from commit
@@ -55,3 +59,14 @@ command with the grade's new clock balance, and its grade recovery was
 finished at 6854b93 in the same clone (runs/r17_release.rst); its figures
 are sign-off's on the grade's recovered database. R18 repeated the whole
 command at 6854b93 from an empty build/, with databases identical to R17's.
+R19 to R21 are the derivative L16 (LANES = 16) on its own outline. R19's
+area is the synthesized standard-cell area. R20's figures are the flow's,
+with ideal clocks, and its area is the placed cell area over the core less
+the keep-out, taps included. R21's slack and hold are sign-off's on the
+first pass's final database, and its area and cells are the routed
+standard cells, taps included (runs/r21_l16_first_pass.rst). R22 rebuilt
+releases 1.0 to 1.2 at cb8ab1a and again at 5e9dd86, the last commit that
+changes a shared file, with the checksums of R17 and R18; its row repeats
+release 1.1's sign-off figures of R12 for databases that are byte-identical
+to it (runs/r22_release_rebuild.rst).
+
