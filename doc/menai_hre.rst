@@ -2004,7 +2004,9 @@ channel blockages, the 288 pin boxes with their order and the 36 M7
 straps, and was written by compare_floorplan.py --write from the first
 pass's grid database. A grid built with the variable from the same netlist
 passes the comparison, so a later synthesis cannot move the outline by a
-row without the comparison failing.
+row without the comparison failing. Built that way from a clean checkout,
+the first pass gave R21's final database and netlist again, byte for byte
+(runs/r21_l16_first_pass.rst, section 8).
 
 The outline measured on the final database of run R21 is listed below.
 

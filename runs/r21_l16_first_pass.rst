@@ -207,3 +207,15 @@ difference must be measured on its own database, not carried over. The
 balanced tree also moved the broadcast's launch, and global route read
 -25.2 ps on s3_first into the lanes. The run was not taken further, and its
 databases are not kept.
+
+8 Repeat with the outline fixed
+-------------------------------
+
+The first pass was repeated from a clean clone of commit 5c4e947, with an
+empty build/ and HOME, by ``make GRADE=l16 gds`` (10:40 to 12:14 UTC). That
+commit takes the die by FLOORPLAN_DIE and compares the grid with
+flow/l16_floorplan.txt, which passed. Every stage's database from synthesis
+to the final one has R21's md5 (final database cfc2917c, netlist 4f452a65),
+and the ECO stage kept its third round with the same log lines. The GDS is
+equal to R21's in KLayout's layout comparison and differs only in its time
+stamps.

@@ -25,6 +25,13 @@ clean clone of 6854b93 with an empty build/, then built 1.0, 1.1, the grade
 and its recovery and signed off all four configurations (SIGNOFF PASS),
 with every database byte-identical to R17's.
 
+The derivative L16 is the same RTL with LANES = 16 (design_l16.json,
+flow/l16.mk, `make l16`, build/l16) on an outline of its own, 195.264 x
+122.040 um. Its first full pass (run R21, commit 175060b's flow) is routed,
+signed off (SIGNOFF PASS once its record was written, commit 26ae1e3) and
+misses one own target, the clock region spread at SS. It is not a release
+and not a drop-in for 1.0 to 1.2 (doc/menai_hre.rst, section 16).
+
 | Release | Commit  | core_clk                | What it is                                                        |
 |---------|---------|-------------------------|-------------------------------------------------------------------|
 | 1.0     | e230f12 | 1062.5 MHz (941 ps)     | the frozen flow (`make gds views`, build/flow)                    |
@@ -125,6 +132,33 @@ Closed at release 1.2 (runs R13 to R18):
   SIGNOFF PASS on all four configurations with every own check, in
   2 h 29 min (runs/r17_release.rst).
 
+Closed for the derivative L16 (runs R19 to R22):
+
+- LANES from one setting, MENAI_HRE_LANES, defined by design_l16.json for
+  sign-off and passed to synthesis; the block's RTL default stays 8.
+- The derivative's bench cases (tests/cases/l16_*), the bench's drain
+  window by +lanes (40 cycles at 8 lanes, 56 at 16), and bench, coverage
+  (97.8%, 97.9%) and mutants (30 of 30, 20 of 20) passing in CI.
+- The own checks and the power report take the design file (--design) and
+  fail on a lane count that differs from it.
+- Synthesis at 63,904 cells (estimate 63,000), placement at -19.7 ps with
+  the lane bands raised 10 um, the first full pass at +10.5 ps setup and
+  +7.3 ps hold, 52.42% utilization, 24.7% SLVT, 58.43 mW, 1.13% drop.
+- The outline fixed by FLOORPLAN_DIE with a floorplan comparison against
+  the text reference flow/l16_floorplan.txt.
+- Releases 1.0 to 1.2 rebuilt with their checksums at 5e9dd86, the last
+  commit that changes a shared script (run R22).
+
+Open for the derivative L16:
+
+- The clock region spread at SS is 25.9 ps against 20 ps (balance pad step
+  and the route stage's clock upsizing, as at the grade).
+- One copy of the phase broadcast reaches corr_b's lane 10 over about
+  100 um through one buffer (309.3 ps slew, limit 320 ps), which the ECO
+  stage cannot repair by resizing. ECO_FIRST_PASS is still set.
+- No leakage recovery, views or release; the locked limits have no outline
+  goal yet.
+
 Open at release 1.2:
 
 
@@ -163,18 +197,24 @@ calls it. It runs `signoff run --only lock,design,bench,coverage,mutants`,
 the four-state reset, count-hold and gate-term checks, the flow of release
 1.0 through detailed placement with the floorplan check, the scan shift
 simulation and `signoff run --early` on it, and the grade's constraints and
-configurations on that placement (scripts/check_grade_constraints.sh). On a
-clean clone with an empty HOME it passed in 25.0 minutes at commit ac990f8 (beside the release run R17), above the 20-minute aim, mostly in synthesis and the two global placement passes.
+configurations on that placement (scripts/check_grade_constraints.sh), and
+the derivative's bench, coverage, mutants and own checks. On a clean clone
+with an empty HOME it passed in 21.1 minutes at commit cb8ab1a (beside the
+release rebuild R22), above the 20-minute aim, mostly in synthesis and the
+two global placement passes.
 
 `make` rebuilds every result from the committed files into build/: release
 1.0 (build/flow), its recovery 1.1 (build/lp) and the grade with its
 recovery (build/g1125/flow, build/g1125/lp), with the hand-off views of
-each. Stages rerun when the content of their inputs changes. `make -j4 -k
+each, and the derivative's first pass (build/l16/flow). Stages rerun when the content of their inputs changes. `make -j4 -k
 signoff` builds everything and signs off all four configurations
 (signoff/menai_hre.toml, menai_hre_lp.toml, menai_hre_g1125.toml,
 menai_hre_g1125_lp.toml) with the project's own checks and the power report
 on each database. The grade's settings are in flow/g1125.mk, and `make
-GRADE=g1125 TARGET` runs any flow target for it.
+GRADE=g1125 TARGET` runs any flow target for it. The derivative's are in
+flow/l16.mk (`make GRADE=l16 TARGET`); `make signoff_l16` signs off its
+final database with the project's own checks and is not yet part of
+`make signoff`.
 
 ## Required tools
 
@@ -193,7 +233,7 @@ GRADE=g1125 TARGET` runs any flow target for it.
 | model/       | reference model and the generator of tests/cases                     |
 | tests/       | generated cases, the four-state simulation, unit tests               |
 | constraints/ | SDC by mode (func, shift), core_clk period by CORE_CLK_PERIOD_PS     |
-| flow/        | synthesis settings, the OpenROAD stages and the grade's settings     |
+| flow/        | synthesis settings, the OpenROAD stages, grade and derivative settings |
 | scripts/     | floorplan, clock, power and grade checks, stage timing, feeds        |
 | eco/         | leakage recovery ECO, guard band, LEF comparison, Liberty leakage    |
 | signoff/     | sign-off configurations, locked limits and open items                |
