@@ -199,9 +199,9 @@ the four-state reset, count-hold and gate-term checks, the flow of release
 simulation and `signoff run --early` on it, and the grade's constraints and
 configurations on that placement (scripts/check_grade_constraints.sh), and
 the derivative's bench, coverage, mutants and own checks. On a clean clone
-with an empty HOME it passed in 21.1 minutes at commit cb8ab1a (beside the
-release rebuild R22), above the 20-minute aim, mostly in synthesis and the
-two global placement passes.
+with an empty HOME it passed in 19.8 minutes at commit ea4e52d, and in
+21.1 minutes at cb8ab1a beside the release rebuild R22; most of the time
+goes to synthesis and the two global placement passes.
 
 `make` rebuilds every result from the committed files into build/: release
 1.0 (build/flow), its recovery 1.1 (build/lp) and the grade with its
