@@ -105,3 +105,9 @@ min    = 1000
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 9
+
+# Outline at 52% utilization of the core less the keep-out, from the routed
+# cell and macro area of the first full pass (11,533 um2), 1.6 by 1
+[[goal]]
+figure = "die_area_um2"
+max    = 23840
