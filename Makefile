@@ -122,7 +122,18 @@ $(eval $(call stage,4_3_cts_repair,$(FLOW)/4_2_balance.odb,flow/scripts/cts_repa
 $(eval $(call stage,4_4_shift_hold,$(FLOW)/4_3_cts_repair.odb,flow/scripts/shift_hold.tcl,$(OPENROAD) flow/scripts/shift_hold.tcl))
 $(eval $(call stage,5_1_global_route,$(FLOW)/4_4_shift_hold.odb,flow/scripts/global_route.tcl flow/scripts/clock_upsize.tcl,$(OPENROAD) flow/scripts/global_route.tcl))
 $(eval $(call stage,5_2_detail_route,$(FLOW)/5_1_global_route.odb,flow/scripts/detail_route.tcl,$(ROUTE_OPENROAD) flow/scripts/detail_route.tcl))
-$(eval $(call stage,5_3_eco,$(FLOW)/5_2_detail_route.odb,flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_misses.tcl,$(GRADE_ECO_ENV) NUM_THREADS=$(ROUTE_THREADS) flow/scripts/eco.sh))
+
+# A configuration that levels its clock regions again on the routed tree
+# (CLOCK_ROUTE_BALANCE) runs that step before the ECO stage, so that the ECO
+# repairs what the pads move. The ECO stage reads its input as ECO_DATABASE.
+ifneq ($(CLOCK_ROUTE_BALANCE),)
+$(eval $(call stage,5_2_clock_balance,$(FLOW)/5_2_detail_route.odb,flow/scripts/clock_route_balance.tcl flow/scripts/eco_extract.tcl,$(GRADE_BALANCE_ENV) $(ROUTE_OPENROAD) flow/scripts/clock_route_balance.tcl))
+ECO_INPUT = $(FLOW)/5_2_clock_balance.odb
+GRADE_ECO_ENV += ECO_DATABASE=$(ECO_INPUT)
+else
+ECO_INPUT = $(FLOW)/5_2_detail_route.odb
+endif
+$(eval $(call stage,5_3_eco,$(ECO_INPUT),flow/scripts/eco.sh flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_misses.tcl,$(GRADE_ECO_ENV) NUM_THREADS=$(ROUTE_THREADS) flow/scripts/eco.sh))
 $(eval $(call stage,6_final,$(FLOW)/5_3_eco.odb,flow/scripts/fill.tcl,$(OPENROAD) flow/scripts/fill.tcl))
 
 # The DEF and netlist come with the final database.

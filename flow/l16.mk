@@ -23,9 +23,26 @@ MIDDLE_BAND_RAISE_UM = 10
 BROADCAST_REGISTERS  = s3_first s3_count s1_group
 BROADCAST_ABOVE_UM   = 4
 
+# Each half's reference register sits at the centre of its half, and a
+# signal net longer than MAX_WIRE_LENGTH_UM gets repeaters in placement and
+# route repair: the phase bits still cross from the input stage to the far
+# half's select, about 100 um, which one buffer drove at 334 ps of slew in
+# the first pass's ECO stage (run R21).
+HALF_REGISTERS     = corr_a:u_covariance/g_half[0].reference_sample:9 \
+                     corr_b:u_covariance/g_half[1].reference_sample:9
+MAX_WIRE_LENGTH_UM = 60
+
+# Clock. The route stage's upsizing of clock buffers runs before the
+# balance, and fine rounds of one pad take each leaf root to within 10 ps.
+CLOCK_UPSIZE_AT_BALANCE = 1
+BALANCE_FINE_PS         = 10
+
 GRADE_ENV   = FLOORPLAN_DIE="$(FLOORPLAN_DIE)" \
               LANE_BAND_RAISE_UM=$(LANE_BAND_RAISE_UM) MIDDLE_BAND_RAISE_UM=$(MIDDLE_BAND_RAISE_UM) \
-              BROADCAST_REGISTERS="$(BROADCAST_REGISTERS)" BROADCAST_ABOVE_UM=$(BROADCAST_ABOVE_UM)
+              BROADCAST_REGISTERS="$(BROADCAST_REGISTERS)" BROADCAST_ABOVE_UM=$(BROADCAST_ABOVE_UM) \
+              HALF_REGISTERS="$(HALF_REGISTERS)" MAX_WIRE_LENGTH_UM=$(MAX_WIRE_LENGTH_UM) \
+              CLOCK_UPSIZE_AT_BALANCE=$(CLOCK_UPSIZE_AT_BALANCE)
+GRADE_BALANCE_ENV = BALANCE_FINE_PS=$(BALANCE_FINE_PS)
 # Every value here reaches the stage keys through the settings, so a stage
 # reruns only when a setting that it reads changes.
 GRADE_FILES =
@@ -33,7 +50,3 @@ GRADE_FILES =
 # The flow's sessions time ports and the gated registers in shift mode as
 # sign-off does.
 GRADE_FLOW_ENV = TIME_AS_SIGNOFF=1
-
-# First full pass only: the ECO stage keeps its last round when a mode still
-# fails, logs the misses by class and goes on to fill and GDS.
-GRADE_ECO_ENV = ECO_FIRST_PASS=1

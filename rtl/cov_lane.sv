@@ -10,6 +10,9 @@ module cov_lane #(
 ) (
   input  logic                  clk,
   input  logic [143:0]          s1_y,
+`ifdef MENAI_HRE_LANES
+  input  logic signed [8:0]     half_reference,
+`endif
   input  logic [GROUP_BITS-1:0] s1_group,
   input  logic                  s3_count,
   input  logic                  s3_first,
@@ -31,10 +34,26 @@ module cov_lane #(
   assign reference_phase = entry[7:4];
   assign column_phase    = entry[3:0];
 
+`ifdef MENAI_HRE_LANES
+  // Above eight lanes every lane of a half has the same reference phase,
+  // which the half's own register supplies (covariance.sv).
+  if (LANES > 8) begin : g_shared
+    assign reference_sample = half_reference;
+  end else begin : g_own
+    always_ff @(posedge clk) begin
+      reference_sample <= s1_y[9*reference_phase +: 9];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    column_sample <= s1_y[9*column_phase +: 9];
+  end
+`else
   always_ff @(posedge clk) begin
     reference_sample <= s1_y[9*reference_phase +: 9];
     column_sample    <= s1_y[9*column_phase +: 9];
   end
+`endif
 
   // S3 product
   always_ff @(posedge clk) begin

@@ -6,10 +6,11 @@
 set -euo pipefail
 openroad=(openroad -exit -no_init -threads "${NUM_THREADS:-8}")
 results=${RESULTS_DIR:-build/flow}
-database=$results/5_2_detail_route.odb
+database=${ECO_DATABASE:-$results/5_2_detail_route.odb}
 
-# A failing mode stops the stage with no final database. ECO_FIRST_PASS=1,
-# which no release sets, instead keeps the last round's database, which holds
+# A failing mode stops the stage with no final database. ECO_FIRST_PASS=1
+# is for the first full pass of a new configuration only, and no released
+# configuration sets it. It keeps the last round's database, which holds
 # every repair made, logs the misses left in both modes by class and lets
 # the flow go on to fill and GDS.
 give_up() {

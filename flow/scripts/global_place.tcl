@@ -131,15 +131,54 @@ if {[info exists ::env(BROADCAST_REGISTERS)]} {
   set broadcast_x [expr {($keepout_left + $keepout_right) / 2}]
   set broadcast_y [expr {round(0.25 * [$die yMax]) + round($::env(BROADCAST_ABOVE_UM) * $dbu)}]
   foreach name $::env(BROADCAST_REGISTERS) {
+    set matched 0
     foreach inst [$block getInsts] {
       if {[string match "u_covariance/u_dwell_control/$name*" [$inst getName]]} {
         $inst setLocation $broadcast_x $broadcast_y
         $inst setPlacementStatus FIRM
         lappend held $inst
+        incr matched
         puts [format "broadcast %s at %.2f %.2f" [$inst getName] [expr {double($broadcast_x) / $dbu}] \
           [expr {double($broadcast_y) / $dbu}]]
       }
     }
+    if {$matched == 0} {
+      error "BROADCAST_REGISTERS names $name, which matches no register of the dwell control"
+    }
+  }
+}
+
+# A register that serves one half only, such as the derivative's reference
+# register of each half, is held at the centre of that half's box. Each
+# entry of HALF_REGISTERS gives the half, the register's full name without
+# bit index or synthesis suffix, and its width, and must match exactly that
+# many bits.
+if {[info exists ::env(HALF_REGISTERS)]} {
+  foreach entry $::env(HALF_REGISTERS) {
+    lassign [split $entry :] half_name register width
+    if {![dict exists $halves $half_name] || $register eq "" || ![string is integer -strict $width]} {
+      error "HALF_REGISTERS entry $entry is not half:register:width with half corr_a or corr_b"
+    }
+    lassign [lindex [dict get $halves $half_name] 2] left bottom right top
+    set x [expr {($left + $right) / 2}]
+    set y [expr {($bottom + $top) / 2}]
+    set bits {}
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[string first "$register\[" $name] == 0 && [regexp {^\[\d+\](\$_\w+_)?$} [string range $name [string length $register] end]]} {
+        lappend bits $inst
+      }
+    }
+    if {[llength $bits] != $width} {
+      error "HALF_REGISTERS register $register matches [llength $bits] instances, not $width"
+    }
+    foreach inst $bits {
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+    puts [format "half register %s of %s, %d bits at %.2f %.2f" $register $half_name $width \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
 }
 

@@ -165,9 +165,15 @@ set masters_before [lmap inst [$block getInsts] { [$inst getMaster] getName }]
 
 # As in placement repair, the case on scan_en and test_mode is lifted, so
 # that their trees, which toggle in shift mode, keep within the limits.
+# Repeaters placed for MAX_WIRE_LENGTH_UM in placement repair are kept by
+# the same limit here.
+set wire_options {}
+if {[info exists ::env(MAX_WIRE_LENGTH_UM)]} {
+  set wire_options [list -max_wire_length $::env(MAX_WIRE_LENGTH_UM)]
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_fanout 24 [current_design]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10 {*}$wire_options
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Setup, then hold at both corners

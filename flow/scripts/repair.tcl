@@ -18,9 +18,15 @@ estimate_parasitics -placement
 # buffer a net before a dont_touch pin (RSZ-3006). They keep their cells all
 # the same: every ICG is dont_use, and the drivers of clock nets are not
 # resized.
+# MAX_WIRE_LENGTH_UM, where set, splits every longer signal net with
+# repeaters, for a broadcast whose far loads no driver size can reach.
+set wire_options {}
+if {[info exists ::env(MAX_WIRE_LENGTH_UM)]} {
+  set wire_options [list -max_wire_length $::env(MAX_WIRE_LENGTH_UM)]
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_max_fanout 24 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 {*}$wire_options
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Setup at the slow corner
