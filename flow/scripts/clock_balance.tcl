@@ -153,6 +153,42 @@ foreach {name value} $corrections {
   dict set corrected $name [expr {double($value)}]
 }
 
+# CLOCK_SCHEDULE_PS places some leaf roots early or late by an offset in
+# ps, each named as a region of the clock report (corr_a) or as a quadrant
+# of the ungated branch (ungated_south_east). The post-route clock step
+# reads the same setting. Unset, every root has the same target.
+set region_gates {
+  input       u_gate_input/u_cell
+  array_i     u_gate_array_i/u_cell
+  array_q     u_gate_array_q/u_cell
+  format      u_gate_format/u_cell
+  weights     u_gate_weights/u_cell
+  corr_a      u_covariance/u_gate_corr_a/u_cell
+  corr_b      u_covariance/u_gate_corr_b/u_cell
+  dump        u_covariance/u_gate_dump/u_cell
+  counts_off  u_covariance/u_gate_counts_off/u_cell
+  counts_on   u_covariance/u_gate_counts_on/u_cell
+}
+set schedule [expr {[info exists ::env(CLOCK_SCHEDULE_PS)] ? $::env(CLOCK_SCHEDULE_PS) : {}}]
+if {[llength $schedule] % 2} {
+  error "CLOCK_SCHEDULE_PS must hold pairs of a region and an offset in ps"
+}
+set scheduled {}
+foreach {region value} $schedule {
+  set found {}
+  foreach root $leaf_roots {
+    set name [[lindex $root 0] getName]
+    if {([dict exists $region_gates $region] && [dict get $region_gates $region] eq $name)
+        || [regexp "^clk_${region}\\d+\$" $name]} {
+      lappend found $name
+    }
+  }
+  if {[llength $found] != 1} {
+    error "CLOCK_SCHEDULE_PS names $region, which matches [llength $found] leaf roots"
+  }
+  dict set scheduled [lindex $found 0] [expr {double($value)}]
+}
+
 # BALANCE_FINE_PS adds fine rounds once the rounds above add no pad: each
 # one gives a single pad to every root still more than BALANCE_FINE_PS below
 # the target. Unset, there are none. A pad added 21 to 23 ps on the grade's
@@ -170,13 +206,23 @@ for {set round 1} {$round <= 8} {incr round} {
     lappend means [expr {[mean_arrival [lindex $root 2]] + ([dict exists $corrected $name] ? [dict get $corrected $name] : 0.0)}]
   }
   if {$round == 1} {
-    set target [tcl::mathfunc::max {*}$means]
+    if {[dict size $scheduled]} {
+      set target [tcl::mathfunc::max {*}[lmap root $leaf_roots mean $means {
+        set name [[lindex $root 0] getName]
+        expr {$mean - ([dict exists $scheduled $name] ? [dict get $scheduled $name] : 0.0)}
+      }]]
+    } else {
+      set target [tcl::mathfunc::max {*}$means]
+    }
   }
   set padded 0
   foreach root $leaf_roots mean $means {
     lassign $root inst term sinks offset
     if {$offset eq ""} {
       set offset 0.0
+    }
+    if {[dict exists $scheduled [$inst getName]]} {
+      set offset [expr {$offset - [dict get $scheduled [$inst getName]]}]
     }
     set gap [expr {$target - $offset - $mean}]
     if {$fine} {
