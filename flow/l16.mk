@@ -23,13 +23,10 @@ MIDDLE_BAND_RAISE_UM = 10
 BROADCAST_REGISTERS  = s3_first s3_count s1_group
 BROADCAST_ABOVE_UM   = 4
 
-# Each half's reference register sits at the centre of its half, and a
-# signal net longer than MAX_WIRE_LENGTH_UM gets repeaters in placement and
-# route repair: the phase bits still cross from the input stage to the far
-# half's select, about 100 um, which one buffer drove at 334 ps of slew in
-# the first pass's ECO stage (run R21).
-HALF_REGISTERS     = corr_a:u_covariance/g_half[0].reference_sample:9 \
-                     corr_b:u_covariance/g_half[1].reference_sample:9
+# A signal net longer than MAX_WIRE_LENGTH_UM gets repeaters in placement
+# and route repair. The shared reference select still sends phase bits from
+# the input stage to the far half, about 100 um, where one buffer gave
+# 334 ps of slew in the first pass's ECO stage (run R21).
 MAX_WIRE_LENGTH_UM = 60
 
 # Clock. The route stage's upsizing of clock buffers runs before the
@@ -37,11 +34,17 @@ MAX_WIRE_LENGTH_UM = 60
 CLOCK_UPSIZE_AT_BALANCE = 1
 BALANCE_FINE_PS         = 10
 
+# Region schedule. The dwell control's registers hang on the south-east
+# quadrant of the ungated branch and launch the broadcast that limits setup
+# into both lane regions, so that root is set 6 ps early and the lanes 6 ps
+# late, 12 ps of the 20 ps window.
+CLOCK_SCHEDULE = corr_a 6 corr_b 6 ungated_south_east -6
+
 GRADE_ENV   = FLOORPLAN_DIE="$(FLOORPLAN_DIE)" \
               LANE_BAND_RAISE_UM=$(LANE_BAND_RAISE_UM) MIDDLE_BAND_RAISE_UM=$(MIDDLE_BAND_RAISE_UM) \
               BROADCAST_REGISTERS="$(BROADCAST_REGISTERS)" BROADCAST_ABOVE_UM=$(BROADCAST_ABOVE_UM) \
-              HALF_REGISTERS="$(HALF_REGISTERS)" MAX_WIRE_LENGTH_UM=$(MAX_WIRE_LENGTH_UM) \
-              CLOCK_UPSIZE_AT_BALANCE=$(CLOCK_UPSIZE_AT_BALANCE)
+              MAX_WIRE_LENGTH_UM=$(MAX_WIRE_LENGTH_UM) \
+              CLOCK_UPSIZE_AT_BALANCE=$(CLOCK_UPSIZE_AT_BALANCE) CLOCK_SCHEDULE_PS="$(CLOCK_SCHEDULE)"
 GRADE_BALANCE_ENV = BALANCE_FINE_PS=$(BALANCE_FINE_PS)
 # Every value here reaches the stage keys through the settings, so a stage
 # reruns only when a setting that it reads changes.

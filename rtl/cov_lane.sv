@@ -36,9 +36,11 @@ module cov_lane #(
 
 `ifdef MENAI_HRE_LANES
   // Above eight lanes every lane of a half has the same reference phase,
-  // which the half's own register supplies (covariance.sv).
+  // which the half selects once (covariance.sv).
   if (LANES > 8) begin : g_shared
-    assign reference_sample = half_reference;
+    always_ff @(posedge clk) begin
+      reference_sample <= half_reference;
+    end
   end else begin : g_own
     always_ff @(posedge clk) begin
       reference_sample <= s1_y[9*reference_phase +: 9];

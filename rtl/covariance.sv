@@ -180,27 +180,20 @@ module covariance #(
 `ifdef MENAI_HRE_LANES
   // Reference phase by half. Above eight lanes each lane's own select would
   // carry all 144 phase bits into both halves, so each half selects the
-  // reference once, at S2 on its own clock, into a register that the flow
-  // holds inside the half. The lane index bits in the select are those of
-  // the half's first lane. Without the lane-count define the block keeps
-  // the lanes' own selects and its netlist is unchanged.
+  // reference once and every lane of the half registers it at S2 as before.
+  // A register per half was tried and cost the multiply 47 ps of setup on
+  // its broadcast. The lane index bits in the select are those of the half's
+  // first lane. Without the lane-count define the block keeps the lanes' own
+  // selects and its netlist is unchanged.
   logic [1:0][8:0] half_reference;
 
   for (genvar half = 0; half < (LANES > 8 ? 2 : 0); half++) begin : g_half
-    logic       half_clk;
     logic [7:0] entry;
     logic [3:0] reference_phase;
-    logic [8:0] reference_sample;
 
-    assign half_clk        = half == 0 ? clk_corr_a : clk_corr_b;
-    assign entry           = {s1_group, $clog2(LANES)'(half * LANES / 2)};
-    assign reference_phase = entry[7:4];
-
-    always_ff @(posedge half_clk) begin
-      reference_sample <= s1_y[9*reference_phase +: 9];
-    end
-
-    assign half_reference[half] = reference_sample;
+    assign entry                = {s1_group, $clog2(LANES)'(half * LANES / 2)};
+    assign reference_phase      = entry[7:4];
+    assign half_reference[half] = s1_y[9*reference_phase +: 9];
   end
 
   if (LANES <= 8) begin : g_no_half

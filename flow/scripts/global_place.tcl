@@ -148,40 +148,6 @@ if {[info exists ::env(BROADCAST_REGISTERS)]} {
   }
 }
 
-# A register that serves one half only, such as the derivative's reference
-# register of each half, is held at the centre of that half's box. Each
-# entry of HALF_REGISTERS gives the half, the register's full name without
-# bit index or synthesis suffix, and its width, and must match exactly that
-# many bits.
-if {[info exists ::env(HALF_REGISTERS)]} {
-  foreach entry $::env(HALF_REGISTERS) {
-    lassign [split $entry :] half_name register width
-    if {![dict exists $halves $half_name] || $register eq "" || ![string is integer -strict $width]} {
-      error "HALF_REGISTERS entry $entry is not half:register:width with half corr_a or corr_b"
-    }
-    lassign [lindex [dict get $halves $half_name] 2] left bottom right top
-    set x [expr {($left + $right) / 2}]
-    set y [expr {($bottom + $top) / 2}]
-    set bits {}
-    foreach inst [$block getInsts] {
-      set name [string map {\\ {}} [$inst getName]]
-      if {[string first "$register\[" $name] == 0 && [regexp {^\[\d+\](\$_\w+_)?$} [string range $name [string length $register] end]]} {
-        lappend bits $inst
-      }
-    }
-    if {[llength $bits] != $width} {
-      error "HALF_REGISTERS register $register matches [llength $bits] instances, not $width"
-    }
-    foreach inst $bits {
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    }
-    puts [format "half register %s of %s, %d bits at %.2f %.2f" $register $half_name $width \
-      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  }
-}
-
 global_placement \
   -incremental \
   -timing_driven \
