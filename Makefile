@@ -37,7 +37,7 @@ TOOLS       = $(shell yosys -V) $(shell openroad -version)
 
 .PHONY: all synth floorplan power_grid scan gates global_place scan_chains repair detail_place place
 .PHONY: cts balance cts_repair shift_hold global_route detail_route eco final gds views
-.PHONY: lp gds_lp views_lp
+.PHONY: lp gds_lp views_lp views_leakage
 .PHONY: check ci check-bench check-bench-l16 check-flow check-floorplan check-early check-grade signoff clean FORCE
 
 all: gds views views_lp g1125_views l16
@@ -151,24 +151,29 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.def flow/scripts/stream_gds.sh
 # every view is then read back by the tool that consumes it. VIEW_SOURCE is
 # the folder of the database, so that the views of a copy can be built
 # elsewhere. The key stands beside the views for the same reason.
+# The database keeps the RTL top menai_hre for sign-off, and VIEW_CELL is
+# the name that every view carries, in its file names and inside it.
 VIEW_SOURCE  ?= $(FLOW)
 VIEWS_DIR    ?= $(FLOW)
-VIEW_CORNERS  = ss ff
+VIEW_CELL    ?= menai_hre
+VIEW_CORNERS ?= ss ff
 VIEW_MODES    = func shift
 VIEW_LOGS     = $(VIEWS_DIR)/logs
 VIEW_SCRIPTS  = flow/scripts/views.tcl flow/scripts/views_liberty.tcl flow/scripts/views_sdc.tcl \
-                flow/scripts/views_check.sh flow/scripts/views_check.tcl flow/scripts/views_check_gds.py
+                flow/scripts/views_check.sh flow/scripts/views_check.tcl flow/scripts/views_check_gds.py \
+                flow/scripts/rename_gds.py
 VIEW_INPUTS   = $(VIEW_SOURCE)/6_final.odb $(VIEW_SOURCE)/6_final.gds $(VIEW_SCRIPTS) $(HELPERS) \
                 $(SDC_FILES) $(RTL_FILES) $(DESIGN_FILE)
 VIEW_ENV      = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(VIEW_SOURCE) \
                 REPORTS_DIR=$(VIEWS_DIR)/reports VIEWS_DIR=$(VIEWS_DIR) NUM_THREADS=$(THREADS) \
-                FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc VIEW_CORNERS="$(VIEW_CORNERS)"
+                FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc VIEW_CORNERS="$(VIEW_CORNERS)" \
+                VIEW_CELL=$(VIEW_CELL)
 ifneq ($(GRADE),)
 VIEW_ENV     += $(GRADE_ENV)
 endif
-VIEWS         = $(addprefix $(VIEWS_DIR)/menai_hre,.gds .lef .v _power.v .spef) \
-                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/menai_hre_$(corner).lib) \
-                $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/menai_hre_$(mode).sdc)
+VIEWS         = $(addprefix $(VIEWS_DIR)/$(VIEW_CELL),.gds .lef .v _power.v .spef) \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_CELL)_$(corner).lib) \
+                $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(VIEW_CELL)_$(mode).sdc)
 
 $(VIEWS_DIR)/6_views.key: FORCE | $(VIEW_SOURCE)/6_final.odb $(VIEW_SOURCE)/6_final.gds
 	@$(STAMP) $@ $(VIEW_INPUTS) --setting '$(VIEW_ENV) $(OPENROAD)' --setting "$(TOOLS)"
@@ -176,7 +181,12 @@ $(VIEWS_DIR)/6_views.key: FORCE | $(VIEW_SOURCE)/6_final.odb $(VIEW_SOURCE)/6_fi
 $(VIEWS) &: $(VIEWS_DIR)/6_views.key
 	rm -f $(VIEWS)
 	mkdir -p $(VIEW_LOGS)
+ifeq ($(VIEW_CELL),menai_hre)
 	cp $(VIEW_SOURCE)/6_final.gds $(VIEWS_DIR)/menai_hre.gds
+else
+	$(PYTHON) flow/scripts/rename_gds.py --cell menai_hre --name $(VIEW_CELL) \
+	    $(VIEW_SOURCE)/6_final.gds $(VIEWS_DIR)/$(VIEW_CELL).gds
+endif
 	$(VIEW_ENV) $(OPENROAD) flow/scripts/views.tcl > $(VIEW_LOGS)/6_views.log 2>&1 || { tail -n 40 $(VIEW_LOGS)/6_views.log; exit 1; }
 	for corner in $(VIEW_CORNERS); do \
 	    log=$(VIEW_LOGS)/6_views_$$corner.log; \
@@ -186,7 +196,26 @@ $(VIEWS) &: $(VIEWS_DIR)/6_views.key
 	    log=$(VIEW_LOGS)/6_views_$$mode.log; \
 	    $(VIEW_ENV) VIEW_MODE=$$mode $(OPENROAD) flow/scripts/views_sdc.tcl > $$log 2>&1 || { tail -n 40 $$log; exit 1; }; \
 	done
-	$(VIEW_ENV) flow/scripts/views_check.sh $(VIEWS_DIR) $(VIEW_SOURCE) | tee $(VIEW_LOGS)/6_views_check.log
+	$(VIEW_ENV) flow/scripts/views_check.sh --cell $(VIEW_CELL) --design $(DESIGN_FILE) $(VIEWS_DIR) $(VIEW_SOURCE) \
+	    | tee $(VIEW_LOGS)/6_views_check.log
+
+# write_timing_model gives no leakage, so each Liberty view of VIEWS_DIR gets
+# the block's leakage at its corner from the database in VIEW_SOURCE. A
+# model that has it already is left as it is.
+LEAKAGE_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FUNC_SDC=constraints/func.sdc NUM_THREADS=$(THREADS) \
+              $(GRADE_ENV)
+
+views_leakage: $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+	    lib=$(VIEWS_DIR)/$(VIEW_CELL)_$$corner.lib; \
+	    if grep -q cell_leakage_power $$lib; then continue; fi; \
+	    report=$(VIEWS_DIR)/reports/leakage_$$corner.txt; \
+	    log=$(VIEW_LOGS)/6_views_leakage_$$corner.log; \
+	    $(LEAKAGE_ENV) VIEW_CORNER=$$corner LEAKAGE_DATABASE=$(VIEW_SOURCE)/6_final.odb \
+	        LEAKAGE_SPEF=$(VIEWS_DIR)/$(VIEW_CELL).spef LEAKAGE_REPORT=$$report \
+	        $(OPENROAD) eco/liberty_leakage.tcl > $$log 2>&1 || { tail -n 40 $$log; exit 1; }; \
+	    $(PYTHON) eco/liberty_leakage.py --report $$report $$lib || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Release 1.1: leakage recovery ECO
@@ -221,27 +250,16 @@ $(LP)/6_final.gds: $(LP)/6_final.def flow/scripts/stream_gds.sh
 	rm -f $@
 	flow/scripts/stream_gds.sh $(LP)/6_final.def $@ > $(LP)/logs/6_gds.log 2>&1 || { tail -n 40 $(LP)/logs/6_gds.log; exit 1; }
 
-# The views of 1.1 come from the same rules as 1.0's. write_timing_model
-# gives no leakage, so each Liberty view gets the block's leakage at its
-# corner, and the abstract must equal release 1.0's.
-LP_LEAKAGE_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FUNC_SDC=constraints/func.sdc NUM_THREADS=$(THREADS) \
-                 $(GRADE_ENV)
+# The views of 1.1 come from the same rules as 1.0's, and the abstract must
+# equal that of the database it recovers, LEF_REFERENCE (release 1.0's for
+# 1.1 and the grade).
+LEF_REFERENCE ?= $(RELEASE_FLOW)/menai_hre.lef
 
 lp:      $(LP)/6_final.odb
 gds_lp:  $(LP)/6_final.gds
 views_lp: $(LP)/6_final.gds views
-	$(MAKE) --no-print-directory views VIEW_SOURCE=$(LP) VIEWS_DIR=$(LP)
-	for corner in $(VIEW_CORNERS); do \
-	    lib=$(LP)/menai_hre_$$corner.lib; \
-	    if grep -q cell_leakage_power $$lib; then continue; fi; \
-	    report=$(LP)/reports/leakage_$$corner.txt; \
-	    log=$(LP)/logs/6_views_leakage_$$corner.log; \
-	    $(LP_LEAKAGE_ENV) VIEW_CORNER=$$corner LEAKAGE_DATABASE=$(LP)/6_final.odb \
-	        LEAKAGE_SPEF=$(LP)/menai_hre.spef LEAKAGE_REPORT=$$report \
-	        $(OPENROAD) eco/liberty_leakage.tcl > $$log 2>&1 || { tail -n 40 $$log; exit 1; }; \
-	    $(PYTHON) eco/liberty_leakage.py --report $$report $$lib || exit 1; \
-	done
-	$(PYTHON) eco/compare_lef.py $(RELEASE_FLOW)/menai_hre.lef $(LP)/menai_hre.lef | tee $(LP)/logs/6_views_lef.log
+	$(MAKE) --no-print-directory views views_leakage VIEW_SOURCE=$(LP) VIEWS_DIR=$(LP)
+	$(PYTHON) eco/compare_lef.py --cell $(VIEW_CELL) $(LEF_REFERENCE) $(LP)/$(VIEW_CELL).lef | tee $(LP)/logs/6_views_lef.log
 
 # ----------------------------------------------------------------------------
 # Speed grade 1125 MHz (release 1.2)

@@ -430,6 +430,39 @@ run R11).
 
 The views are built files and are not committed.
 
+Every view carries the cell name VIEW_CELL, menai_hre unless a
+configuration sets another, in its file name and inside it. The database
+keeps the RTL top menai_hre, with which sign-off's LVS and equivalence
+compare it, and each view is renamed as it is written. The derivative L16
+sets VIEW_CELL = menai_hre_l16 in flow/l16.mk, so that a chip library can
+hold both footprints, and adds a TT Liberty view. The names in the
+derivative's views are given in the next table.
+
+======================  ==================================================
+View                    Name of the cell
+======================  ==================================================
+GDS                     top cell menai_hre_l16 in menai_hre_l16.gds
+LEF abstract            MACRO and FOREIGN menai_hre_l16 in menai_hre_l16.lef
+Netlists                module menai_hre_l16 in menai_hre_l16.v and
+                        menai_hre_l16_power.v
+Parasitics              ``*DESIGN "menai_hre_l16"`` in menai_hre_l16.spef
+Liberty, SS, TT and FF  cell menai_hre_l16 in the libraries
+                        menai_hre_l16_ss, menai_hre_l16_tt and
+                        menai_hre_l16_ff, one file each
+Constraints             current_design menai_hre_l16 in
+                        menai_hre_l16_func.sdc and menai_hre_l16_shift.sdc
+======================  ==================================================
+
+The TT model is written at the kit's TT corner, 0.7 V and 25 C, from the
+same parasitics. The read-back takes the cell name and the design file,
+whose defines set the lane count of the RTL port list
+(``views_check.sh --cell menai_hre_l16 --design design_l16.json``), and it
+fails on a view that carries another name. ``make views_leakage`` writes the
+block's leakage into every Liberty view of VIEWS_DIR, as ``make views_lp``
+does for a leakage-recovery release, and the recovery's abstract is compared
+with LEF_REFERENCE, which is the closed database's own abstract for the
+derivative.
+
 9 Speed Grades
 ==============
 

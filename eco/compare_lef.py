@@ -327,6 +327,7 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the outline, pins and obstructions of two LEF abstracts.")
     parser.add_argument("old", help="abstract of the previous release")
     parser.add_argument("new", help="abstract of the new release")
+    parser.add_argument("--cell", help="macro that both abstracts must define (the views' cell name)")
     arguments = parser.parse_args()
 
     try:
@@ -335,6 +336,15 @@ def main():
     except (OSError, ParseError) as problem:
         print(f"compare_lef parse FAIL: {problem}")
         return 1
+
+    # Two abstracts of another name would compare equal, so a named cell
+    # must be in both. The line is printed only when it fails.
+    if arguments.cell:
+        for path, abstract in ((arguments.old, old), (arguments.new, new)):
+            if arguments.cell not in abstract["macros"]:
+                print(f"compare_lef cell FAIL: {path} defines no MACRO {arguments.cell}, "
+                      f"only {' '.join(sorted(abstract['macros']))}")
+                return 1
 
     failed = False
     for section, compare in (("outline", compare_outline), ("pins", compare_pins),

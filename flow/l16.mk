@@ -53,3 +53,9 @@ GRADE_FILES =
 # The flow's sessions time ports and the gated registers in shift mode as
 # sign-off does.
 GRADE_FLOW_ENV = TIME_AS_SIGNOFF=1
+# Hand-off views carry the derivative's own cell name, so that a chip
+# library can hold both footprints. The recovery's abstract is compared with
+# the closed database's.
+VIEW_CELL     = menai_hre_l16
+VIEW_CORNERS  = ss tt ff
+LEF_REFERENCE = $(FLOW)/$(VIEW_CELL).lef

@@ -10,6 +10,32 @@ read_db $results_dir/6_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The database keeps the RTL top's name, and each view is renamed to the
+# cell name after it is written, so that sign-off and the views read the
+# same database. The default is the database's own name.
+set design [$block getName]
+set cell [expr {[info exists ::env(VIEW_CELL)] ? $::env(VIEW_CELL) : $design}]
+if {![regexp {^[A-Za-z_][A-Za-z0-9_]*$} $cell]} {
+  error "views: cell name '$cell' is not a plain identifier"
+}
+
+proc rename_cell {path pattern replacement} {
+  if {$::cell eq $::design} {
+    return
+  }
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set count [regexp -all -line $pattern $text]
+  if {$count != 1} {
+    error "views: $path has $count lines that match {$pattern}, not one"
+  }
+  regsub -line $pattern $text $replacement text
+  set stream [open $path w]
+  puts -nonewline $stream $text
+  close $stream
+}
+
 # ============================================================================
 # Parasitics
 # ============================================================================
@@ -17,7 +43,8 @@ set dbu [$block getDbUnitsPerMicron]
 # The platform has one set of extraction rules and no corner scale is
 # applied, so this one file serves SS, TT and FF, as in sign-off.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/menai_hre.spef
+write_spef $views_dir/$cell.spef
+rename_cell $views_dir/$cell.spef "^\\*DESIGN \"$design\"\$" "*DESIGN \"$cell\""
 
 # ============================================================================
 # Netlists
@@ -33,8 +60,11 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical_only $views_dir/menai_hre.v
-write_verilog -include_pwr_gnd -remove_cells $physical_only $views_dir/menai_hre_power.v
+write_verilog -remove_cells $physical_only $views_dir/$cell.v
+write_verilog -include_pwr_gnd -remove_cells $physical_only $views_dir/${cell}_power.v
+foreach netlist [list $views_dir/$cell.v $views_dir/${cell}_power.v] {
+  rename_cell $netlist "^module $design \\(" "module $cell ("
+}
 
 # ============================================================================
 # Abstract
@@ -78,7 +108,7 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
   }
 }
-set lef_file $views_dir/menai_hre.lef
+set lef_file $views_dir/$cell.lef
 write_abstract_lef -bloat_occupied_layers $lef_file
 
 # Keep-out on every routing and cut layer
@@ -102,3 +132,8 @@ set lines [linsert $lines $obs_end {*}$keepout_lines]
 set stream [open $lef_file w]
 puts -nonewline $stream [join $lines "\n"]
 close $stream
+
+# Macro name
+rename_cell $lef_file "^MACRO $design\$" "MACRO $cell"
+rename_cell $lef_file "^  FOREIGN $design " "  FOREIGN $cell "
+rename_cell $lef_file "^END $design\$" "END $cell"

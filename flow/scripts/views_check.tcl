@@ -4,6 +4,7 @@
 
 set check $::env(VIEW_CHECK)
 set views_dir $::env(VIEWS_DIR)
+set cell [expr {[info exists ::env(VIEW_CELL)] ? $::env(VIEW_CELL) : "menai_hre"}]
 set failures {}
 
 proc fail {message} {
@@ -114,10 +115,10 @@ if {$check eq "abstract"} {
     fail "the database has no keep-out on every layer to check against"
   }
 
-  load_quietly { read_lef -library $views_dir/menai_hre.lef }
-  set master [[ord::get_db] findMaster menai_hre]
+  load_quietly { read_lef -library $views_dir/$cell.lef }
+  set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
-    fail "menai_hre.lef defines no macro menai_hre"
+    fail "$cell.lef defines no macro $cell"
     puts "views_check $check: [llength $failures] failures"
     exit 1
   }
@@ -139,7 +140,7 @@ if {$check eq "abstract"} {
       }
     }
   }
-  compare_ports menai_hre.lef $found [dict merge $expected $supplies]
+  compare_ports $cell.lef $found [dict merge $expected $supplies]
   dict for {name layers} $pin_layers {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -260,7 +261,7 @@ if {$check in {netlist power}} {
   set corners {ss}
   source [file dirname [info script]]/load_design.tcl
   read_physical_libraries
-  set netlist [dict get {netlist menai_hre.v power menai_hre_power.v} $check]
+  set netlist [dict get [list netlist $cell.v power ${cell}_power.v] $check]
 
   # The kit's fakeram Liberty views have no pg_pin, so the reader warns of
   # each macro's VDD and VSS connection and leaves it open. Those warnings
@@ -268,7 +269,7 @@ if {$check in {netlist power}} {
   set macro_supply {STA-0201.* instance (\S+)\s+port (VDD|VSS) not found}
   set log [load_quietly {
     read_verilog $views_dir/$netlist
-    link_design menai_hre
+    link_design $cell
   } [expr {$check eq "power" ? $macro_supply : {^$}}]]
 
   set found [dict create]
@@ -314,7 +315,7 @@ if {$check eq "power"} {
 }
 
 if {$check eq "netlist"} {
-  load_quietly { read_spef $views_dir/menai_hre.spef }
+  load_quietly { read_spef $views_dir/$cell.spef }
 
   # A driver without a load (the tree builder's dummy loads) has no wire
   # to annotate. Every other driver must be annotated.
@@ -339,7 +340,7 @@ if {$check eq "netlist"} {
   if {![regexp {Found (\d+) unannotated drivers} $report -> listed]} {
     fail "report_parasitic_annotation gave no count"
   } else {
-    puts "views_check $check: menai_hre.spef leaves $listed drivers unannotated, $unannotated of them with loads"
+    puts "views_check $check: $cell.spef leaves $listed drivers unannotated, $unannotated of them with loads"
   }
 }
 
@@ -350,10 +351,14 @@ if {$check eq "netlist"} {
 # write_timing_model gives the supply pins as plain inputs without arcs.
 if {$check eq "liberty"} {
   foreach corner $::env(VIEW_CORNERS) {
-    set library menai_hre_$corner
+    set library ${cell}_$corner
     load_quietly { read_liberty $views_dir/$library.lib }
+    if {[get_lib_cells -quiet $library/$cell] eq ""} {
+      fail "$library.lib has no library $library with a cell $cell"
+      continue
+    }
     set found [dict create]
-    foreach pin [get_lib_pins -quiet $library/menai_hre/*] {
+    foreach pin [get_lib_pins -quiet $library/$cell/*] {
       if {![$pin is_bus]} {
         dict set found [get_name $pin] [get_property $pin direction]
       }
@@ -396,17 +401,17 @@ if {$check in {func shift}} {
   set corners {ss}
   source [file dirname [info script]]/load_design.tcl
   read_physical_libraries
-  read_verilog $views_dir/menai_hre.v
-  link_design menai_hre
-  load_quietly { read_sdc $views_dir/menai_hre_$check.sdc }
-  read_spef $views_dir/menai_hre.spef
+  read_verilog $views_dir/$cell.v
+  link_design $cell
+  load_quietly { read_sdc $views_dir/${cell}_$check.sdc }
+  read_spef $views_dir/$cell.spef
   set endpoints [expr {$check eq "func" ? "-unconstrained_endpoints" : ""}]
   load_quietly { check_setup -verbose -no_input_delay {*}$endpoints -no_clock -generated_clocks -loops }
   set clocks [lsort [lmap clock [all_clocks] { get_name $clock }]]
   if {$clocks ne {core_clk reg_clk scan_clk}} {
-    fail "menai_hre_$check.sdc defines the clocks $clocks"
+    fail "${cell}_$check.sdc defines the clocks $clocks"
   }
-  puts "views_check $check: menai_hre_$check.sdc read with clocks $clocks"
+  puts "views_check $check: ${cell}_$check.sdc read with clocks $clocks"
 }
 
 puts "views_check $check: [llength $failures] failures"

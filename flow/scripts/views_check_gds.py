@@ -2,14 +2,15 @@
 # views_check_gds.py   Read-back of the hand-off GDS
 # ============================================================================
 
-# Usage: klayout -b -rd gds=GDS -rd ports=RTL_PORTS -r views_check_gds.py
+# Usage: klayout -b -rd gds=GDS -rd ports=RTL_PORTS [-rd cell=NAME] -r views_check_gds.py
 
 import re
 import sys
 
 import pya
 
-DESIGN = "menai_hre"
+# The top cell must carry the views' cell name, menai_hre unless given.
+DESIGN = globals().get("cell") or "menai_hre"
 
 expected = {"VDD", "VSS"}
 with open(ports) as stream:

@@ -9,6 +9,7 @@ set corners [list $corner]
 source [file dirname [info script]]/load_design.tcl
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : $results_dir}]
 read_db $results_dir/6_final.odb
+set cell [expr {[info exists ::env(VIEW_CELL)] ? $::env(VIEW_CELL) : [[ord::get_db_block] getName]}]
 
 # Model constraints
 
@@ -23,7 +24,7 @@ foreach line [split [read $stream] "\n"] {
   }
 }
 close $stream
-set model_sdc $reports_dir/menai_hre_model.sdc
+set model_sdc $reports_dir/${cell}_model.sdc
 set stream [open $model_sdc w]
 puts $stream [join $model_lines "\n"]
 close $stream
@@ -32,13 +33,13 @@ close $stream
 # set_load of the constraints left the clock-to-output arcs 20 ps slow.
 set ::clock_tree_built 1
 read_sdc $model_sdc
-read_spef $views_dir/menai_hre.spef
+read_spef $views_dir/$cell.spef
 
 # Timing model
 
-set library menai_hre_$corner
+set library ${cell}_$corner
 set lib_file $views_dir/$library.lib
-write_timing_model -library_name $library -cell_name menai_hre $lib_file
+write_timing_model -library_name $library -cell_name $cell $lib_file
 
 # The SRAM caveat goes into the library's own comment attribute.
 set stream [open $lib_file]
