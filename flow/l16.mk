@@ -53,6 +53,7 @@ GRADE_FILES =
 # The flow's sessions time ports and the gated registers in shift mode as
 # sign-off does.
 GRADE_FLOW_ENV = TIME_AS_SIGNOFF=1
+
 # Hand-off views carry the derivative's own cell name, so that a chip
 # library can hold both footprints. The recovery's abstract is compared with
 # the closed database's.
