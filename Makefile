@@ -237,6 +237,9 @@ LP_ENV       = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FUNC_SDC=constraints/fu
 ifneq ($(GRADE),)
 LP_ENV      += $(GRADE_ENV) $(GRADE_FLOW_ENV)
 endif
+ifneq ($(GRADE_LP_ENV),)
+LP_ENV      += $(GRADE_LP_ENV)
+endif
 
 $(STAMPS)/lp.key: FORCE | $(LP_START)
 	@$(STAMP) $@ $(LP_START) $(LP_SCRIPTS) $(HELPERS) $(SDC_FILES) --setting '$(LP_ENV)' --setting "$(TOOLS)"

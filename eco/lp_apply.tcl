@@ -34,11 +34,16 @@ set before [flavour_totals]
 set start_worst [worst_slack -max]
 set swaps [read_swaps $::env(LP_SWAPS)]
 set moves [dict create]
+set lane_moves [dict create]
 dict for {name master} $swaps {
   set old [get_property [cell_of $name] ref_name]
   swap_cell $name $master
   set key "[region_of $name] [flavour_of $old]>[flavour_of $master]"
   dict incr moves $key
+  set lane [lane_of $name]
+  if {$lane ne ""} {
+    dict incr lane_moves [list $lane [region_of $name] [flavour_of $old]>[flavour_of $master]]
+  }
 }
 set after [flavour_totals]
 
@@ -60,6 +65,12 @@ puts [format "lp standard_cell_leakage_ss_uw %.1f -> %.1f (%.1f%% of start)" [ex
 puts "lp swaps by region and flavour"
 foreach key [lsort [dict keys $moves]] {
   puts [format "lp swapped %-12s %-6s %6d" {*}[split $key] [dict get $moves $key]]
+}
+if {[info exists ::env(LP_LANE_TABLE)] && $::env(LP_LANE_TABLE)} {
+  puts "lp swaps by lane and flavour, [lane_count] lanes"
+  foreach key [lsort -integer -index 0 [lsort -index 2 [dict keys $lane_moves]]] {
+    puts [format "lp swapped lane %2d %-6s %-6s %6d" {*}$key [dict get $lane_moves $key]]
+  }
 }
 puts [format "lp swaps %d worst_setup_ps func ss %.2f -> %.2f" [dict size $swaps] $start_worst [worst_slack -max]]
 

@@ -23,23 +23,39 @@ proc with_flavour {master flavour} {
 
 # Regions of the specification's section 10.2, taken from the unit that
 # holds the cell. Cells of the top level and of the small units count as
-# "other". The lane patterns are braced, so that their escaped brackets
-# reach string match, and the name loses the database's escapes first.
+# "other". The lane count is read from the netlist, and the lower half of
+# the lanes forms corr_a, as at placement. Names lose the database's escapes
+# before they are matched.
+proc lane_count {} {
+  if {![info exists ::lp_lanes]} {
+    set ::lp_lanes 0
+    foreach inst [$::block getInsts] {
+      if {[regexp {^u_covariance/g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane]} {
+        set ::lp_lanes [expr {max($::lp_lanes, $lane + 1)}]
+      }
+    }
+  }
+  return $::lp_lanes
+}
+
+proc lane_of {name} {
+  if {[regexp {^u_covariance/g_lane\[(\d+)\]} [string map {\\ {}} $name] -> lane]} {
+    return $lane
+  }
+  return ""
+}
+
 proc region_of {name} {
+  set lane [lane_of $name]
+  if {$lane ne ""} {
+    return [expr {$lane < [lane_count] / 2 ? "corr_a" : "corr_b"}]
+  }
   set name [string map {\\ {}} $name]
   foreach {pattern region} {
     u_array_i/*                   array_i
     u_array_q/*                   array_q
     u_covariance/u_counts_on/*    counts_on
     u_covariance/u_counts_off/*   counts_off
-    {u_covariance/g_lane\[0\]*}   corr_a
-    {u_covariance/g_lane\[1\]*}   corr_a
-    {u_covariance/g_lane\[2\]*}   corr_a
-    {u_covariance/g_lane\[3\]*}   corr_a
-    {u_covariance/g_lane\[4\]*}   corr_b
-    {u_covariance/g_lane\[5\]*}   corr_b
-    {u_covariance/g_lane\[6\]*}   corr_b
-    {u_covariance/g_lane\[7\]*}   corr_b
     u_covariance/u_dump/*         dump
     u_covariance/u_bank_*         dump
     u_input_stage/*               input
