@@ -225,6 +225,34 @@ proc output_slew {name} {
   return $worst
 }
 
+# Worst slew at the inputs that a cell drives and at the inputs that those
+# cells drive in turn. On a long net the far load sees well above the
+# driver's own slew, and a slower driver also slows the next stage's edge.
+proc load_slew {name} {
+  set worst [output_slew $name]
+  set cells [list [cell_of $name]]
+  for {set level 0} {$level < 2} {incr level} {
+    set next {}
+    foreach cell $cells {
+      foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+          continue
+        }
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+          set slew [get_property $load slew_max]
+          if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+          }
+          lappend next [get_cells -of_objects $load]
+        }
+      }
+    }
+    set cells $next
+  }
+  return $worst
+}
+
 # Endpoints are register and SRAM data pins and output ports.
 proc endpoint_pins {} {
   set pins [all_registers -data_pins]

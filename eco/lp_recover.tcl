@@ -206,10 +206,12 @@ for {set round 1} {$round <= 40} {incr round} {
     error "lp: round $round did not settle"
   }
 
-  # Weaker drivers above the slew margin go back.
+  # Weaker drivers above the slew margin go back. LP_SLEW_AT_LOADS judges
+  # the slew at the loads of two stages instead of at the driver's output.
   set slow 0
   foreach name [dict keys $this_round] {
-    if {[output_slew $name] > $lp_slew_ps} {
+    set slew [expr {$lp_slew_at_loads ? [load_slew $name] : [output_slew $name]}]
+    if {$slew > $lp_slew_ps} {
       swap_cell $name [lindex [dict get $this_round $name] 0]
       dict unset this_round $name
       restore $name

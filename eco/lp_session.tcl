@@ -20,5 +20,6 @@ read_spef $::env(LP_SPEF)
 set block [ord::get_db_block]
 set lp_floor_ps [expr {double($::env(LP_FLOOR_PS))}]
 set lp_slew_ps  300.0
+set lp_slew_at_loads [expr {[info exists ::env(LP_SLEW_AT_LOADS)] && $::env(LP_SLEW_AT_LOADS)}]
 source [file dirname [info script]]/lp_procs.tcl
 
