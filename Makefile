@@ -453,12 +453,18 @@ signoff_g1125_lp: g1125_views
 # The derivative builds in build/l16 from its own design file. Its first
 # full pass is signed off however dirty, so its recipe is not part of
 # 'make signoff' until the derivative closes.
-.PHONY: l16 signoff_l16
-L16        = build/l16
-SIGNOFF_L16 = build/signoff/menai_hre_l16
+.PHONY: l16 l16_lp signoff_l16 signoff_l16_lp
+L16            = build/l16
+SIGNOFF_L16    = build/signoff/menai_hre_l16
+SIGNOFF_L16_LP = build/signoff/menai_hre_l16_lp
 
 l16:
 	$(MAKE) --no-print-directory GRADE=l16 gds
+
+# The derivative's leakage recovery runs on its own final database with the
+# floor of flow/l16.mk, into build/l16/lp.
+l16_lp: l16
+	$(MAKE) --no-print-directory GRADE=l16 gds_lp
 
 signoff_l16: l16
 	@failed=""; \
@@ -471,6 +477,17 @@ signoff_l16: l16
 	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(L16)/flow/6_final.odb || failed="$$failed floorplan_l16"; \
 	scripts/power_report --design design_l16.json --odb $(L16)/flow/6_final.odb --parasitics $(SIGNOFF_L16)/parasitics \
 	    --out build/power/menai_hre_l16.txt --build build/power/menai_hre_l16 || failed="$$failed power_l16"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+signoff_l16_lp: l16_lp
+	@failed=""; \
+	signoff run signoff/menai_hre_l16_lp.toml || failed="$$failed signoff_l16_lp"; \
+	tests/scan_shift/run.sh --design design_l16.json $(L16)/lp/6_final.odb || failed="$$failed scan_shift_l16_lp"; \
+	REPORTS_DIR=$(L16)/lp/reports scripts/clock_report.sh $(L16)/lp/6_final.odb $(SIGNOFF_L16_LP)/parasitics/SS.spef \
+	    || failed="$$failed clock_report_l16_lp"; \
+	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(L16)/lp/6_final.odb || failed="$$failed floorplan_l16_lp"; \
+	scripts/power_report --design design_l16.json --odb $(L16)/lp/6_final.odb --parasitics $(SIGNOFF_L16_LP)/parasitics \
+	    --out build/power/menai_hre_l16_lp.txt --build build/power/menai_hre_l16_lp || failed="$$failed power_l16_lp"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 clean:

@@ -2122,7 +2122,75 @@ The first pass leaves these items open for the derivative's closure:
 * The setup margin is +10.5 ps, on the broadcast of s3_first into the
   lanes.
 * ECO_FIRST_PASS is still set in flow/l16.mk.
-* The derivative has no leakage recovery, hand-off views or release yet,
-  and its locked limits have no outline goal. eco/lp_procs.tcl names the
-  lanes of corr_a and corr_b for eight lanes, so the recovery's report by
-  region needs the lane count from the netlist before it runs at 16.
+* The derivative has no hand-off views or release yet, and its locked
+  limits have no outline goal. Its leakage recovery (section 16.7) has run
+  only on the first pass's database.
+
+16.7 Leakage recovery
+---------------------
+
+The recovery of section 14 runs on the derivative's final database (make
+l16_lp, build/l16/lp) with the rules of the grade (section 15.5). Its setup
+floor is the database's own worst func slack at SS, at least 0, with no
+guard band (LP_FLOOR_PS = worst+0.0 in flow/l16.mk). eco/lp_floor.tcl
+measures it when the recovery starts, so the floor follows whichever
+database closes the derivative. signoff/menai_hre_l16_lp.toml judges the
+result with the derivative's locked limits and a [frozen] table started
+from build/l16/flow/6_final.odb. The regions and the lane table of the
+summary take the lane count from the netlist, the lower half of the lanes
+forming corr_a.
+
+The derivative sets two recovery settings of its own (GRADE_LP_ENV in
+flow/l16.mk). Some nets into the lanes are driven from the west half and
+reach corr_b over 80 to 110 um, so their far loads see 55 to 70 ps more
+slew than the driver's output pin. A first run on the final database of
+run R21 kept every swapped driver's own slew below the 300 ps margin, and
+its checks then found 14 input pins in lanes 8 to 15 at up to 324.7 ps
+against the 320 ps limit, with no failing endpoint to revert, so it
+stopped. With
+LP_SLEW_AT_LOADS set, a swap goes back when the slew at the loads of its
+cell, or at the loads of the cells that those loads drive, exceeds the
+margin. LP_LANE_TABLE adds the swaps of each lane to the summary. Neither
+is set for releases 1.1 and 1.2.
+
+The second run on the same database is a development run, since that
+database is the first pass and not the closed derivative. The floor was
+measured at +10.549 ps, the figure that sign-off gives on that database.
+The recovery kept 19,076 swaps in eight rounds, after 21 had gone back for
+the slew at their loads, and the checks reverted 5,969, then 70, then 643,
+after which no mode or corner failed. The last 643 reverts answer three hold endpoints at
+FF that fell by 0.134 ps, through the check's widest steps. Its figures
+are listed below (build/l16/lp/logs/leakage_recovery.log and the project's
+own checks on both databases).
+
+=============================================  ==================  ==================
+Figure                                         R21 database        Recovered
+=============================================  ==================  ==================
+Liberty mean cell leakage at SS                2,022.9 uW          946.4 uW (46.8%)
+SLVT / LVT / RVT cells                         16,411 / 11,621 /   6,777 / 9,344 /
+                                               35,902              47,813
+SLVT share, floorplan check                    24.7%               10.2%
+Worst func setup at SS, recovery session       +10.55 ps           +10.56 ps
+Worst hold at FF, func / shift                 +8.01 / +7.28 ps    +8.01 / +7.28 ps
+Clock report, every region row at SS and FF    R21's               equal to R21's
+=============================================  ==================  ==================
+
+The 12,394 swaps are listed below by region and flavour change. Each of
+the sixteen lanes had 222 to 277 of its cells swapped, 4,020 in all.
+
+==========  ======  ======  ======  ======
+Region      SL>R    SL>L    L>R     Total
+==========  ======  ======  ======  ======
+array_i     1,442   0       362     1,804
+array_q     1,997   3       356     2,356
+counts_off  693     11      122     826
+counts_on   570     11      42      623
+weights     460     27      102     589
+input       242     6       51      299
+format      164     50      59      273
+dump        183     41      302     526
+corr_a      1,600   135     284     2,019
+corr_b      1,597   171     233     2,001
+other       203     28      847     1,078
+total       9,151   483     2,760   12,394
+==========  ======  ======  ======  ======

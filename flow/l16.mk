@@ -60,3 +60,15 @@ GRADE_FLOW_ENV = TIME_AS_SIGNOFF=1
 VIEW_CELL     = menai_hre_l16
 VIEW_CORNERS  = ss tt ff
 LEF_REFERENCE = $(FLOW)/$(VIEW_CELL).lef
+
+# Leakage recovery floor: the closed database's own worst func setup at SS,
+# at least 0, measured by eco/lp_floor.tcl when the recovery starts. As at
+# the grade, the guard band is 0 because TIME_AS_SIGNOFF makes the
+# recovery's sessions time every func endpoint as sign-off does.
+LP_FLOOR_PS = worst+0.0
+
+# The recovery's slew margin is judged at the loads of two stages, since on
+# the first pass a swap that left a driver's own slew below the 300 ps
+# margin took 14 far lane pins of corr_b past the 320 ps limit. The lane
+# table adds each lane's swaps to the summary.
+GRADE_LP_ENV = LP_SLEW_AT_LOADS=1 LP_LANE_TABLE=1
