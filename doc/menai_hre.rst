@@ -2147,10 +2147,9 @@ slew than the driver's output pin. A first run on the final database of
 run R21 kept every swapped driver's own slew below the 300 ps margin, and
 its checks then found 14 input pins in lanes 8 to 15 at up to 324.7 ps
 against the 320 ps limit, with no failing endpoint to revert, so it
-stopped. With
-LP_SLEW_AT_LOADS set, a swap goes back when the slew at the loads of its
-cell, or at the loads of the cells that those loads drive, exceeds the
-margin. LP_LANE_TABLE adds the swaps of each lane to the summary. Neither
+stopped. With LP_SLEW_AT_LOADS set, a swap goes back when the slew at the
+loads of its cell, or at the loads of the cells that those loads drive,
+exceeds the margin. LP_LANE_TABLE adds the swaps of each lane to the summary. Neither
 is set for releases 1.1 and 1.2.
 
 The second run on the same database is a development run, since that
@@ -2158,15 +2157,18 @@ database is the first pass and not the closed derivative. The floor was
 measured at +10.549 ps, the figure that sign-off gives on that database.
 The recovery kept 19,076 swaps in eight rounds, after 21 had gone back for
 the slew at their loads, and the checks reverted 5,969, then 70, then 643,
-after which no mode or corner failed. The last 643 reverts answer three hold endpoints at
-FF that fell by 0.134 ps, through the check's widest steps. Its figures
-are listed below (build/l16/lp/logs/leakage_recovery.log and the project's
-own checks on both databases).
+after which no mode or corner failed. The last 643 reverts answer three
+hold endpoints at FF that fell by 0.134 ps, through the check's widest
+steps. Its figures
+are listed below (build/l16/lp/logs/leakage_recovery.log, and the project's
+own checks on both databases, the power report with sign-off's parasitics
+of each).
 
 =============================================  ==================  ==================
 Figure                                         R21 database        Recovered
 =============================================  ==================  ==================
 Liberty mean cell leakage at SS                2,022.9 uW          946.4 uW (46.8%)
+Cell leakage at SS, workload, power report     1.427 mW            0.746 mW (52.3%)
 SLVT / LVT / RVT cells                         16,411 / 11,621 /   6,777 / 9,344 /
                                                35,902              47,813
 SLVT share, floorplan check                    24.7%               10.2%
@@ -2174,6 +2176,17 @@ Worst func setup at SS, recovery session       +10.55 ps           +10.56 ps
 Worst hold at FF, func / shift                 +8.01 / +7.28 ps    +8.01 / +7.28 ps
 Clock report, every region row at SS and FF    R21's               equal to R21's
 =============================================  ==================  ==================
+
+``signoff run signoff/menai_hre_l16_lp.toml`` on the recovered database
+passed 28 checks and failed only its record, because runs/signoff.csv has
+no row for the configuration. No record was written, since the database
+is not the one to be released. [frozen] passed 13 of 13 items with 12,394
+cells resized and none added, removed or moved. Setup was +10.56 ps at SS,
+hold +7.28 ps at FF in shift mode, the worst slew 309.3 ps on the pin of
+section 16.6 as on the start, and power at the workload 57.66 mW against
+R21's 58.43 mW. The scan shift simulation passed on the recovered
+database (16 chains, 822 shifts), and the clock report on sign-off's SS
+parasitics gave every region row of R21 at both corners.
 
 The 12,394 swaps are listed below by region and flavour change. Each of
 the sixteen lanes had 222 to 277 of its cells swapped, 4,020 in all.
