@@ -40,7 +40,7 @@ TOOLS       = $(shell yosys -V) $(shell openroad -version)
 .PHONY: lp gds_lp views_lp views_leakage
 .PHONY: check ci check-bench check-bench-l16 check-flow check-floorplan check-early check-grade signoff clean FORCE
 
-all: gds views views_lp g1125_views l16
+all: gds views views_lp g1125_views l16_views
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -387,7 +387,7 @@ SIGNOFF_LP       = build/signoff/menai_hre_lp
 SIGNOFF_G1125    = build/signoff/menai_hre_g1125
 SIGNOFF_G1125_LP = build/signoff/menai_hre_g1125_lp
 
-signoff: signoff_1_0 signoff_1_1 signoff_g1125 signoff_g1125_lp clock_arrival_g1125
+signoff: signoff_1_0 signoff_1_1 signoff_g1125 signoff_g1125_lp clock_arrival_g1125 signoff_l16 signoff_l16_lp
 
 # The chip balances its clock against the port registers' mean arrival and
 # the views' clock tree paths, so the grade keeps them within 10 ps of 1.1's.
@@ -450,44 +450,55 @@ signoff_g1125_lp: g1125_views
 # Derivative L16
 # ----------------------------------------------------------------------------
 
-# The derivative builds in build/l16 from its own design file. Its first
-# full pass is signed off however dirty, so its recipe is not part of
-# 'make signoff' until the derivative closes.
-.PHONY: l16 l16_lp signoff_l16 signoff_l16_lp
+# The derivative builds in build/l16 from its own design file, with its
+# views under the cell name menai_hre_l16. Its recovery runs on its own final
+# database with the floor of flow/l16.mk, into build/l16/lp, and is held to
+# its targets against that database's reports of the same build. The first
+# release run of the derivative records its figures with
+# L16_SIGNOFF_FLAGS=--record.
+.PHONY: l16 l16_lp l16_views signoff_l16 signoff_l16_lp
+L16_SIGNOFF_FLAGS ?=
 L16            = build/l16
 SIGNOFF_L16    = build/signoff/menai_hre_l16
 SIGNOFF_L16_LP = build/signoff/menai_hre_l16_lp
 
 l16:
-	$(MAKE) --no-print-directory GRADE=l16 gds
+	$(MAKE) --no-print-directory GRADE=l16 gds views views_leakage
 
-# The derivative's leakage recovery runs on its own final database with the
-# floor of flow/l16.mk, into build/l16/lp.
 l16_lp: l16
 	$(MAKE) --no-print-directory GRADE=l16 gds_lp
 
+l16_views: l16_lp
+	$(MAKE) --no-print-directory GRADE=l16 views_lp
+
 signoff_l16: l16
 	@failed=""; \
-	signoff run signoff/menai_hre_l16.toml || failed="$$failed signoff_l16"; \
+	signoff run signoff/menai_hre_l16.toml $(L16_SIGNOFF_FLAGS) || failed="$$failed signoff_l16"; \
 	tests/scan_shift/run.sh --design design_l16.json $(L16)/flow/6_final.odb || failed="$$failed scan_shift_l16"; \
 	tests/fourstate/run.sh --design design_l16.json || failed="$$failed fourstate_l16"; \
 	tests/unit/gate_terms/run.sh --design design_l16.json || failed="$$failed gate_terms_l16"; \
 	REPORTS_DIR=$(L16)/flow/reports scripts/clock_report.sh $(L16)/flow/6_final.odb $(SIGNOFF_L16)/parasitics/SS.spef \
 	    || failed="$$failed clock_report_l16"; \
-	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(L16)/flow/6_final.odb || failed="$$failed floorplan_l16"; \
+	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(L16)/flow/6_final.odb \
+	    | tee $(L16)/flow/reports/floorplan_final.txt || failed="$$failed floorplan_l16"; \
 	scripts/power_report --design design_l16.json --odb $(L16)/flow/6_final.odb --parasitics $(SIGNOFF_L16)/parasitics \
 	    --out build/power/menai_hre_l16.txt --build build/power/menai_hre_l16 || failed="$$failed power_l16"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-signoff_l16_lp: l16_lp
+signoff_l16_lp: l16_views signoff_l16
 	@failed=""; \
-	signoff run signoff/menai_hre_l16_lp.toml || failed="$$failed signoff_l16_lp"; \
+	signoff run signoff/menai_hre_l16_lp.toml $(L16_SIGNOFF_FLAGS) || failed="$$failed signoff_l16_lp"; \
 	tests/scan_shift/run.sh --design design_l16.json $(L16)/lp/6_final.odb || failed="$$failed scan_shift_l16_lp"; \
 	REPORTS_DIR=$(L16)/lp/reports scripts/clock_report.sh $(L16)/lp/6_final.odb $(SIGNOFF_L16_LP)/parasitics/SS.spef \
 	    || failed="$$failed clock_report_l16_lp"; \
-	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(L16)/lp/6_final.odb || failed="$$failed floorplan_l16_lp"; \
+	$(OPENROAD) -python scripts/check_floorplan.py --stage final $(L16)/lp/6_final.odb \
+	    | tee $(L16)/lp/reports/floorplan_final.txt || failed="$$failed floorplan_l16_lp"; \
 	scripts/power_report --design design_l16.json --odb $(L16)/lp/6_final.odb --parasitics $(SIGNOFF_L16_LP)/parasitics \
 	    --out build/power/menai_hre_l16_lp.txt --build build/power/menai_hre_l16_lp || failed="$$failed power_l16_lp"; \
+	$(PYTHON) scripts/compare_recovery.py \
+	    --start build/power/menai_hre_l16.txt $(L16)/flow/reports/floorplan_final.txt $(L16)/flow/reports \
+	    --recovered build/power/menai_hre_l16_lp.txt $(L16)/lp/reports/floorplan_final.txt $(L16)/lp/reports \
+	    | tee build/power/compare_recovery_l16.txt || failed="$$failed recovery_targets_l16"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 clean:
