@@ -127,7 +127,7 @@ $(eval $(call stage,5_2_detail_route,$(FLOW)/5_1_global_route.odb,flow/scripts/d
 # (CLOCK_ROUTE_BALANCE) runs that step before the ECO stage, so that the ECO
 # repairs what the pads move. The ECO stage reads its input as ECO_DATABASE.
 ifneq ($(CLOCK_ROUTE_BALANCE),)
-$(eval $(call stage,5_2_clock_balance,$(FLOW)/5_2_detail_route.odb,flow/scripts/clock_route_balance.tcl flow/scripts/eco_extract.tcl,$(GRADE_BALANCE_ENV) $(ROUTE_OPENROAD) flow/scripts/clock_route_balance.tcl))
+$(eval $(call stage,5_2_clock_balance,$(FLOW)/5_2_detail_route.odb,flow/scripts/clock_route_balance.tcl flow/scripts/clock_route_timing.tcl flow/scripts/eco_extract.tcl,$(GRADE_CLOCK_ROUTE_ENV) $(ROUTE_OPENROAD) flow/scripts/clock_route_balance.tcl))
 ECO_INPUT = $(FLOW)/5_2_clock_balance.odb
 GRADE_ECO_ENV += ECO_DATABASE=$(ECO_INPUT)
 else

@@ -40,6 +40,14 @@ BALANCE_FINE_PS         = 10
 # late, 12 ps of the 20 ps window.
 CLOCK_SCHEDULE = corr_a 6 corr_b 6 ungated_south_east -6
 
+# The routed tree is levelled once more on its own extraction before the
+# ECO stage (5_2_clock_balance), to within a 6 ps band about the schedule.
+# A pad added in the step's session has no parasitics until the next
+# extraction and read 15 ps early in a development run, so the step may take
+# up to six rounds to settle.
+CLOCK_ROUTE_BALANCE   = 1
+GRADE_CLOCK_ROUTE_ENV = CLOCK_ROUTE_WINDOW_PS=6 CLOCK_ROUTE_ROUNDS=6
+
 GRADE_ENV   = FLOORPLAN_DIE="$(FLOORPLAN_DIE)" \
               LANE_BAND_RAISE_UM=$(LANE_BAND_RAISE_UM) MIDDLE_BAND_RAISE_UM=$(MIDDLE_BAND_RAISE_UM) \
               BROADCAST_REGISTERS="$(BROADCAST_REGISTERS)" BROADCAST_ABOVE_UM=$(BROADCAST_ABOVE_UM) \
