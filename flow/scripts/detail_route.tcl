@@ -40,39 +40,6 @@ if {[check_antennas -report_file $reports_dir/5_2_antennas.rpt] > 0} {
   repair_antennas -iterations 3
   detailed_route {*}$route_options
 }
-
-# Violations left by the router's own iterations are cleared by routing
-# their nets again from scratch. A spacing marker between a wire and the
-# keep-out's obstruction, among the repeaters that MAX_WIRE_LENGTH_UM placed
-# along its edge, survived the whole route and went with one such pass
-# (run R23).
-set block [ord::get_db_block]
-for {set pass 1} {$pass <= 3 && [drt::detailed_route_num_drvs] > 0} {incr pass} {
-  set marker_nets {}
-  set report [open $reports_dir/5_2_detail_route.drc.rpt]
-  foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
-    lappend marker_nets $name
-  }
-  close $report
-  set marker_nets [lsort -unique $marker_nets]
-  puts "detail_route_reroute $pass violations [drt::detailed_route_num_drvs] nets $marker_nets"
-  if {![llength $marker_nets]} {
-    break
-  }
-  global_route -start_incremental
-  foreach name $marker_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "the router's marker names net $name, which the design does not hold"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  detailed_route {*}$route_options
-}
 set antennas [check_antennas -report_file $reports_dir/5_2_antennas.rpt]
 
 # ============================================================================
