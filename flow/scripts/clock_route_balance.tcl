@@ -373,6 +373,41 @@ proc adjust_root {name inst input goal} {
 # session and then by rerouting the changed nets alone.
 set database $results_dir/5_2_detail_route.odb
 set spef $results_dir/5_2_clock_balance.spef
+
+# Markers that detailed routing left are cleared first, by routing their
+# nets again from scratch in this fresh session. One spacing marker between
+# a dump net and the keep-out's obstruction, among the repeaters along its
+# edge, survived the route stage and three such passes within that stage's
+# own session, and went in a fresh one (run R23).
+set marker_nets {}
+set report [open $reports_dir/5_2_detail_route.drc.rpt]
+foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
+  lappend marker_nets $name
+}
+close $report
+set marker_nets [lsort -unique $marker_nets]
+puts "clock_route_markers nets [llength $marker_nets] $marker_nets"
+if {[llength $marker_nets]} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  global_route -start_incremental
+  foreach name $marker_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "the route stage's marker names net $name, which the design does not hold"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports_dir/5_2_clock_balance.drc.rpt -verbose 1
+  if {[drt::detailed_route_num_drvs] > 0 || ![design_is_routed -verbose]} {
+    error "[drt::detailed_route_num_drvs] routing violations or open nets after the markers' nets were routed again"
+  }
+  set database $results_dir/5_2_clock_balance_0.odb
+  write_db $database
+}
 set reached 0
 for {set round 1} {$round <= $round_limit} {incr round} {
   extract $database $spef $round
