@@ -54,19 +54,19 @@ menai_hre_l16,bench_band_per_kcycle,1000
 menai_hre_l16,bench_latency_cycles,7
 menai_hre_l16,bench_sustained_end_ns,7694
 menai_hre_l16,bench_sustained_start_ns,3840
-menai_hre_l16,cell_area_um2,8252.7
+menai_hre_l16,cell_area_um2,8049.02
 menai_hre_l16,core_area_um2,23149.3
 menai_hre_l16,die_area_um2,23830
 menai_hre_l16,excepted_endpoints,172
 menai_hre_l16,exceptions,16
-menai_hre_l16,hold_slack_ns,0.00728
+menai_hre_l16,hold_slack_ns,0.005947
 menai_hre_l16,max_delays_ns,7.106
 menai_hre_l16,period_ns,0.941
-menai_hre_l16,power_mw,58.4258
-menai_hre_l16,setup_slack_ns,0.010549
-menai_hre_l16,synth_cells,63897
+menai_hre_l16,power_mw,56.8235
+menai_hre_l16,setup_slack_ns,0.016072
+menai_hre_l16,synth_cells,59860
 menai_hre_l16,timed_endpoints,24310
-menai_hre_l16,wire_length_um,430973
+menai_hre_l16,wire_length_um,387754
 menai_hre_lp,bench_band_per_kcycle,1000
 menai_hre_lp,bench_latency_cycles,7
 menai_hre_lp,bench_sustained_end_ns,7694
