@@ -67,6 +67,23 @@ menai_hre_l16,setup_slack_ns,0.016072
 menai_hre_l16,synth_cells,59860
 menai_hre_l16,timed_endpoints,24310
 menai_hre_l16,wire_length_um,387754
+menai_hre_l16_lp,bench_band_per_kcycle,1000
+menai_hre_l16_lp,bench_latency_cycles,7
+menai_hre_l16_lp,bench_sustained_end_ns,7694
+menai_hre_l16_lp,bench_sustained_start_ns,3840
+menai_hre_l16_lp,cell_area_um2,8049.02
+menai_hre_l16_lp,core_area_um2,23149.3
+menai_hre_l16_lp,die_area_um2,23830
+menai_hre_l16_lp,excepted_endpoints,172
+menai_hre_l16_lp,exceptions,16
+menai_hre_l16_lp,hold_slack_ns,0.006739
+menai_hre_l16_lp,max_delays_ns,7.106
+menai_hre_l16_lp,period_ns,0.941
+menai_hre_l16_lp,power_mw,56.0592
+menai_hre_l16_lp,setup_slack_ns,0.016083
+menai_hre_l16_lp,synth_cells,59860
+menai_hre_l16_lp,timed_endpoints,24310
+menai_hre_l16_lp,wire_length_um,387754
 menai_hre_lp,bench_band_per_kcycle,1000
 menai_hre_lp,bench_latency_cycles,7
 menai_hre_lp,bench_sustained_end_ns,7694
