@@ -492,3 +492,83 @@ run or check that covers it. Runs R19 to R22 are listed in runs/runs.rst.
        and the middle band's gate targets move north by as much. Covered
        by R20 (boxes of 2,647 and 2,808 um2 for 1,364 um2 of lane cells
        each) and by the floorplan check of R20 and R21.
+
+6 Release 2.0 Plan Cases
+========================
+
+The plan that closes the derivative L16 and releases it as 2.0
+(specification sections 16.7 to 16.13) was read against the first pass
+(run R21) before the closure runs. Each case below was fixed in the plan,
+and the last column names the run or check that covers it, or says that it
+is not covered yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 46
+
+   * - Case
+     - Finding
+     - Severity
+     - Fix and coverage
+   * - J1
+     - A buffer placed among the far half's loads would still be fed over
+       the same 100 um, because every lane's reference multiplexer reads
+       all 144 bits of s1_y.
+     - high
+     - Above eight lanes, and only when the lane-count define is given,
+       the reference is selected once per half and each lane registers it
+       (specification section 16.8). A 9-bit register per half was tried
+       first and cost the multiply 46.8 ps of setup at global route, so
+       the lanes keep their own S2 registers. Signal nets over 60 um get
+       repeaters in placement and route repair. Covered by the 8-lane
+       synthesis netlist staying byte-identical, the derivative's bench,
+       coverage and mutants (make check-bench-l16), sign-off's
+       equivalence on the closed database, and the broadcast slew before
+       and after (runs/r23_l16_closure.rst, section 3).
+   * - J2
+     - A view cell renamed in the database would fail LVS and equivalence
+       against the RTL top, the read-back checks and the LEF comparison
+       named menai_hre, the Liberty library names of the two footprints
+       clash, and there is no TT Liberty.
+     - high
+     - VIEW_CELL (default menai_hre) renames every view only when it is
+       written; the read-back and eco/compare_lef.py take the name, the LEF
+       reference is LEF_REFERENCE, and the derivative writes SS, TT and FF
+       Liberty. Covered by the released views written again byte-identical
+       except SPEF dates, and by the read-back failing on wrong names
+       (tests/cases/views_check_failures.rst and
+       tests/cases/compare_lef_failures.rst, section 3).
+   * - J3
+     - Closure steps placed in shared scripts would rebuild releases 1.0
+       to 1.2: the same queries find broadcast nets at 8 lanes, and a step
+       that levels region means would pad release 1.0 (17.1 ps) and the
+       grade (15.6 ps).
+     - medium
+     - Every closure step is a setting of flow/l16.mk (MAX_WIRE_LENGTH_UM,
+       CLOCK_SCHEDULE_PS, CLOCK_ROUTE_BALANCE and the step's band), and the
+       ECO stage reads its input as ECO_DATABASE with the route stage's
+       database as default. Covered by the rebuild of the four released
+       databases with their checksums (run R24).
+   * - J4
+     - Per-half broadcast registers would be held at one point by the
+       prefix match of BROADCAST_REGISTERS, or not at all inside a
+       generate block.
+     - medium
+     - No per-half copy of the dwell control's registers was needed: the
+       setup margin was kept by the clock schedule (section 16.9). A name
+       of BROADCAST_REGISTERS that matches no register now stops global
+       placement (tests/cases/broadcast_hold_failure.rst). The exact-name
+       hold by half was written for the per-half reference register and
+       left with it.
+   * - J5
+     - The one-command release run would fail on the recovery's missing
+       sign-off record and would lack the closed database's reference
+       figures.
+     - medium
+     - make signoff holds all six configurations, the recovery is held to
+       its targets by scripts/compare_recovery.py on the power, floorplan
+       and clock reports of the same build, and both derivative
+       configurations are recorded before the release run. Covered for the
+       recovery by the failure runs of
+       tests/cases/compare_recovery_failures.rst. The six-configuration
+       release run has not been run yet.

@@ -791,3 +791,164 @@ The items below are open since release 1.0.
 * Three strap edges lie further from a strap of the feeding layer than the
   specification's half-pitch rule (Menai-HRE Specification, section 13.4).
   Sign-off's drop there stays below the worst.
+
+12 Derivative L16 (Release 2.0)
+===============================
+
+The derivative L16 is the block with LANES = 16 (Menai-HRE Specification,
+section 16). Function, ports, clocks, modes, resets, scan, latency and the
+register map are those of the releases, but its outline, pin positions,
+M7 straps and feed points differ, so it is a second footprint and not a
+drop-in for releases 1.0 to 1.2. Its views carry the cell name
+menai_hre_l16, so that a chip library can hold both footprints.
+
+12.1 Outline and Pins
+---------------------
+
+The outline follows the rules of section 1.1 and is listed below.
+
+============================  ==================================================
+Item                          Value
+============================  ==================================================
+Die and macro size            195.264 x 122.040 um (23,830.2 um2)
+Core                          inset by 1.08 um (four rows) on every side
+Keep-out                      x = 78.084 to 117.180 um, y = 0 to 30.744 um
+Signal pins                   286 on the four edges
+Supply pins                   VDD and VSS on M7
+============================  ==================================================
+
+The pins keep their edges, order, layers and shapes (section 1.2). Their
+positions in the derivative's LEF are listed below.
+
+======  ==================================================  =====  ===================  ===================
+Edge    Ports, first to last                                Layer  Position (um)        Pitch (um)
+======  ==================================================  =====  ===================  ===================
+west    phase_sample[0] to phase_sample[63]                 M4     32.748 to 63.084     0.480, 0.528
+west    phase_diode, phase_frame, phase_valid               M4     63.564 to 64.524     0.480
+west    phase_sample[64] to phase_sample[127]               M4     65.004 to 95.340     0.480, 0.528
+east    band_q[0] to band_q[15]                             M4     32.748 to 51.948     1.248, 1.296
+east    band_frame, band_valid                              M4     53.196, 54.492       1.296
+east    band_i[0] to band_i[15]                             M4     55.788 to 74.940     1.248, 1.296
+north   reg_clk, reg_req, reg_rst_n, reg_write              M5     106.188 to 107.868   0.528, 0.576
+north   reg_addr[0] to reg_addr[13]                         M5     108.396 to 115.644   0.528, 0.576
+north   reg_wdata[0] to reg_wdata[31]                       M5     116.172 to 133.356   0.528, 0.576
+north   reg_ack, reg_error                                  M5     133.932, 134.460     0.528
+north   reg_rdata[0] to reg_rdata[31]                       M5     135.036 to 152.220   0.528, 0.576
+south   scan_in[0] to scan_in[15]                           M5     11.100 to 63.948     3.504, 3.552
+south   core_rst_n, scan_en, scan_clk, test_mode, core_clk  M5     67.932 to 75.948     1.008, 2.976, 3.024
+south   scan_out[0] to scan_out[15]                         M5     127.164 to 184.188   3.792, 3.840
+======  ==================================================  =====  ===================  ===================
+
+The LEF obstructs the layers as section 1.3 gives, over this outline and
+keep-out.
+
+12.2 Supply Straps and Feed Points
+----------------------------------
+
+The M7 straps keep the pitch of the chip's M8 feed grid: 18 straps on each
+rail, 0.544 um wide, VDD from x = 3.704 um and VSS from x = 2.808 um (left
+edges) every 10.8 um, four of each above the keep-out starting at its north
+side (y = 30.816 um). The chip's M8 straps cross them every 21.6 um from
+y = 10.8 um, as in section 2.2, which gives 104 feed points on each rail, at
+the same coordinates as release 1.0's. They are the [power] sources of
+signoff/menai_hre_l16.toml and signoff/menai_hre_l16_lp.toml.
+
+The power of one instance of the derivative's recovered database, from
+scripts/power_report with sign-off's parasitics (run R25, the derivative's
+own workload case at 16 lanes), is listed below in mW with the chip's four
+instances beside it. The SRAM column and the block totals are estimates.
+
+========  ======  ===============  ==================  ============  ===========  ==========
+Mode      Corner  Standard cells   of it, leakage      SRAMs, est.   Block, est.  Four, est.
+========  ======  ===============  ==================  ============  ===========  ==========
+workload  SS      22.50            0.70                4.35          26.86        107.4
+workload  TT      26.78            0.10                4.35          31.14        124.5
+workload  FF      35.44            0.06                4.35          39.79        159.2
+idle      SS      1.81             0.92                0.90          2.72         10.9
+idle      TT      1.17             0.12                0.90          2.07         8.3
+idle      FF      1.47             0.08                0.90          2.37         9.5
+shift     SS      4.21             0.59                2.79          7.00         28.0
+shift     TT      4.53             0.08                2.79          7.32         29.3
+shift     FF      5.92             0.05                2.79          8.71         34.8
+========  ======  ===============  ==================  ============  ===========  ==========
+
+The worst case of one instance is the workload at FF, 39.8 mW, and
+159.2 mW for four, against 32.6 mW and 130.5 mW for release 1.1 (section
+2.3). Sign-off's figure with the SRAM additions is 56.06 mW, and the
+static drop 1.13% on the worse rail. The Liberty views carry 1.520 mW of
+leakage at SS, 0.985 mW at TT and 0.954 mW at FF, of which 0.902 mW is
+the SRAMs' figure.
+
+12.3 Clocks
+-----------
+
+core_clk and reg_clk enter and are balanced as in section 3, with the
+derivative's own insertion. The chip balances against the figures below:
+sign-off's mean clock arrival of the port registers in func mode, and the
+rising clock tree paths of the derivative's Liberty views, on the
+recovered database (run R25). They differ from release 1.1's, so a chip
+that holds both footprints balances each on its own figures.
+
+==========================================  ===========  ===========
+Figure, ps                                  Release 1.1  L16, R25
+==========================================  ===========  ===========
+core_clk mean register arrival, SS          263.4        268.7
+core_clk mean register arrival, FF          174.6        175.7
+reg_clk mean register arrival, SS           235.5        228.5
+reg_clk mean register arrival, FF           148.2        144.6
+core_clk clock tree path, SS, min to max    239.1-286.9  248.2-284.2
+core_clk clock tree path, TT, min to max                 191.7-221.4
+core_clk clock tree path, FF, min to max    158.6-190.3  160.8-190.5
+reg_clk clock tree path, SS, min to max     227.8-238.1  220.0-231.9
+reg_clk clock tree path, TT, min to max                  168.5-177.6
+reg_clk clock tree path, FF, min to max     143.7-150.9  139.6-147.7
+==========================================  ===========  ===========
+
+The clock report of the derivative (scripts/clock_report on sign-off's SS
+parasitics) gives an insertion of 301.9 ps at SS and 201.5 ps at FF, a
+skew of 25.8 and 23.5 ps, region means within 6.8 and 7.7 ps, and 94.32%
+of core registers behind a regional gate (runs R23 and R25).
+
+12.4 Register Port
+------------------
+
+The register map is unchanged, and the figures that follow the lane count
+are given in the Menai-HRE Interface, section 4.1. A host that drives both
+footprints must note these differences:
+
+* COUNT holds groups 0 to 15 of each bank. Group values 16 to 31, which
+  releases 1.0 to 1.2 map, are unmapped and answer reg_error.
+* CONFIG reads 0x00000710 (16 lanes, latency 7).
+* A full sweep takes 16 dwells of each diode state instead of 32, and each
+  group covers one whole row of the covariance matrix.
+* A dump takes 38 cycles instead of 22, with 32 bank accesses and 6 cycles
+  left free, so the shortest dwell length accepted with valid samples in
+  every cycle is 38. A host read of the bank being dumped is granted in
+  one of the dump's free cycles (Interface, section 6), within a dump
+  that lasts 38 cycles instead of 22.
+
+12.5 Views
+----------
+
+``make l16_views`` writes the derivative's views from its recovery
+database (build/l16/lp) with the rules and read-back of section 8, under
+the names below. The database and sign-off keep the RTL top menai_hre, and
+the name changes only when the views are written (VIEW_CELL in
+flow/l16.mk).
+
+=======================  ==============================================================
+View                     Files in build/l16/lp
+=======================  ==============================================================
+GDS                      menai_hre_l16.gds, top cell menai_hre_l16
+LEF                      menai_hre_l16.lef, MACRO menai_hre_l16
+Netlists                 menai_hre_l16.v and menai_hre_l16_power.v, module menai_hre_l16
+Parasitics               menai_hre_l16.spef, design menai_hre_l16
+Liberty, SS, TT and FF   menai_hre_l16_ss.lib, _tt.lib, _ff.lib, libraries menai_hre_l16_ss,
+                         _tt, _ff, cell menai_hre_l16, with the block's leakage
+SDC, func and shift      menai_hre_l16_func.sdc, menai_hre_l16_shift.sdc, core_clk 941 ps
+=======================  ==============================================================
+
+The views of run R25 read back with no failure (section 8's checks with
+the cell name menai_hre_l16), and the recovered database's LEF equals the
+closed database's: outline, 288 pins and 33 obstruction shapes
+(eco/compare_lef.py with LEF_REFERENCE, build/l16/lp/logs/6_views_lef.log).

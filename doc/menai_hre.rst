@@ -1909,8 +1909,9 @@ MENAI_HRE_LANES, which is 8 when undefined. design_l16.json defines it as
 16, so sign-off's benches, coverage, mutants and equivalence see the
 derivative through that file, and the Makefile passes the same define to
 synthesis (``make GRADE=l16``, settings in flow/l16.mk, build in
-build/l16). The top module stays menai_hre with the same ports. No RTL
-other than that setting differs from the releases.
+build/l16). The top module stays menai_hre with the same ports. The one
+RTL difference is the reference select of section 16.8, which exists only
+when the define is given, so the releases' netlist is unchanged.
 
 Doubling the lanes doubles the fan-out of the dwell control's broadcast of
 the selected group, the first-sample flag and the count, which is the
@@ -2107,7 +2108,8 @@ shift, TT             7.763       7.338
 cell leakage, SS      1.427       0.811
 ====================  ==========  ==========
 
-The first pass leaves these items open for the derivative's closure:
+The first pass left the items below, which the closure of sections 16.7
+to 16.10 answers:
 
 * The clock report's region spread at SS is 25.9 ps against 20 ps. A
   development run from the same clock tree with the upsizing moved ahead of
@@ -2122,12 +2124,144 @@ The first pass leaves these items open for the derivative's closure:
 * The setup margin is +10.5 ps, on the broadcast of s3_first into the
   lanes.
 * ECO_FIRST_PASS is still set in flow/l16.mk.
-* The derivative has no hand-off views or release yet, and its locked
-  limits have no outline goal. Its leakage recovery (section 16.7) has run
-  only on the first pass's database.
+* The derivative had no hand-off views or release, and its locked limits
+  had no outline goal. The goal (die area at most 23,840 um2) has since
+  been added to them.
 
-16.7 Leakage recovery
+16.7 Closure settings
 ---------------------
+
+Every closure step is a setting of flow/l16.mk, so that releases 1.0 to 1.2,
+which set none of them, build as before. The settings are listed below.
+
+========================  ====================================  ==================================================
+Setting                   Value                                 Effect
+========================  ====================================  ==================================================
+MAX_WIRE_LENGTH_UM        60                                    repeaters on longer signal nets in placement and
+                                                                route repair
+CLOCK_UPSIZE_AT_BALANCE   1                                     the route stage's clock buffer upsizing runs
+                                                                ahead of the balance
+BALANCE_FINE_PS           10                                    fine balance rounds of one pad
+CLOCK_SCHEDULE_PS         corr_a 6, corr_b 6,                   region schedule of section 16.9
+                          ungated_south_east -6
+CLOCK_ROUTE_BALANCE       1, band 6 ps, at most 6 rounds        post-route clock step before the ECO stage
+ECO_FIRST_PASS            unset                                 the ECO stage stops on a failing mode
+========================  ====================================  ==================================================
+
+The ECO stage reads its input as ECO_DATABASE, the route stage's database
+unless the post-route clock step runs.
+
+16.8 Reference select by half
+-----------------------------
+
+At 16 lanes the reference phase r = e / 16 of section 6 is the group g
+for every lane, so all sixteen lanes select the same phase. In the
+first pass each lane's own select read all 144 bits of s1_y, so every phase
+bit ran from the input stage into both halves. One buffer drove a copy of
+s1_y[84] to four lanes of corr_a and, about 100 um further, lane 10 of
+corr_b, with 309.3 ps of slew at sign-off (section 16.6). A buffer placed
+among the far half's loads would still be fed over the same wire.
+
+When the lane-count define is given and LANES exceeds 8, the correlator
+now selects the reference once per half (u_covariance/g_half in
+rtl/covariance.sv), and each lane registers the selected sample in its own
+S2 register instead of its own select (rtl/cov_lane.sv). Function and
+latency are unchanged. Without the define the RTL elaborates as before,
+and the 8-lane synthesis netlist is byte-identical to the releases'
+(md5 208ba6e2 before and after the change). At 16 lanes the two halves'
+selects are the same logic, which synthesis may share. The derivative
+synthesizes to 59,867 cells against 63,904 (run R19).
+
+A 9-bit register per half, held at the centre of its half, was tried first
+(run R23, first try). Its broadcast into the eight multipliers of the half
+went through four buffers and read -46.8 ps of setup at global route, from
+g_half[1].reference_sample to lane 8's product, because the multiply takes
+most of the cycle that the lane's own register had left it. The register
+was dropped and the shared select kept.
+
+Signal nets longer than 60 um get repeaters in placement repair (806 nets,
+2,559 buffers with the fan-out repair) and route repair (463 nets, 521
+buffers), so that no long net reaches its far loads through one driver.
+The repeaters crowd the keep-out's west edge, and the route stage left one
+spacing marker there between a dump net and the keep-out's obstruction.
+The post-route clock step routes the nets of such markers again in a fresh
+session before its first round, which cleared it.
+
+16.9 Region schedule and post-route balance
+-------------------------------------------
+
+The dwell control's broadcast registers (s3_first, s3_count and s1_group)
+are clocked by the south-east root of the ungated branch, 13 sinks, not by
+a regional gate. On the first pass's final database at SS the limiting
+setup paths ran from that root into corr_a (+10.5 ps) and corr_b
+(+11.8 ps), the next from the north-east ungated root into dump (+16.5 ps),
+and no path into the dwell control's registers or launched from the lanes
+had less than 80 ps. The schedule therefore sets the dwell control's root
+6 ps early and both lane regions 6 ps late, which gives the broadcast
+12 ps. A larger shift would make the north-east root's paths into dump the
+limit, and the hold paths that it shortens (the input stage into corr_a,
++20.3 ps at FF) would lose about 4 ps. The gated regions' offsets span
+6 ps, which with the post-route step's 6 ps band and 3 ps for the
+difference between the flow's extraction and sign-off's leaves 5 ps of the
+20 ps limit. The two extractions gave the same region means to 0.1 ps on
+the first pass.
+
+Both clock stages read the schedule (CLOCK_SCHEDULE_PS). The balance stage
+pads leaf roots on the global-route estimate, after the route stage's clock
+buffer upsizing has been moved ahead of it, with fine rounds of one pad.
+The estimate's error by region against extraction is then taken from the
+routed tree itself: the post-route clock step (flow/scripts/clock_route_balance.tcl,
+stage 5_2_clock_balance) extracts the routed database, measures every
+regional gate's and ungated root's mean as scripts/clock_report does,
+chooses the drive and threshold flavour of each root's gate and pads, adds
+or removes a pad where the sizes cannot cover the gap, routes only the
+changed nets again and measures again. It passes once every root lies
+within a 6 ps band about the schedule, stops with an error after six
+rounds, and reports func setup at SS and shift hold at FF, which the ECO
+stage that follows repairs. No correction measured on another database is
+set.
+
+On the derivative (run R23) the routed tree's region means spread 19.9 ps
+on the step's first extraction, with the roots 19.6 ps apart about the
+schedule. One round of edits at 13 roots, with 31 nets routed again, left
+the region means within 6.8 ps and the roots within 3.8 ps of the schedule.
+
+16.10 Setup by stage of the closed run
+--------------------------------------
+
+The table gives the worst setup at SS in func mode after each stage of the
+closed run R23 beside the first pass's, with the class of the closed run's
+worst path (scripts/stage_timing.py on the stage reports, and the
+post-route clock step's and ECO stage's own timing on their extraction).
+
+=================  ========  ========  ==================================================
+Stage              R21, ps   R23, ps   R23 worst path, start to end
+=================  ========  ========  ==================================================
+global place       -177.8    -123.7    dwell_control/s3_first to lane accumulator
+repair             +0.2      +4.0      register_port_core/command_address to count_read
+detail place       -19.7     +0.9      dwell_control/s3_first to lane accumulator
+clock tree         -14.7     -19.1     dwell_control/dump_cycle to count_read
+balance            -54.5     -26.2     dwell_control/s3_first to lane accumulator
+tree repair        +10.5     +12.8     dwell_control/dump_cycle to count_read
+global route       +0.2      +0.8      dwell_control/s3_first to lane accumulator
+detail route       +9.2                not timed in the closed run
+post-route clock             -27.3     lane 1 reference_sample to product, within corr_a
+ECO stage          +10.5     +16.1     func clean at SS and FF, shift clean
+sign-off           +10.5     +16.1     lane 1 column_sample to product, within corr_a
+=================  ========  ========  ==================================================
+
+The shared reference select removes the phase selects from the lanes, so
+placement starts nearer timing, and the schedule gives the broadcast 12 ps
+from the balance on. At sign-off the broadcast no longer limits: the worst
+path is a lane's own multiply, and the worst hold (+5.9 ps) is a register
+write into a weight SRAM at FF in func mode. The post-route step's sizing of the regional gates
+left one multiply path inside corr_a 27.3 ps short, which the ECO stage
+repaired with 15 cell changes in one round. Shift mode's one hold miss
+(-0.7 ps at FF) took two cell changes. Neither stage's slew check found a driver over
+its 300 ps margin.
+
+16.11 Leakage recovery
+----------------------
 
 The recovery of section 14 runs on the derivative's final database (make
 l16_lp, build/l16/lp) with the rules of the grade (section 15.5). Its setup
@@ -2152,58 +2286,102 @@ loads of its cell, or at the loads of the cells that those loads drive,
 exceeds the margin. LP_LANE_TABLE adds the swaps of each lane to the summary. Neither
 is set for releases 1.1 and 1.2.
 
-The second run on the same database is a development run, since that
-database is the first pass and not the closed derivative. The floor was
-measured at +10.549 ps, the figure that sign-off gives on that database.
-The recovery kept 19,076 swaps in eight rounds, after 21 had gone back for
-the slew at their loads, and the checks reverted 5,969, then 70, then 643,
-after which no mode or corner failed. The last 643 reverts answer three
-hold endpoints at FF that fell by 0.134 ps, through the check's widest
-steps. Its figures
-are listed below (build/l16/lp/logs/leakage_recovery.log, and the project's
-own checks on both databases, the power report with sign-off's parasitics
-of each).
+The recovery was first developed on the first pass's database (run R21),
+where it kept 12,394 swaps and cut the standard-cell leakage of the
+workload at SS from 1.427 to 0.746 mW (52.3%), and sign-off passed on the
+result except for its record. Its figures are not those of the release.
+
+On the closed database (run R25, build/l16/lp) the floor was measured at
++16.072 ps, the figure that sign-off gives on that database. The recovery
+kept 19,336 swaps in eight rounds, and the checks of both modes at SS and
+FF reverted 5,320, then 154, then 9, after which every mode and corner was
+within its bounds. It swapped 13,853 cells, and its figures are listed
+below (build/l16/lp/logs/leakage_recovery.log, and the project's own
+checks on both databases, the power report with sign-off's parasitics of
+each).
 
 =============================================  ==================  ==================
-Figure                                         R21 database        Recovered
+Figure                                         Closed, R23         Recovered, R25
 =============================================  ==================  ==================
-Liberty mean cell leakage at SS                2,022.9 uW          946.4 uW (46.8%)
-Cell leakage at SS, workload, power report     1.427 mW            0.746 mW (52.3%)
-SLVT / LVT / RVT cells                         16,411 / 11,621 /   6,777 / 9,344 /
-                                               35,902              47,813
-SLVT share, floorplan check                    24.7%               10.2%
-Worst func setup at SS, recovery session       +10.55 ps           +10.56 ps
-Worst hold at FF, func / shift                 +8.01 / +7.28 ps    +8.01 / +7.28 ps
-Clock report, every region row at SS and FF    R21's               equal to R21's
+Liberty mean cell leakage at SS                2,046.5 uW          911.6 uW (44.5%)
+Cell leakage at SS, workload, power report     1.448 mW            0.703 mW (48.5%)
+SLVT / LVT / RVT cells                         16,371 / 12,166 /   6,248 / 9,001 /
+                                               32,511              45,799
+SLVT share, floorplan check                    25.8%               9.8%
+Worst func setup at SS, recovery session       +16.07 ps           +16.08 ps
+Clock report, every region row at SS and FF    R23's               FF equal, SS 9 rows
+                                                                   0.1 ps apart
 =============================================  ==================  ==================
 
-``signoff run signoff/menai_hre_l16_lp.toml`` on the recovered database
-passed 28 checks and failed only its record, because runs/signoff.csv has
-no row for the configuration. No record was written, since the database
-is not the one to be released. [frozen] passed 13 of 13 items with 12,394
-cells resized and none added, removed or moved. Setup was +10.56 ps at SS,
-hold +7.28 ps at FF in shift mode, the worst slew 309.3 ps on the pin of
-section 16.6 as on the start, and power at the workload 57.66 mW against
-R21's 58.43 mW. The scan shift simulation passed on the recovered
-database (16 chains, 822 shifts), and the clock report on sign-off's SS
-parasitics gave every region row of R21 at both corners.
-
-The 12,394 swaps are listed below by region and flavour change. Each of
-the sixteen lanes had 222 to 277 of its cells swapped, 4,020 in all.
+The swaps are listed below by region and flavour change. The sixteen lanes
+had 36 to 254 of their cells swapped each, 3,423 in all. Lane 5 had the
+fewest, 36, and its cause was not traced.
 
 ==========  ======  ======  ======  ======
 Region      SL>R    SL>L    L>R     Total
 ==========  ======  ======  ======  ======
-array_i     1,442   0       362     1,804
-array_q     1,997   3       356     2,356
-counts_off  693     11      122     826
-counts_on   570     11      42      623
-weights     460     27      102     589
-input       242     6       51      299
-format      164     50      59      273
-dump        183     41      302     526
-corr_a      1,600   135     284     2,019
-corr_b      1,597   171     233     2,001
-other       203     28      847     1,078
-total       9,151   483     2,760   12,394
+array_i     1,489   0       337     1,826
+array_q     2,044   0       393     2,437
+counts_off  845     55      217     1,117
+counts_on   833     64      184     1,081
+weights     477     15      232     724
+input       196     18      46      260
+format      178     32      47      257
+dump        319     10      570     899
+corr_a      1,118   193     200     1,511
+corr_b      1,518   129     265     1,912
+other       541     49      1,239   1,829
+total       9,558   565     3,730   13,853
 ==========  ======  ======  ======  ======
+
+``signoff run signoff/menai_hre_l16_lp.toml --record`` on the recovered
+database gave SIGNOFF PASS with 29 checks. [frozen] found 0 changes in
+logic, placement, pins, pin order, outline, clock tree and every routing
+layer. Setup was +16.08 ps at SS, hold +6.74 ps at FF in shift mode,
+power at the workload 56.06 mW against the closed database's 56.82 mW,
+the static drop 1.13%, and the worst signal slew 268.9 ps against
+320 ps. The scan shift simulation passed on it (16 chains, 822 shifts),
+the floorplan check passed 12 of 12 (51.50%, SLVT 9.8%), and the clock
+report passed at SS and FF.
+
+scripts/compare_recovery.py holds the recovery to its targets against the
+closed database's reports of the same build. The leakage (48.5% of the
+start, at most 60%) and the SLVT share (9.8% against 25.8%) pass. The
+clock report's region rows are equal at FF but not at SS, where 9 of 11
+rows differ by 0.1 ps in one figure (array_q's mean reads 289.0 ps against
+288.9 ps, for example). The recovery keeps every clock cell and clock pin,
+and sign-off's SS parasitics of the two databases differ only in the
+swapped cells' names, so the difference comes through the swapped cells'
+timing, and its path was not traced. The item stands open in
+signoff/pending (recovery_clock_l16).
+
+16.12 Hand-off views
+--------------------
+
+The views carry the cell name menai_hre_l16 in every file and library
+name, written from the recovered database by ``make l16_views`` (VIEW_CELL
+and VIEW_CORNERS = ss tt ff in flow/l16.mk). Database, LVS and equivalence
+keep the RTL top menai_hre. The Liberty views at SS, TT and FF carry the
+block's leakage (1.520, 0.985 and 0.954 mW, the SRAMs' 0.902 mW included),
+every view was read back with no failure, and the LEF equals the closed
+database's (run R25). The Menai-HRE Integration Notes, section 12, give
+the derivative's hand-off.
+
+16.13 Release 2.0 and open items
+--------------------------------
+
+Release 2.0 is the recovered database build/l16/lp/6_final.odb of run R25
+(md5 3cc7d5e0, netlist 69456e8d), built from the scripts of commit
+fa41ce7. Its closed database is R23's (6e6a7fd0, netlist f837fcd0). Both
+configurations were signed off with their records written (SIGNOFF PASS,
+28 and 29 checks), and releases 1.0 to 1.2 kept their checksums at
+f8f7008 (run R24). These items stay open:
+
+* The one-command release run of all six configurations from a clean
+  checkout has not been run. R23 and R25 ran in one build tree, stage by
+  stage, with the fixes of runs/r23_l16_closure.rst, section 5, between
+  them.
+* The recovery's clock report differs from the closed database's by
+  0.1 ps in 9 region rows at SS (section 16.11).
+* ``signoff run --release`` has not been run on either derivative
+  configuration.

@@ -35,6 +35,9 @@ R19  synthesis, derivative L16    175060b                                       
 R20  detailed placement, L16      175060b   -19.7   -192.0        0, GR est.       7,998.8      61,117
 R21  GDS, L16 first pass          175060b   +10.5   0       +7.3  0           0    8,322.9      66,342
 R22  rebuild of 1.0 to 1.2        5e9dd86   +13.2   0       +6.2  0           0    7,855 cells  59,446
+R23  GDS, L16 closed              fa41ce7   +16.1   0       +5.9  0           0    8,049.0      63,456
+R24  rebuild of 1.0 to 1.2        f8f7008   +13.2   0       +6.2  0           0    7,855 cells  59,446
+R25  L16 leakage recovery         fa41ce7   +16.1   0       +6.7  0           0    8,049.0      63,456
 ===  ===========================  ========  ======  ======  ====  ==========  ===  ===========  ======
 
 R01 slack is with ideal clocks and no wires. R03 was run from commit
@@ -68,5 +71,11 @@ standard cells, taps included (runs/r21_l16_first_pass.rst). R22 rebuilt
 releases 1.0 to 1.2 at cb8ab1a and again at 5e9dd86, the last commit that
 changes a shared file, with the checksums of R17 and R18; its row repeats
 release 1.1's sign-off figures of R12 for databases that are byte-identical
-to it (runs/r22_release_rebuild.rst).
+to it (runs/r22_release_rebuild.rst). R23 closed the derivative with the
+reference select by half, repeaters on long nets, the region schedule and
+the post-route clock step, and R25 ran the leakage recovery on its
+database; their slack and hold are sign-off's, their area sign-off's cell
+area and their cells those of the floorplan check, taps included
+(runs/r23_l16_closure.rst, runs/r25_l16_recovery.rst). R24 rebuilt releases 1.0 to 1.2 at f8f7008,
+beside R23, with their checksums (runs/r24_release_rebuild.rst).
 

@@ -16,54 +16,54 @@ fakeram7_128x64 weight memories and two fakeram_256x64 banks.
 
 Releases 1.1 (1062.5 MHz, with the leakage recovery ECO) and 1.2 (the
 1125 MHz speed grade) have 8 lanes and share one footprint of 192.240 x
-120.150 um. Release 2.0 will be the derivative L16, the same RTL with
-LANES = 16 on an outline of its own, after its leakage recovery. The
-release notes are in the Menai-HRE Integration Notes, section 11.
+120.150 um. The derivative L16 is the same RTL with LANES = 16 on a
+footprint of its own, 195.264 x 122.040 um, and its recovered database
+will be release 2.0. The release notes are in the Menai-HRE Integration
+Notes, section 11, and the derivative's hand-off in section 12.
 
-<img src="runs/r10_final.png" width="450" alt="Routed layout of release 1.0">
+<img src="runs/r23_final.png" width="450" alt="Routed layout of the derivative L16">
 
-*Routed layout of release 1.0 (run R10), weight SRAMs on the north edge
-and the loop-filter keep-out on the south edge.*
+*Routed layout of the derivative L16 (run R23), weight SRAMs and banks on
+the north edge, the loop-filter keep-out on the south edge with a
+correlator half of eight lanes on each side.*
 
 ## Targets and results
 
-The table gives each target against each current release. The 1.1 figures
-were measured in run R12 on the databases that runs R18 (at 6854b93) and
-R22 rebuilt byte-identical, R18 with SIGNOFF PASS. The 1.2 figures are
-those of run R17, which R18 rebuilt byte-identical. Figures through the
-SRAMs rest on typical-only views and are estimates. The derivative's locked
-limits differ only in the die area (at most 23,840 um2) and the cell
-ceiling (126,000).
+Each target against each current release. The 1.1 figures were measured
+in run R12 on databases that runs R18 and R24 rebuilt byte-identical; the
+1.2 figures are run R17's. The 2.0 figures are sign-off's and the own
+checks' on the derivative's recovered database (run R25) and, for the
+clock, on its closed database (R23), whose clock tree the recovery keeps.
+SRAM figures are estimates.
 
-| Target                          | Limit                   | 1.1 (R18 at 6854b93, R22) | 1.2 (R17, R18)            | 2.0       |
-|---------------------------------|-------------------------|---------------------------|---------------------------|-----------|
-| core_clk period                 | 941 ps; 1.2: 888 ps     | 941 ps                    | 888 ps                    | see below |
-| Setup, every mode and corner    | 0 ps                    | +13.2 ps                  | +4.7 ps (func, SS)        | see below |
-| Hold, every mode and corner     | 0 ps                    | +6.2 ps                   | +7.9 ps (shift, FF)       | see below |
-| Cell leakage, SS, workload      | 1.1: at most 60% of 1.0 | 0.811 mW (56.0%)          | 0.813 mW (start 1.461 mW) | see below |
-| Sign-off power, workload        | below its start         | 53.12 mW                  | 54.40 mW (start 55.02)    | see below |
-| SLVT share of cells             | at most 28%             | 11.0%                     | 10.7% (start 24.8%)       | see below |
-| Latency, throughput             | 9 cycles, 1000 per 1000 | 7, 1000                   | 7, 1000                   | see below |
-| Die area                        | at most 23,100 um2      | 23,097.6 um2              | 23,097.6 um2              | see below |
-| Utilization, core less keep-out | 51% to 53%              | 52.23%                    | 52.35%                    | see below |
-| Logic cells                     | at most 120,000         | 52,481                    | 52,481                    | see below |
-| Share behind a regional gate    | at least 90%            | 94.76%                    | 94.76%                    | see below |
-| core_clk insertion, SS and FF   | at most 350 ps          | 304.8, 201.3 ps           | 295.8, 204.0 ps           | see below |
-| core_clk skew, SS and FF        | at most 80 ps           | 35.4, 26.0 ps             | 32.5, 32.8 ps             | see below |
-| Region mean spread, SS and FF   | at most 20 ps           | 17.1, 12.9 ps             | 15.6, 12.1 ps             | see below |
-| Clock arrival against 1.1       | within 10 ps            |                           | at most 8.4 ps            | see below |
-| Clock pin slew at TT            | at most 60 ps           | 36.4 ps                   | 33.1 ps                   | see below |
-| Port registers from mean clock  | within 5% of the period | 14.9 ps                   | 17.4 ps                   | see below |
-| Static IR drop per rail         | at most 3%              | 1.15%                     | 1.15%                     | see below |
-| LEF abstract against 1.0        | equal                   | equal                     | equal                     | see below |
-| Lines and branches covered      | 90%                     | 97.8%, 97.9%              | 97.8%, 97.9%              | see below |
-| Mutants caught                  | 85%, 70%                | 30 of 30, 20 of 20        | 30 of 30, 20 of 20        | see below |
+| Target                          | Limit                   | 1.1 (R12, R18, R24) | 1.2 (R17, R18)       | 2.0 (R23, R25)        |
+|---------------------------------|-------------------------|---------------------|----------------------|-----------------------|
+| core_clk period                 | 941 ps; 1.2: 888 ps     | 941 ps              | 888 ps               | 941 ps                |
+| Setup, every mode and corner    | 0 ps                    | +13.2 ps            | +4.7 ps              | +16.1 ps              |
+| Hold, every mode and corner     | 0 ps                    | +6.2 ps             | +7.9 ps              | +6.7 ps               |
+| Cell leakage, SS, workload      | 60% of its start        | 0.811 mW (56.0%)    | 0.813 mW (55.6%)     | 0.703 mW (48.5%)      |
+| Sign-off power, workload        | below its start         | 53.12 mW            | 54.40 mW             | 56.06 mW              |
+| SLVT share of cells             | at most 28%             | 11.0%               | 10.7%                | 9.8% (start 25.8%)    |
+| Latency, throughput             | 9 cycles, 1000 per 1000 | 7, 1000             | 7, 1000              | 7, 1000               |
+| Die area                        | 23,100; 2.0: 23,840 um2 | 23,097.6 um2        | 23,097.6 um2         | 23,830.0 um2          |
+| Utilization, core less keep-out | 51% to 53%              | 52.23%              | 52.35%               | 51.50%                |
+| Logic cells                     | 120,000; 2.0: 126,000   | 52,481              | 52,481               | 53,406                |
+| Share behind a regional gate    | at least 90%            | 94.76%              | 94.76%               | 94.32%                |
+| core_clk insertion, SS and FF   | at most 350 ps          | 304.8, 201.3 ps     | 295.8, 204.0 ps      | 301.9, 201.5 ps       |
+| core_clk skew, SS and FF        | at most 80 ps           | 35.4, 26.0 ps       | 32.5, 32.8 ps        | 25.8, 23.5 ps         |
+| Region mean spread, SS and FF   | at most 20 ps           | 17.1, 12.9 ps       | 15.6, 12.1 ps        | 6.8, 7.7 ps           |
+| Clock pin slew at TT            | at most 60 ps           | 36.4 ps             | 33.1 ps              | 32.1 ps               |
+| Port registers from mean clock  | 5% of the period        | 14.9 ps             | 17.4 ps              | 9.4 ps                |
+| Static IR drop per rail         | at most 3%              | 1.15%               | 1.15%                | 1.13%                 |
+| LEF abstract                    | equal to its reference  | equal to 1.0's      | equal to 1.0's       | equal to R23's        |
+| Lines and branches covered      | 90%                     | 97.8%, 97.9%        | 97.8%, 97.9%         | 97.8%, 97.9%          |
+| Mutants caught                  | 85%, 70%                | 30 of 30, 20 of 20  | 30 of 30, 20 of 20   | 30 of 30, 20 of 20    |
 
 ## Running
 
 `make ci` is the test command, and `.ci/run` installs what it needs and
-calls it. The release run is `make -j4 -k signoff`, which rebuilds every
-release into build/ and signs off all four configurations with the
+calls it. The release run is `make -j4 -k signoff`: it rebuilds every
+release into build/ and signs off all six configurations with the
 project's own checks.
 
 ## Required tools
@@ -76,15 +76,11 @@ project's own checks.
 
 ## What is open
 
-- Release 2.0 is not built or signed off. The derivative's first pass
-  (run R21) misses the region spread at SS (25.9 ps against 20 ps), one
-  copy of its phase broadcast has a 309.3 ps slew that the ECO stage
-  cannot repair, so ECO_FIRST_PASS is still set, and it has no leakage
-  recovery or views.
+- Release 2.0 has not been through the one-command release run with the
+  other five configurations; its databases were built and signed off in
+  runs R23 and R25 in one build/ tree, step by step.
 - Release 1.2's balance corrections hold for its present placement only.
-- The SRAM views are typical only, so sign-off's power and drop are
-  estimates.
+- The SRAM views are typical only, so power and drop are estimates.
 - Sign-off's DRC judges a sample of the die's windows.
 
 Every open item is listed in the Integration Notes, section 11.5.
-
