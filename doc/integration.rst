@@ -607,6 +607,7 @@ Release  Commit   core_clk             What it is
 1.0      e230f12  1062.5 MHz (941 ps)  the frozen flow (``make gds views``, build/flow)
 1.1      49c7b58  1062.5 MHz (941 ps)  1.0 with the leakage recovery ECO (``make lp``, build/lp)
 1.2      27b928a  1125 MHz (888 ps)    speed grade g1125 with its recovery (``make g1125_views``, build/g1125/lp)
+2.0      fa41ce7  1062.5 MHz (941 ps)  candidate: derivative L16 with its recovery (``make l16_views``, build/l16/lp)
 =======  =======  ===================  ==========================================================================
 
 Three releases share the footprint of 192.240 x 120.150 um, its pins, its
@@ -625,8 +626,11 @@ The derivative L16 is the same RTL with LANES = 16 (design_l16.json,
 flow/l16.mk, ``make l16``, build/l16) on an outline of its own, 195.264 x
 122.040 um. Its first full pass (run R21, commit 175060b's flow) is routed,
 signed off (SIGNOFF PASS once its record was written, commit 26ae1e3) and
-misses one own target, the clock region spread at SS. It is not yet a release
-and not a drop-in for 1.0 to 1.2 (Menai-HRE Specification, section 16).
+missed one own target, the clock region spread at SS. The closed run R23
+and its recovery R25 meet every clock target, and the recovered database is
+the candidate for release 2.0 until the one-command release run has built
+it. It is not a drop-in for 1.0 to 1.2 (Menai-HRE Specification, section
+16, and section 12 below).
 
 The picture below is the routed layout of the grade (run R17). The weight
 SRAMs lie along the north edge and the two banks in the north-east corner.
@@ -749,18 +753,37 @@ Runs R19 to R22 closed the items below.
 * Releases 1.0 to 1.2 rebuilt with their checksums at 5e9dd86, the last
   commit that changes a shared script (run R22).
 
+Runs R23 to R25 closed the items below (Menai-HRE Specification, sections
+16.7 to 16.13).
+
+* The phase broadcast's slew: the reference select is shared by half and
+  long nets get repeaters, so the worst broadcast slew fell from 309.3 to
+  231.1 ps and the ECO stage found no driver over its margin in either
+  mode. ECO_FIRST_PASS is set by no configuration.
+* The clock region spread: 6.8 ps at SS and 7.7 ps at FF, by the region
+  schedule and the post-route clock step, with no correction measured on
+  another database.
+* The closed database signed off (SIGNOFF PASS, 28 checks, setup +16.1 ps,
+  hold +5.9 ps) with the outline goal, and its leakage recovery (SIGNOFF
+  PASS, 29 checks, [frozen] 0 changes, 48.5% of the closed database's
+  standard-cell leakage at SS, SLVT 9.8%), with both records written.
+* The views under the cell name menai_hre_l16 with SS, TT and FF Liberty,
+  read back, and the recovery's LEF equal to the closed database's.
+* Releases 1.0 to 1.2 rebuilt with their checksums at f8f7008 (run R24).
+
 11.5 Open Items
 ---------------
 
 The items below are open for the derivative L16.
 
-* The clock region spread at SS is 25.9 ps against 20 ps (balance pad step
-  and the route stage's clock upsizing, as at the grade).
-* One copy of the phase broadcast reaches corr_b's lane 10 over about
-  100 um through one buffer (309.3 ps slew, limit 320 ps), which the ECO
-  stage cannot repair by resizing. ECO_FIRST_PASS is still set.
-* No leakage recovery, views or release. The locked limits had no outline
-  goal until commit d021f51, which adds die_area_um2 at most 23,840 um2.
+* The one-command release run of all six configurations from a clean
+  checkout, and ``signoff run --release`` on a release commit, have not
+  been run for release 2.0.
+* The recovery's clock report differs from the closed database's by
+  0.1 ps in 9 region rows at SS (signoff/pending, recovery_clock_l16).
+* The post-route clock step and the balance repeat the table of regional
+  gates and the clock trace of scripts/clock_report, and the step's
+  incremental route repeats the ECO stage's.
 
 The items below are open at release 1.2.
 
