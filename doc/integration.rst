@@ -777,8 +777,9 @@ Runs R23 to R25 closed the items below (Menai-HRE Specification, sections
 The items below are open for the derivative L16.
 
 * The one-command release run of all six configurations from a clean
-  checkout, and ``signoff run --release`` on a release commit, have not
-  been run for release 2.0.
+  checkout has not been run for release 2.0. ``signoff run --release``
+  passed on both derivative configurations at commit 8da26b3 (29 and 30
+  checks).
 * The recovery's clock report differs from the closed database's by
   0.1 ps in 9 region rows at SS (signoff/pending, recovery_clock_l16).
 * The post-route clock step and the balance repeat the table of regional

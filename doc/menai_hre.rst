@@ -2123,7 +2123,7 @@ to 16.10 answers:
   its last round by ECO_FIRST_PASS. Shift mode had no ECO round.
 * The setup margin is +10.5 ps, on the broadcast of s3_first into the
   lanes.
-* ECO_FIRST_PASS is still set in flow/l16.mk.
+* ECO_FIRST_PASS was still set in flow/l16.mk.
 * The derivative had no hand-off views or release, and its locked limits
   had no outline goal. The goal (die area at most 23,840 um2) has since
   been added to them.
@@ -2383,5 +2383,6 @@ f8f7008 (run R24). These items stay open:
   them.
 * The recovery's clock report differs from the closed database's by
   0.1 ps in 9 region rows at SS (section 16.11).
-* ``signoff run --release`` has not been run on either derivative
-  configuration.
+
+``signoff run --release`` on both derivative configurations at commit
+8da26b3 gave SIGNOFF PASS (29 and 30 checks, the records included).
