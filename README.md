@@ -30,11 +30,11 @@ correlator half of eight lanes on each side.*
 ## Targets and results
 
 Each target against each current release. The 1.1 figures were measured
-in run R12 on databases that runs R18 and R24 rebuilt byte-identical; the
-1.2 figures are run R17's. The 2.0 figures are sign-off's and the own
-checks' on the derivative's recovered database (run R25) and, for the
-clock, on its closed database (R23), whose clock tree the recovery keeps.
-SRAM figures are estimates.
+in run R12 (d0ed4bb) on databases that runs R18 and R24 rebuilt
+byte-identical; the 1.2 figures are run R17's (6854b93). The 2.0 figures
+are sign-off's and the own checks' on the derivative's recovered database
+(run R25) and, for the clock, on its closed database (R23), both built by
+the scripts of fa41ce7. SRAM figures are estimates.
 
 | Target                          | Limit                   | 1.1 (R12, R18, R24) | 1.2 (R17, R18)       | 2.0 (R23, R25)        |
 |---------------------------------|-------------------------|---------------------|----------------------|-----------------------|
