@@ -97,8 +97,11 @@ set_false_path -hold                    -from [get_clocks core_clk] -to [get_pin
 set_max_delay $core_period -ignore_clock_latency -from [get_cells u_register_port_reg/held_*] -to [get_clocks core_clk]
 set_false_path -hold                    -from [get_cells u_register_port_reg/held_*] -to [get_clocks core_clk]
 
-# Read data and the error flag are held in core_clk registers from before the
-# acknowledge level rises until the request falls, and reg_clk captures them
-# only after the synchronized acknowledge. They take the same bound.
+# Read data and the error flag are loaded by the core_clk edge that raises the
+# acknowledge level. Command and response registers are launched with their
+# level and bounded to one core_clk period; the receiving side captures them at
+# least one of its own cycles after the synchronized level: the command at
+# CORE_LATCH, one core_clk cycle after request_seen, and the response at the
+# reg_clk edge after acknowledge_seen. They take the same bound.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells {u_register_port_reg/reg_rdata* u_register_port_reg/reg_error*}]
 set_false_path -hold                    -from [get_clocks core_clk] -to [get_cells {u_register_port_reg/reg_rdata* u_register_port_reg/reg_error*}]

@@ -162,4 +162,4 @@ reason = "four-phase handshake levels between reg_clk and core_clk"
 scheme   = "qualified"
 from     = ["u_register_port_reg/held_write", "u_register_port_reg/held_address", "u_register_port_reg/held_write_data", "u_register_port_core/response_data", "u_register_port_core/response_error"]
 gated_by = ["u_register_port_core/u_request_sync", "u_register_port_reg/u_acknowledge_sync"]
-reason   = "command and response registers held stable from before their level changes until after it is seen"
+reason   = "command and response registers are launched with their level and bounded to one core_clk period; the receiving side captures them at least one of its own cycles after the synchronized level: the command at CORE_LATCH, one core_clk cycle after request_seen, and the response at the reg_clk edge after acknowledge_seen"
