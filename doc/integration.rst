@@ -307,7 +307,8 @@ effect, but may not be acknowledged. Because the reset passes through the
 two-stage synchronizer, an acknowledge can still appear at the first two
 reg_clk edges after reg_rst_n falls. From the third edge, and until 2 reg_clk
 cycles after reg_rst_n is removed, no request is accepted and reg_ack,
-reg_rdata and reg_error stay 0. reg_rst_n does not affect the sample path or
+reg_rdata and reg_error stay 0. A request still held when the port leaves
+reset is taken as a new request. reg_rst_n does not affect the sample path or
 the correlator.
 
 5 Scan

@@ -22,7 +22,8 @@ and register groups are sampled at the rising edge of their clock.
 =================  =====  ======  =========  ======================================================
 Port               Dir    Width   Clock      Function
 =================  =====  ======  =========  ======================================================
-core_clk           in     1       -          sample clock, 941 ps
+core_clk           in     1       -          sample clock, 941 ps (888 ps for release 1.2), or
+                                             any longer period up to 4 ns
 core_rst_n         in     1       async      core reset, active low
 phase_sample       in     128     core_clk   sixteen signed 8-bit samples, phase p at bits 8p+7:8p
 phase_valid        in     1       core_clk   samples present in this cycle
@@ -76,9 +77,9 @@ round(v, 0) is v. For s from 1 to 15, round(v, s) is floor((v + 2^(s-1)) /
 -32768 to 32767.
 
 band_valid is 1 in cycle c + 7 exactly when a sample was accepted for
-recombination in cycle c. band_frame is 1 when, in addition, phase_frame was 1
-with that sample. While band_valid is 0, band_i and band_q hold the last
-result, and they are 0 after core reset.
+recombination in cycle c. band_frame is 1 exactly when band_valid is 1 and
+phase_frame was 1 with that sample. While band_valid is 0, band_i and band_q
+hold the last result, and they are 0 after core reset.
 
 3 Weight Sets
 =============
@@ -186,9 +187,9 @@ keeps its ready bit during the clear, since the correlator cannot be enabled
 while any clear runs. Counts wrap modulo 2^40.
 
 After core reset both banks are not ready, because the sums in the SRAMs
-survive a core reset while the counts do not. The correlator can be enabled
-only while both banks are ready and no clear is running, so that every entry
-always matches its count.
+survive a core reset while the counts do not. Core reset sets every count to 0.
+The correlator can be enabled only while both banks are ready and no clear is
+running, so that every entry always matches its count.
 
 5 Register Port
 ===============
@@ -202,8 +203,8 @@ cycle and carries reg_rdata and reg_error. In the cycle after reg_ack the host
 may lower reg_req or present the next request. The port accepts a request at
 the first reg_clk edge at which reg_req is 1 and the port is idle, and it is
 not idle again until at least two reg_clk cycles after reg_ack, so a level
-request is never taken twice. One request is served at a time. A request
-takes about 6 reg_clk cycles.
+request is never taken twice outside reg_rst_n. One request is served at a
+time. A request takes about 6 reg_clk cycles.
 
 reg_rdata is 0 for writes and for refused requests. A request with reg_error
 has no effect on any state.
@@ -311,6 +312,7 @@ pair is consistent even while dumps continue. One held register serves all
 wide items, so a half-0 read of another item replaces it. Other requests
 between the two halves do not disturb the staging or held registers. Core
 reset marks both invalid, and reg_rst_n marks the held register invalid.
+reg_rst_n leaves the staging register as it is.
 
 6 Requests That Meet
 ====================
@@ -333,8 +335,8 @@ dump and host read of the same bank     The dump has priority. The host read is 
                                         idle cycles that every dump leaves (section 4.1), and returns
                                         the entry as it stands at the grant, with or without the
                                         dump's addition.
-clear and host read of the same bank    The clear has priority. The read is granted after the clear
-                                        and returns 0.
+clear and host read of the same bank    The clear has priority. The read, of an entry or a count, is
+                                        granted after the clear and returns 0.
 dump and clear                          Cannot meet: a clear is refused while a dump is pending.
 correlator enable and clear             The enable is refused while a clear runs.
 two halves and dumps                    The held half keeps the pair consistent.
@@ -386,5 +388,6 @@ but may not be acknowledged. Because the reset passes through the two-stage
 synchronizer, an acknowledge can still appear at the first two reg_clk edges
 after reg_rst_n falls. From the third edge, and until 2 reg_clk cycles after
 reg_rst_n is removed, no request is accepted and reg_ack, reg_rdata and
-reg_error stay 0.
+reg_error stay 0. A request still held when the port leaves reset is taken as
+a new request.
 reg_rst_n does not affect the sample path or the correlator.

@@ -442,7 +442,9 @@ exceed 3 T_r, and 4 reg_clk cycles (32 ns) is the smallest whole number, with
 half leaves reset at least L + 2 T_r after the fall, so a reset of one
 reg_clk cycle already covers it. The core_clk half always leaves reset first,
 within 3 T_c of the release, while the reg_clk half needs at least 2 T_r, so
-no request is accepted while the logic behind it is still in reset.
+no request is accepted while the logic behind it is still in reset. The
+derivation holds for any core_clk period up to 4 ns with reg_clk at 8.0 ns,
+since 3 T_c then stays below 2 T_r.
 
 10 Clock Regions and Gating
 ===========================
