@@ -571,4 +571,6 @@ is not covered yet.
        configurations are recorded before the release run. Covered for the
        recovery by the failure runs of
        tests/cases/compare_recovery_failures.rst. The six-configuration
-       release run has not been run yet.
+       release run R26 at 420a49b gave SIGNOFF PASS on every configuration;
+       its one failure is the recovery's clock comparison at SS
+       (runs/r26_release.rst).

@@ -608,7 +608,7 @@ Release  Commit   core_clk             What it is
 1.0      e230f12  1062.5 MHz (941 ps)  the frozen flow (``make gds views``, build/flow)
 1.1      49c7b58  1062.5 MHz (941 ps)  1.0 with the leakage recovery ECO (``make lp``, build/lp)
 1.2      27b928a  1125 MHz (888 ps)    speed grade g1125 with its recovery (``make g1125_views``, build/g1125/lp)
-2.0      fa41ce7  1062.5 MHz (941 ps)  candidate: derivative L16 with its recovery (``make l16_views``, build/l16/lp)
+2.0      420a49b  1062.5 MHz (941 ps)  derivative L16 with its recovery (``make l16_views``, build/l16/lp)
 =======  =======  ===================  ==========================================================================
 
 Three releases share the footprint of 192.240 x 120.150 um, its pins, its
@@ -628,9 +628,11 @@ flow/l16.mk, ``make l16``, build/l16) on an outline of its own, 195.264 x
 122.040 um. Its first full pass (run R21, commit 175060b's flow) is routed,
 signed off (SIGNOFF PASS once its record was written, commit 26ae1e3) and
 missed one own target, the clock region spread at SS. The closed run R23
-and its recovery R25 meet every clock target, and the recovered database is
-the candidate for release 2.0 until the one-command release run has built
-it. It is not a drop-in for 1.0 to 1.2 (Menai-HRE Specification, section
+and its recovery R25 meet every clock target. The release run R26, ``make
+-j4 -k signoff`` on a clean clone of 420a49b with an empty build/, built
+all six configurations and gave SIGNOFF PASS on each, with the released
+checksums of 1.0 to 1.2 and the derivative's netlists and figures of R23
+and R25 (runs/r26_release.rst). Its recovered database is release 2.0. It is not a drop-in for 1.0 to 1.2 (Menai-HRE Specification, section
 16, and section 12 below).
 
 The picture below is the routed layout of the grade (run R17). The weight
@@ -754,7 +756,7 @@ Runs R19 to R22 closed the items below.
 * Releases 1.0 to 1.2 rebuilt with their checksums at 5e9dd86, the last
   commit that changes a shared script (run R22).
 
-Runs R23 to R25 closed the items below (Menai-HRE Specification, sections
+Runs R23 to R26 closed the items below (Menai-HRE Specification, sections
 16.7 to 16.13).
 
 * The phase broadcast's slew: the reference select is shared by half and
@@ -771,18 +773,25 @@ Runs R23 to R25 closed the items below (Menai-HRE Specification, sections
 * The views under the cell name menai_hre_l16 with SS, TT and FF Liberty,
   read back, and the recovery's LEF equal to the closed database's.
 * Releases 1.0 to 1.2 rebuilt with their checksums at f8f7008 (run R24).
+* The release run R26 at 420a49b: all six configurations built and signed
+  off (SIGNOFF PASS) from one command in 3 h 48 min, every own check
+  passing except the recovery's clock comparison below.
 
 11.5 Open Items
 ---------------
 
 The items below are open for the derivative L16.
 
-* The one-command release run of all six configurations from a clean
-  checkout has not been run for release 2.0. ``signoff run --release``
-  passed on both derivative configurations at commit 8da26b3 (29 and 30
-  checks).
 * The recovery's clock report differs from the closed database's by
-  0.1 ps in 9 region rows at SS (signoff/pending, recovery_clock_l16).
+  0.1 ps in 9 region rows at SS (signoff/pending, recovery_clock_l16). The
+  recovery swaps the test_mode buffer at input B2 of the core_clk root
+  multiplexer, the timer takes the root's slew over every input arc, and
+  every core_clk arrival moves by 0.028 ps (runs/r26_release.rst,
+  section 5). Keeping the drivers of the clock multiplexers' select inputs
+  in the recovery would remove it and has not been done.
+* The derivative's databases of R26 differ in bytes from R23's and R25's,
+  with equal netlists and figures; the differing bytes were not found, and
+  a second run of the release command was not made.
 * The post-route clock step and the balance repeat the table of regional
   gates and the clock trace of scripts/clock_report, and the step's
   incremental route repeats the ECO stage's.

@@ -2351,11 +2351,15 @@ closed database's reports of the same build. The leakage (48.5% of the
 start, at most 60%) and the SLVT share (9.8% against 25.8%) pass. The
 clock report's region rows are equal at FF but not at SS, where 9 of 11
 rows differ by 0.1 ps in one figure (array_q's mean reads 289.0 ps against
-288.9 ps, for example). The recovery keeps every clock cell and clock pin,
-and sign-off's SS parasitics of the two databases differ only in the
-swapped cells' names, so the difference comes through the swapped cells'
-timing, and its path was not traced. The item stands open in
-signoff/pending (recovery_clock_l16).
+288.9 ps, for example). Every core_clk sink arrives 0.028 ps later and
+every reg_clk sink at the same time (runs/r26_release.rst, section 5). The
+recovery leaves the test_mode cone out of its kept cells and swaps the
+test_mode buffer that drives input B2 of the core_clk root multiplexer, an
+AO22 cell. The timer takes the multiplexer's output slew over every input
+arc, although test_mode is held at 0 by case analysis, so the root slew
+rises by 0.21 ps. Restoring that buffer and the two other swapped cells at
+the multiplexer's select inputs gives the closed database's arrivals. The
+item stands open in signoff/pending (recovery_clock_l16).
 
 16.12 Hand-off views
 --------------------
@@ -2372,19 +2376,24 @@ the derivative's hand-off.
 16.13 Release 2.0 and open items
 --------------------------------
 
-Release 2.0 is the recovered database build/l16/lp/6_final.odb of run R25
-(md5 3cc7d5e0, netlist 69456e8d), built from the scripts of commit
-fa41ce7. Its closed database is R23's (6e6a7fd0, netlist f837fcd0). Both
-configurations were signed off with their records written (SIGNOFF PASS,
-28 and 29 checks), and releases 1.0 to 1.2 kept their checksums at
-f8f7008 (run R24). These items stay open:
+Release 2.0 is the recovered database build/l16/lp/6_final.odb of the
+release run R26 at commit 420a49b (md5 93d6e296, netlist 69456e8d), whose
+closed database is build/l16/flow/6_final.odb (a3fbfc0b, netlist
+f837fcd0). R26 built and signed off all six configurations from one
+command on a clean checkout (SIGNOFF PASS on each, 28 and 29 checks for
+the derivative), releases 1.0 to 1.2 kept their checksums, and the
+derivative's netlists equal those of runs R23 and R25, in which both
+configurations' records were written, as do sign-off's slack, hold, power,
+drop and cell area and the own checks' leakage, SLVT, utilization and clock
+figures. These items stay
+open:
 
-* The one-command release run of all six configurations from a clean
-  checkout has not been run. R23 and R25 ran in one build tree, stage by
-  stage, with the fixes of runs/r23_l16_closure.rst, section 5, between
-  them.
 * The recovery's clock report differs from the closed database's by
   0.1 ps in 9 region rows at SS (section 16.11).
+* R26's derivative databases differ in bytes from R23's and R25's, which
+  were built stage by stage in one tree; the differing bytes were not
+  found, and the release command was run once.
 
-``signoff run --release`` on both derivative configurations at commit
-8da26b3 gave SIGNOFF PASS (29 and 30 checks, the records included).
+``signoff run --release`` on both derivative configurations gave SIGNOFF
+PASS at commit 8da26b3 on the databases of R23 and R25, and at 420a49b on
+those of R26, the records included.

@@ -38,6 +38,7 @@ R22  rebuild of 1.0 to 1.2        5e9dd86   +13.2   0       +6.2  0           0 
 R23  GDS, L16 closed              fa41ce7   +16.1   0       +5.9  0           0    8,049.0      63,456
 R24  rebuild of 1.0 to 1.2        f8f7008   +13.2   0       +6.2  0           0    7,855 cells  59,446
 R25  L16 leakage recovery         fa41ce7   +16.1   0       +6.7  0           0    8,049.0      63,456
+R26  release run, six configs    420a49b   +16.1   0       +6.7  0           0    8,049.0      63,456
 ===  ===========================  ========  ======  ======  ====  ==========  ===  ===========  ======
 
 R01 slack is with ideal clocks and no wires. R03 was run from commit
@@ -77,5 +78,9 @@ the post-route clock step, and R25 ran the leakage recovery on its
 database; their slack and hold are sign-off's, their area sign-off's cell
 area and their cells those of the floorplan check, taps included
 (runs/r23_l16_closure.rst, runs/r25_l16_recovery.rst). R24 rebuilt releases 1.0 to 1.2 at f8f7008,
-beside R23, with their checksums (runs/r24_release_rebuild.rst).
+beside R23, with their checksums (runs/r24_release_rebuild.rst). R26 built
+and signed off all six configurations from one command on a clean clone of
+420a49b (SIGNOFF PASS on each); releases 1.0 to 1.2 kept their checksums,
+the derivative's netlists equal R23's and R25's and its figures theirs, and
+its row gives the recovered database's figures (runs/r26_release.rst).
 

@@ -18,25 +18,26 @@ Releases 1.1 (1062.5 MHz, with the leakage recovery ECO) and 1.2 (the
 1125 MHz speed grade) have 8 lanes and share one footprint of 192.240 x
 120.150 um. The derivative L16 is the same RTL with LANES = 16 on a
 footprint of its own, 195.264 x 122.040 um, and its recovered database
-will be release 2.0. The release notes are in the Menai-HRE Integration
+is release 2.0. The release notes are in the Menai-HRE Integration
 Notes, section 11, and the derivative's hand-off in section 12.
 
-<img src="runs/r23_final.png" width="450" alt="Routed layout of the derivative L16">
+<img src="runs/r26_final.png" width="450" alt="Routed layout of the derivative L16">
 
-*Routed layout of the derivative L16 (run R23), weight SRAMs and banks on
+*Routed layout of the derivative L16 (release run R26), weight SRAMs and banks on
 the north edge, the loop-filter keep-out on the south edge with a
 correlator half of eight lanes on each side.*
 
 ## Targets and results
 
 Each target against each current release. The 1.1 figures were measured
-in run R12 (d0ed4bb) on databases that runs R18 and R24 rebuilt
+in run R12 (d0ed4bb) on databases that runs R18, R24 and R26 rebuilt
 byte-identical; the 1.2 figures are run R17's (6854b93). The 2.0 figures
 are sign-off's and the own checks' on the derivative's recovered database
-(run R25) and, for the clock, on its closed database (R23), both built by
-the scripts of fa41ce7. SRAM figures are estimates.
+(R25) and, for the clock, its closed database (R23), built at fa41ce7;
+release run R26 (420a49b) rebuilt both with the same netlists and figures.
+SRAM figures are estimates.
 
-| Target                          | Limit                   | 1.1 (R12, R18, R24) | 1.2 (R17, R18)       | 2.0 (R23, R25)        |
+| Target                          | Limit                   | 1.1 (R12, R18, R24) | 1.2 (R17, R18)       | 2.0 (R23, R25, R26)   |
 |---------------------------------|-------------------------|---------------------|----------------------|-----------------------|
 | core_clk period                 | 941 ps; 1.2: 888 ps     | 941 ps              | 888 ps               | 941 ps                |
 | Setup, every mode and corner    | 0 ps                    | +13.2 ps            | +4.7 ps              | +16.1 ps              |
@@ -76,9 +77,9 @@ project's own checks.
 
 ## What is open
 
-- Release 2.0 has not been through the one-command release run with the
-  other five configurations; its databases were built and signed off in
-  runs R23 and R25 in one build/ tree, step by step.
+- Release 2.0's recovery swaps a test_mode buffer at the core_clk root
+  multiplexer, which moves every core_clk arrival at SS by 0.028 ps in the
+  timer, so the own recovery check fails (signoff/pending).
 - Release 1.2's balance corrections hold for its present placement only.
 - The SRAM views are typical only, so power and drop are estimates.
 - Sign-off's DRC judges a sample of the die's windows.
